@@ -1,0 +1,507 @@
+Digby-AWG interface
+===================
+
+This is what an integrator, a driver writer or a testbench sees of one
+``awg_channel``: its ports, its registers and memories, the samples it puts
+out, and what happens when two requests meet on one resource. Every number
+that a test needs is given here once. ``T`` stands for the elaboration
+parameter ``CONJUGATE_TAPS`` (1 to 3) and ``W`` for the tap width, 18 bits
+when ``T`` is 1 or 2 and 16 bits when ``T`` is 3.
+
+Ports
+-----
+
+All signal pins sit on M4, on the east and west edges. Port delays are the
+maximum budgets of the specification and count from the mean clock arrival at
+the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 12 54
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget
+     - Function
+   * - ``clk_dac``
+     - in
+     -
+     -
+     - Converter clock, 1.125 GHz, east edge middle
+   * - ``dac_i[15:0]``, ``dac_q[15:0]``
+     - out
+     - clk_dac
+     - 400 ps out
+     - Corrected sample, two's complement, one per cycle; zero outside a pulse
+   * - ``mon_data[11:0]``
+     - in
+     - clk_dac
+     - 400 ps in
+     - Loopback monitor sample, two's complement
+   * - ``sync``
+     - in
+     - clk_dac
+     - 400 ps in
+     - Divider phase restart, acts on a rising edge
+   * - ``trig_valid``, ``trig_index[4:0]``
+     - in
+     - clk_dac
+     - 400 ps in
+     - Pulse trigger and first descriptor index
+   * - ``trig_ready``
+     - out
+     - clk_dac
+     - 400 ps out
+     - The trigger slot is empty and the converter side is ready
+   * - ``pclk``, ``presetn``
+     - in
+     -
+     -
+     - APB clock (100 MHz) and its active-low asynchronous reset
+   * - ``paddr[15:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``, ``pstrb[3:0]``
+     - in
+     - pclk
+     - 4.5 ns in
+     - APB4 requester side
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - pclk
+     - 4.5 ns out
+     - APB4 completer side
+   * - ``rst_n``
+     - in
+     - async
+     -
+     - Active-low reset of the converter domains (clk_dac, clk_h, clk_q)
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     - scan_clk
+     - 3 ns in (shift)
+     - Scan shift; ``test_mode`` and ``scan_en`` are 0 in functional mode
+   * - ``scan_out[7:0]``
+     - out
+     - scan_clk
+     - 3 ns out (shift)
+     - Scan chain outputs
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R``. Outputs load 4 fF on the east
+edge and 10 fF on the west edge.
+
+Clocks and sync
+---------------
+
+clk_h and clk_q are divided from clk_dac by 2 and 4 inside the block. We call
+the clk_dac edge at which clk_q rises *phase 0* and the next three edges
+phases 1, 2 and 3.
+
+``sync`` is sampled on every clk_dac edge. The first edge ``t0`` at which it
+is sampled high after being sampled low starts a restart, and clk_q then rises
+on edge ``t0 + SYNC_LATENCY`` with ``SYNC_LATENCY`` = 8, and every four
+cycles after that, in every channel. clk_h rises on every clk_q edge and
+halfway between. The divider only ever holds its count to move the phase, so
+no clk_h or clk_q cycle is ever shorter than nominal. A sync that finds the
+divider in phase changes nothing. Sync is meant to be given while no pulse
+plays: during a pulse, the held clk_dac cycles repeat the interpolator's
+output samples, and the values on ``dac_i`` and ``dac_q`` in the group of four
+samples that contains the hold are not specified. The pulse is neither lost
+nor shortened.
+
+Resets
+------
+
+``rst_n`` resets the three converter domains and ``presetn`` the APB domain.
+Each domain has its own synchronizer that asserts at once and releases after
+three edges of its own clock, followed by two plain flops, so that every
+register of a domain sees the reset start and end on the same edge. The
+divider keeps counting through ``rst_n``, so every converter domain is
+clocked, and reset, while ``rst_n`` is low. When ``rst_n`` is released the
+divider holds clk_h and clk_q low for four clk_dac cycles and then starts at
+phase 0, which never shortens a cycle. clk_dac leaves reset first and clk_q
+last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - Sequencer, trigger slot, interpolators, NCO, corrector, correlator and
+       loop return to idle; ``dac_i`` and ``dac_q`` are 0 until the first
+       sample of the next pulse; ``trig_ready`` is 0. Memory contents and all
+       APB registers are kept. A memory access pending over APB completes
+       with ``pslverr`` and no effect, and one that starts while the
+       converter domains are in reset completes at once the same way.
+   * - ``rst_n`` released
+     - Once the clk_q reset, retimed to pclk, shows released, the APB side
+       loads every static register into the converter side again.
+       ``trig_ready`` stays 0 until that load is acknowledged, so a pulse
+       never plays with reset values that software did not write.
+   * - ``presetn`` low
+     - APB registers return to their reset values, ``pready`` and
+       ``pslverr`` are 0 and no transfer is accepted. A memory access already
+       running on clk_q finishes (its write lands), but its acknowledge is
+       dropped, so the request handshake returns to idle. The converter side
+       keeps its loaded configuration, and a pulse that plays continues.
+   * - ``presetn`` released
+     - The registers hold their reset values. No load is started, so the
+       converter side keeps the last loaded values until software writes a
+       static register.
+
+A transfer in the first cycle after either reset ends is served normally:
+APB register accesses at once, and a memory access as soon as the converter
+side is out of reset.
+
+Registers
+---------
+
+Registers live on pclk and answer with no wait state (``pready`` high in the
+access phase), also while the converter clocks are stopped or in reset.
+``pstrb`` selects the bytes written. Offsets in 0x0000 to 0x00FF that are not
+listed read 0 and ignore writes, with no error. ``paddr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x41574731
+     - Block identifier
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``CAL_ENABLE``: the loop steps taps. [2:1] ``CAL_TAP``: the tap
+       that the loop steps (a value of ``T`` or more steps none).
+       [3] ``ABORT``: ends the playing pulse, empties the trigger slot and
+       holds ``trig_ready`` at 0 while set.
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0x10
+     - [0] ``READY``: converter side out of reset and configured, no load
+       pending. [1] ``LOAD_PENDING``. [2] ``BUSY``: a pulse plays or a
+       trigger waits. [3] ``WALK_ERROR``: the last pulse reached descriptor
+       31 without a last bit (cleared when the next pulse starts).
+       [4] ``CONVERTER_RESET``: the converter domains are in reset.
+   * - 0x0C
+     - ``FTW_BASE``
+     - RW
+     - 0
+     - IF frequency word of bin 0
+   * - 0x10
+     - ``FTW_STEP``
+     - RW
+     - 0
+     - IF frequency word step per bin
+   * - 0x14
+     - ``IMAGE_BASE``
+     - RW
+     - 0
+     - Image reference frequency word of bin 0
+   * - 0x18
+     - ``IMAGE_STEP``
+     - RW
+     - 0
+     - Image reference frequency word step per bin
+   * - 0x1C
+     - ``CAL_WINDOW``
+     - RW
+     - 63
+     - [9:0] window length minus one, in clk_q cycles (1 to 1,024)
+   * - 0x20
+     - ``CAL_LATENCY``
+     - RW
+     - 0
+     - [3:0] loopback latency ``L`` in clk_q cycles (0 to 15)
+
+``CONTROL`` and the registers from 0x0C to 0x20 are *static*. The converter
+side uses a copy of them, which is loaded as one snapshot through a request
+and a synchronized acknowledge. A load starts after every write to a static
+register (after the running load, if one runs) and after every release of
+``rst_n``. STATUS bits come back through synchronizers, so they lag the
+converter side by a few pclk cycles. A load that lands while a pulse plays
+takes effect at a clk_q edge that is not specified, so static registers
+should be written between pulses.
+
+Memory map
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Byte address
+     - Memory
+     - Word
+   * - 0x0000 to 0x00FF
+     - registers
+     - see above
+   * - 0x0400 to 0x07FF
+     - calibration
+     - entry of bin ``paddr[9:4]``, 32-bit word ``paddr[3:2]``
+   * - 0x0800 to 0x08FF
+     - descriptors
+     - descriptor ``paddr[7:3]``, low (``paddr[2]`` = 0) or high half
+   * - 0x4000 to 0x7FFF
+     - amplitudes
+     - bank ``paddr[13:11]``, row ``paddr[10:3]``, low or high half
+
+Any other address completes at once with ``pslverr``, reads 0 and writes
+nothing.
+
+Memory accesses travel through the bridge to clk_q and hold ``pready`` low
+until they complete. An access completes with ``pslverr`` and no effect when
+the converter domains are in reset as it starts or while it waits, when a
+write has ``pstrb`` other than 0xF, or when it has waited 256 clk_q cycles
+for a free cycle of its memory.
+
+Amplitudes and descriptors are 64-bit and 46-bit words. A write to a low half
+is only staged in the bridge and completes at once. A write to a high half
+writes the word ``{high, staged low}`` into the addressed word, so software
+writes the low half first. There is one staging register for both memories.
+A read of either half reads the word from the memory and returns that half.
+The upper 18 bits of a descriptor's high half read 0 and are ignored when
+written.
+
+A calibration entry is 128 bits in four words. Writes to words 0, 1 and 2 are
+staged, and the write to word 3 writes the whole entry into both macros in
+one clk_q cycle, so no reader ever sees half an entry. A read of any word
+reads the entry from the memory.
+
+Amplitudes
+  4,096 complex samples, two per word. Sample ``s`` is in word ``s >> 1``
+  (bank ``s[11:9]``, row ``s[8:1]``), the even sample in bits [31:0] and the
+  odd sample in [63:32]. Each sample is ``{Q[15:0], I[15:0]}`` in two's
+  complement. A stored sample must have a magnitude of at most 32,767.
+
+Descriptors
+  32 words: start sample [11:0], length minus one [23:12], bin [29:24],
+  phase [44:30], last [45].
+
+Calibration entries
+  64 entries, one for each bin. Words 0 and 1 form the first macro's word,
+  words 2 and 3 the second's. All taps are two's complement in units of
+  2\ :sup:`-17`.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 26 37 37
+
+     * - Field
+       - W = 18 (T = 1, 2)
+       - W = 16 (T = 3)
+     * - tap 0 real, imaginary
+       - [17:0], [35:18]
+       - [15:0], [31:16]
+     * - offset I, offset Q (12-bit)
+       - [47:36], [59:48]
+       - [43:32], [55:44]
+     * - step shift (4-bit)
+       - [63:60]
+       - [59:56]
+     * - tap 1 real, imaginary
+       - [81:64], [99:82]
+       - [79:64], [95:80]
+     * - tap 2 real, imaginary
+       - unused (T = 2)
+       - [111:96], [127:112]
+
+  Bits that no field uses read 0. Taps above ``T - 1`` are stored but not
+  used.
+
+Pulses
+------
+
+A trigger is accepted on a clk_dac edge where ``trig_valid`` and
+``trig_ready`` are both 1. ``trig_ready`` is the registered empty flag of a
+one-entry slot, so it is 0 from the cycle after an acceptance until clk_q has
+taken the entry. It is also 0 while any converter domain is in reset, until
+the converter side has been configured after that reset, and while ``ABORT``
+is set. One trigger can therefore wait while a pulse plays.
+
+The sequencer walks descriptors from ``trig_index`` upwards. For each
+descriptor it streams samples ``start``, ``start + 1``, up to
+``start + length - 1`` (modulo 4,096), one per clk_q cycle, and continues with
+the next descriptor with no gap. The pulse ends after a descriptor with its
+last bit. A walk that finishes descriptor 31 without a last bit ends there
+and sets ``WALK_ERROR``. A trigger that waits when the walk ends starts its
+pulse in the next clk_q cycle, so queued pulses also play with no gap. When
+``ABORT`` is loaded, the sequencer issues no further sample; samples already
+issued play out.
+
+The first output sample of a pulse started from idle leaves on ``dac_i`` and
+``dac_q`` ``TRIGGER_LATENCY`` clk_dac cycles after the clk_q edge that takes
+the trigger; that edge is the first clk_q edge after the accepting edge.
+The value of ``TRIGGER_LATENCY`` is in the table of fixed latencies below.
+
+Output samples
+--------------
+
+The output is defined on two streams. ``s[m]`` is the sequencer's stream at
+clk_q, one complex sample a cycle, equal to 0 outside a pulse, with markers:
+valid, first of pulse, first of segment, bin and phase. ``n`` counts clk_dac
+cycles. Output sample ``n`` belongs to *group* ``g = floor(n / 4)``, and
+group ``g`` carries the markers of ``s[g - 3]``. The first sample of each
+group leaves at phase 0. A sample is *valid* when its group's marker is.
+
+Interpolation, both parts alike, with ``>>>`` an arithmetic shift (rounding
+half up after the added constant):
+
+* ``z1[2m] = s[m]``, ``z1[2m+1] = 0``, and
+  ``u[j] = (sum over i = 0..10 of h1[i] * z1[j-i] + 128) >>> 8`` with
+  ``h1 = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3)``.
+* ``z2[2j] = u[j]``, ``z2[2j+1] = 0``, and
+  ``v[n] = (sum over i = 0..6 of h2[i] * z2[n-i] + 8) >>> 4`` with
+  ``h2 = (-1, 0, 9, 16, 9, 0, -1)``.
+
+So ``s[m]`` itself appears as ``v[4m + 13]``, the second sample of group
+``m + 3``. ``u`` and ``v`` are never saturated: they stay within 18 bits.
+
+NCO, for valid ``n``: ``acc[n] = 0`` on the first sample of a pulse and
+``acc[n-1] + ftw(n)`` (modulo 2\ :sup:`32`) otherwise, with
+``ftw = FTW_BASE + bin * FTW_STEP``. The phase is
+``theta[n] = acc[n] + (phase << 17)``. The table index is
+``p = theta[31:20]``; with quadrant ``p[11:10]`` and ``k = p[9:0]``,
+``Q(k) = round(32767 * sin(2 pi (k + 0.5) / 4096))`` and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quadrant
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``SIN(p)``
+     - ``Q(k)``
+     - ``Q(1023-k)``
+     - ``-Q(k)``
+     - ``-Q(1023-k)``
+   * - ``COS(p)``
+     - ``Q(1023-k)``
+     - ``-Q(k)``
+     - ``-Q(1023-k)``
+     - ``Q(k)``
+
+Mixer: with ``x = v`` (0 when not valid), ``C = COS(p)``, ``S = SIN(p)``,
+``mi = xi*C - xq*S`` and ``mq = xi*S + xq*C``, the mixer output is
+``e = sat16((7 * m + 2^18) >>> 19)``, a scale of 7/16 that leaves room for the
+conjugate term and the offsets.
+
+Corrector, for valid ``n`` with taps ``hk = ak + j bk`` and offsets of the
+entry in effect for sample ``n`` (next section), and ``e`` of earlier samples
+taken as they were, 0 where not valid:
+
+* ``dac_i = sat16(ei[n] + off_i + ((sum over k < T of ak*ei[n-k] + bk*eq[n-k]) + 2^16) >>> 17)``
+* ``dac_q = sat16(eq[n] + off_q + ((sum over k < T of bk*ei[n-k] - ak*eq[n-k]) + 2^16) >>> 17)``
+
+and ``dac_i = dac_q = 0`` when ``n`` is not valid. The worst absolute gain of
+the two interpolators is 1.39 (phase 3 of four), so ``|e|`` stays at or
+under 19,936. With the sum of the taps' magnitudes at most 0.5 and any 12-bit
+offset, no output saturates at full amplitude (19,936 x 1.5 + 2,047 =
+31,951).
+
+Calibration
+-----------
+
+Monitor sample ``k`` is the one captured on the clk_dac edge that launches
+output sample ``k``, and belongs to group ``floor(k / 4)``. Monitor group
+``G`` carries the markers of output group ``G - L`` (``L`` =
+``CAL_LATENCY``). The image reference is
+``r[k] = img[k] - (phase << 17)``, with ``img[k] = 0`` on the first monitor
+sample of a pulse and ``img[k-1] + IMAGE_BASE + bin * IMAGE_STEP`` otherwise.
+Each sample adds ``(mon * COS(r[31:20])) >>> 12`` to a sum ``ci`` and
+``(mon * SIN(r[31:20])) >>> 12`` to ``cq``.
+
+Windows are whole groups, ``CAL_WINDOW + 1`` of them. Groups are taken in
+order: a group that is not valid ends the window in progress, which is
+discarded. A valid group starts a new window when none is in progress, when
+its bin differs from the window's, or when it is the first group of a pulse;
+a window in progress is then discarded. A window that reaches its length is
+dumped with its bin ``b``, and the next valid group starts a new one.
+
+When ``CAL_ENABLE`` is set and ``CAL_TAP`` is below ``T``, each dump steps
+tap ``t = CAL_TAP`` of entry ``b`` by the entry's step shift ``sh``:
+``at = sat(at - sgn(ci) * 2^sh)`` and ``bt = sat(bt - sgn(cq) * 2^sh)``,
+saturated to ``W`` bits, with ``sgn(0) = 0``. The step is written to entry
+``b`` in memory, and takes effect on every output sample of bin ``b`` from
+``n = k_last + CAL_LATENCY_DAC`` on, where ``k_last`` is the window's last
+monitor sample. Samples of bin ``b`` before that use the entry before the
+step. The loop latency in clk_q cycles is ``CAL_LATENCY_DAC / 4``, at most 6
+by the specification.
+
+Output samples of a segment use the entry of the segment's bin, as stepped,
+from the first sample of the segment. A segment with the same bin as the one
+before keeps the working set, and every prefetch in flight is compared with
+each write, so no step is lost at a segment boundary.
+
+Fixed latencies
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Name
+     - clk_dac cycles
+     - From, to
+   * - ``SYNC_LATENCY``
+     - 8
+     - first edge that samples ``sync`` high, to the clk_q rising edge
+   * - ``TRIGGER_LATENCY``
+     - (set by the RTL)
+     - clk_q edge that takes a trigger, to the first output sample of its pulse
+   * - ``CAL_LATENCY_DAC``
+     - (set by the RTL, at most 24)
+     - window's last monitor sample, to the first output sample with its step
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Bridge and sequencer on one amplitude bank or on the descriptor memory
+     - The sequencer has priority. The bridge access takes the first clk_q
+       cycle in which the sequencer does not use that memory, or completes
+       with ``pslverr`` and no effect after 256 cycles. A word read for a
+       segment that plays is the word as stored when the sequencer read it.
+   * - APB entry write (word 3) against the prefetch of the same bin
+     - The prefetch returns the new entry when the write lands in the same
+       cycle or earlier, and the old one otherwise; never a mix.
+   * - APB entry write against the playing bin's working set
+     - The working set takes the new entry, and the first window of that bin
+       that ends after the write is discarded, because it was measured with
+       the old taps. The next step builds on the new entry.
+   * - APB entry write against a loop write-back of the same bin
+     - The APB entry wins, and the step is dropped. For different bins both
+       land, the APB entry first.
+   * - Loop write-back against the prefetch of the same bin
+     - As for an APB write: the prefetch never returns an entry older than a
+       write that has landed.
+   * - APB read of an entry while the loop writes it
+     - Each word read returns the entry before or after the step; which one
+       is not specified.
+   * - Trigger while a pulse plays
+     - Accepted into the slot if it is empty; the pulse starts when the one
+       playing ends, with no gap.
+   * - ``sync`` during a pulse
+     - See Clocks and sync.
+   * - ``ABORT`` during a pulse
+     - The pulse ends; the trigger slot is emptied.
+   * - Reset of one domain alone
+     - See Resets. No port accepts a transfer while the logic behind it is in
+       reset: ``trig_ready`` is 0, APB memory accesses end with ``pslverr``,
+       and during ``presetn`` the APB does not respond.

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it, working concrete cases through it. Each row gives the failing
+case, its severity, the fix taken into the plan and the specification, and
+the test or run that covers it. Bench runs are named as in ``design.json``
+(``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``trig_ready`` came from clk_q and could only fall on a clk_q edge, so
+       up to four triggers offered on consecutive clk_dac edges were all
+       acknowledged and all but one lost.
+     - high
+     - A one-entry slot on clk_dac with ``trig_ready`` as its registered
+       empty flag; clk_q takes the entry and returns a release.
+     - ``test=queue``; the bench's handshake assertion
+   * - R2
+     - A window spanning a bin change stepped the new bin with the old bin's
+       sum, and a same-bin segment reloaded its working set before the last
+       write-back, losing steps.
+     - high
+     - Windows carry the bin seen at the monitor (markers delayed by the
+       loopback latency), restart at a bin change or pulse start, and are
+       discarded if they saw one. Same-bin segments keep the working set;
+       every prefetch in flight is compared with each write.
+     - ``test=calbins``, ``test=workload`` (final entries against the model)
+   * - R3
+     - The kit's fakeram models OR writes into the old word and drive X after
+       a cycle without ``ce_in``.
+     - high
+     - Own models of all three macros; every read word registered in the
+       cycle after the read.
+     - ``test=memory``; the four-state reset simulation
+   * - R4
+     - With the divider held in reset, clk_q registers kept stale state,
+       ``trig_ready`` showed a stale 1 and old samples leaked out.
+     - high
+     - The divider counts through ``rst_n``; ``trig_ready`` and the bridge
+       stay closed until the clk_q reset shows released and the configuration
+       is loaded again; outputs are zero until a pulse.
+     - ``test=resets``
+   * - R5
+     - The fixed delay ahead of the clk_q tree in LVT or RVT put clk_q's
+       insertion over 420 ps and crossing skew near 120 ps.
+     - high
+     - SLVT clock spine clustered at the centre, divider ahead of the clk_dac
+       scan mux, no clock gate above a divided root, late clk_dac leaves at
+       crossings.
+     - Trial tree at the first placement; own insertion and skew scripts
+   * - R6
+     - The 730 ps logic budget ignored scan flop overhead, clock derate and
+       late crossing leaves.
+     - medium
+     - Budget of 650 ps; LVT clk_dac flops; capture registers drive only
+       registers.
+     - Placed timing at SS; the crossing report
+   * - R7
+     - Tap 1's imaginary field spanned both calibration macros, so a prefetch
+       between the two commits read a torn tap.
+     - medium
+     - No field crosses the macros; an entry is staged and both macros are
+       written in one cycle.
+     - ``test=entry``
+   * - R8
+     - Registers on clk_q could not be reached with clk_dac stopped or
+       ``rst_n`` held.
+     - medium
+     - Registers on pclk; static fields reach clk_q by a qualified load.
+     - ``test=registers``
+   * - R9
+     - A walk with no last bit wrapped forever and starved APB.
+     - medium
+     - The walk ends at descriptor 31 with ``WALK_ERROR``; ``ABORT``; a
+       bridge access that waits 256 clk_q cycles ends with ``pslverr``.
+     - ``test=walk``, ``test=abort``
+   * - R10
+     - A full-scale sample mixed at 45 degrees clipped, and the corrector
+       overflowed with a small tap and offset.
+     - medium
+     - Magnitude at most 32,767, mixer scale 7/16, tap range stated
+       (magnitudes summing to 0.5, any 12-bit offset).
+     - ``test=fullscale``; the model's self-check
+   * - R11
+     - Rows of 6 um between facing banks got no taps but were to hold the
+       bank inputs' hold buffers.
+     - medium
+     - Channels hard-blocked with buffers at their mouths, or at least 18 um
+       wide.
+     - Floorplan check script in CI; the tap rule of ``--early``
+   * - R12
+     - The unit estimates pointed to three taps, which no budget covered.
+     - medium
+     - The three-tap case is budgeted (16-bit taps, 96-bit bus); the first
+       synthesis decides.
+     - Cell count by unit in ``runs/``; placed timing at the chosen count
+
+Second review
+-------------
+
+These cases were found by reading the plan; nothing had been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An APB write to the playing bin's entry reached memory but not the kept
+       working set, and the next write-back of the first macro's word put the
+       old offsets back.
+     - high
+     - An APB entry write is compared with the working set and every
+       prefetch in flight; a match loads the new entry, and the next window
+       of that bin and any pending step of it are discarded.
+     - ``test=entry``
+   * - C2
+     - The image reference ignored the segment phase, so a window across a
+       0 to 180 degree phase change summed to nearly zero or to the wrong
+       sign.
+     - medium
+     - The segment phase travels with the bin marker and rotates the image
+       reference from the segment's first monitored sample.
+     - ``test=calbins`` (phases differ between segments of one bin)
+   * - C3
+     - An asynchronous reset assertion near a clk_q edge reached a memory's
+       address flops and not its write enable, and a divider restart at
+       assertion could cut a clk_q cycle to half.
+     - high
+     - Two plain flops after each reset synchronizer; the divider restarts
+       only at release, with both divided clocks held low for four clk_dac
+       cycles.
+     - ``test=resets``; the sync phase simulation
+   * - C4
+     - After ``rst_n`` alone the converter side lost its configuration while
+       the pclk registers still read back the programmed values.
+     - high
+     - An automatic static load after every ``rst_n`` release, with
+       ``trig_ready`` held low until it is acknowledged.
+     - ``test=resets``
+   * - C5
+     - The NCO's starting phase was undefined, so two channels could differ
+       by a frequency word after reset.
+     - medium
+     - The accumulator clears on each pulse's first sample and runs across
+       segments; the image reference clears on the first monitored sample.
+     - Every model comparison (``test=workload``, ``test=segments``)
+   * - C6
+     - A full-amplitude step overshoots in the first halfband and was
+       saturated ahead of the mixer's scale.
+     - medium
+     - The interpolators are not saturated and carry 18 bits; the headroom
+       scale of 7/16 is applied in the mixer, sized from the filters' worst
+       absolute gain of 1.39.
+     - ``test=fullscale``

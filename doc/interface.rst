@@ -281,7 +281,8 @@ Amplitudes
   4,096 complex samples, two per word. Sample ``s`` is in word ``s >> 1``
   (bank ``s[11:9]``, row ``s[8:1]``), the even sample in bits [31:0] and the
   odd sample in [63:32]. Each sample is ``{Q[15:0], I[15:0]}`` in two's
-  complement. A stored sample must have a magnitude of at most 32,767.
+  complement. A stored sample must have a magnitude of at most 32,767, that
+  is ``I^2 + Q^2 <= 32767^2``.
 
 Descriptors
   32 words: start sample [11:0], length minus one [23:12], bin [29:24],
@@ -431,13 +432,18 @@ dumped with its bin ``b``, and the next valid group starts a new one.
 
 When ``CAL_ENABLE`` is set and ``CAL_TAP`` is below ``T``, each dump steps
 tap ``t = CAL_TAP`` of entry ``b`` by the entry's step shift ``sh``:
-``at = sat(at - sgn(ci) * 2^sh)`` and ``bt = sat(bt - sgn(cq) * 2^sh)``,
-saturated to ``W`` bits, with ``sgn(0) = 0``. The step is written to entry
+``at = sat(at - sgn(ci) * 2^sh)`` and ``bt = sat(bt + sgn(cq) * 2^sh)``,
+saturated to ``W`` bits, with ``sgn(0) = 0``. The signs differ because
+``ci - j cq``, not ``ci + j cq``, follows the image that the taps add to: the
+step moves the tap against the measured image. The step is written to entry
 ``b`` in memory, and takes effect on every output sample of bin ``b`` from
 ``n = k_last + CAL_LATENCY_DAC`` on, where ``k_last`` is the window's last
 monitor sample. Samples of bin ``b`` before that use the entry before the
-step. The loop latency in clk_q cycles is ``CAL_LATENCY_DAC / 4``, at most 6
-by the specification.
+step. A window ends on the last sample of a group and the corrector changes
+coefficients on the first sample of a group, so ``CAL_LATENCY_DAC`` is one
+more than a multiple of four. The loop latency in clk_q cycles is
+``CAL_LATENCY_DAC / 4``, at most 6 by the specification. Each step builds on
+the entry left by every earlier step, however close they are.
 
 Output samples of a segment use the entry of the segment's bin, as stepped,
 from the first sample of the segment. A segment with the same bin as the one

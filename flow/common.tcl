@@ -1,0 +1,99 @@
+# Kit, design and stage handling common to the layout stages
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set top awg_channel
+set macro_masters {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
+
+proc read_kit {} {
+    global platform macro_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    read_libraries
+}
+
+# SS only: the layout stages judge setup, and hold is left to the routed runs.
+proc read_libraries {} {
+    global platform macro_masters
+    set lib_dir $platform/lib/NLDM
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    }
+    foreach master $macro_masters {
+        read_liberty $lib_dir/$master.lib
+    }
+}
+
+# Wire values of the kit; the clock nets are taken as M5, which the trees use. The kit leaves M8 and M9
+# without resistance, which stops the power grid check, so they get the extraction rules' values.
+proc set_wire_values {} {
+    global platform
+    source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+}
+
+# Signals stay on M2 to M7, below the mesh.
+proc set_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc read_stage {db} {
+    read_libraries
+    read_db $db
+    read_sdc $::env(FLOW_SDC)
+    set_wire_values
+    set_layers
+    set_layout_dont_use
+}
+
+proc write_stage {name} {
+    set directory $::env(FLOW_STAGE_DIR)
+    write_db $directory/$name.odb
+    write_def $directory/$name.def
+}
+
+# Repair and the tree take the cells that synthesis may take; flops and scan flops are never added.
+proc set_layout_dont_use {} {
+    set_dont_use {DFF* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# Every macro lies inside the core, in R0 or MY, on the manufacturing grid, and overlaps no other.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {max(1, [[[ord::get_db] getTech] getManufacturingGrid])}]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getOrient] ni {R0 MY}} {
+            error "macro $name is placed [$inst getOrient]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach other $placed {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macro $name overlaps [$other getName]"
+            }
+        }
+        lappend placed $inst
+    }
+}

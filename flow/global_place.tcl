@@ -1,0 +1,12 @@
+# Global placement, then the scan chains stitched by location
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage $::env(FLOW_INPUT)
+
+global_placement -timing_driven -density 0.60
+source $flow_dir/scan_stitch.tcl
+
+estimate_parasitics -placement
+write_stage global_place
+source $flow_dir/report_stage.tcl

@@ -1,0 +1,58 @@
+# Scan chains stitched by location. The die is cut into one band of rows per chain, with equal flop
+# counts. A chain runs east along the upper half of its band and back west along the lower half, so both
+# ends come out at the west edge, where the scan pins are. Falling-edge flops go last in their chain.
+
+set block [ord::get_db_block]
+
+set scan_inputs [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name $port }]]
+set scan_outputs [lsort -dictionary [lmap port [get_ports scan_out*] { get_full_name $port }]]
+set chain_count [llength $scan_inputs]
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y $edge]
+    }
+}
+set flops [lsort -integer -decreasing -index 2 $flops]
+set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
+
+set record [open $::env(FLOW_STAGE_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order [concat $outward $inward]
+    set order [concat [lsearch -all -inline -index 3 $order H] [lsearch -all -inline -index 3 $order L]]
+
+    set previous_net [[$block findBTerm [lindex $scan_inputs $chain]] getNet]
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous_net
+        set previous_net [[$inst findITerm QN] getNet]
+    }
+
+    # The RTL ties scan_out low; the port leaves its tie cell for the last flop of the chain.
+    set port [$block findBTerm [lindex $scan_outputs $chain]]
+    set tie_net [$port getNet]
+    $port disconnect
+    $port connect $previous_net
+    foreach iterm [$tie_net getITerms] {
+        if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+    }
+
+    puts $record [format "chain %d %s %s length %d first %s last %s" $chain [lindex $scan_inputs $chain] \
+        [lindex $scan_outputs $chain] [llength $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+    foreach entry $order {
+        puts $record "  [[lindex $entry 0] getName]"
+    }
+}
+close $record
+puts "scan stitch: [llength $flops] flops in $chain_count chains"

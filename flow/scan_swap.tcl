@@ -1,0 +1,88 @@
+# Scan flop swap: every DFFHQN and DFFLQN becomes its SDFH or SDFL twin, with SE on scan_en and SI left
+# open until the chains are stitched by location.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Divider flops are clocked straight from the clk_dac port and generate clk_h and clk_q, so they stay
+# plain flops and out of the chains.
+set divider_clock_net [[$block findBTerm clk_dac] getNet]
+
+# A synchronizer's first stage samples a register of the unrelated clock (pclk against the converter
+# clocks) and does not hold its own value, which tells it from a register of qualified data. Its own
+# domain may still reach it, as a synchronous reset does. It stays out of the chains, so that no chain
+# ends on it and shift never passes through it.
+set domains {}
+foreach {domain clocks} {pclk pclk converter {clk_dac clk_h clk_q}} {
+    foreach pin [all_registers -clock $clocks -clock_pins] {
+        dict set domains [get_full_name [$pin instance]] $domain
+    }
+}
+
+proc domain_of {pin} {
+    global domains
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $domains $name]} {
+        return [dict get $domains $name]
+    }
+    return none
+}
+
+set first_stages {}
+foreach {from to} {pclk converter converter pclk} {
+    set sources [all_registers -clock [expr {$from eq "pclk" ? "pclk" : {clk_dac clk_h clk_q}}] -output_pins]
+    foreach endpoint [get_fanout -from $sources -endpoints_only] {
+        if {[get_name [$endpoint port]] ne "D" || [domain_of $endpoint] ne $to} continue
+        set own [get_full_name [$endpoint instance]]
+        set holds 0
+        foreach start [get_fanin -to $endpoint -startpoints_only] {
+            if {![$start is_top_level_port] && [get_full_name [$start instance]] eq $own} {
+                set holds 1
+            }
+        }
+        if {!$holds} {
+            dict set first_stages [[sta::sta_to_db_inst [$endpoint instance]] getName] 1
+        }
+    }
+}
+
+proc is_synchronizer_first_stage {inst} {
+    global first_stages
+    dict exists $first_stages [$inst getName]
+}
+
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(.*)$} $master_name -> edge size flavour]} continue
+    set name [$inst getName]
+    if {[[$inst findITerm CLK] getNet] eq $divider_clock_net} {
+        lappend kept "$name divider"
+        continue
+    }
+    if {[is_synchronizer_first_stage $inst]} {
+        lappend kept "$name synchronizer"
+        continue
+    }
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavour] $name]
+    dict for {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable_net
+    incr swapped
+}
+
+set record [open $::env(FLOW_STAGE_DIR)/scan_swap.txt w]
+puts $record "swapped $swapped"
+foreach line $kept {
+    puts $record "kept $line"
+}
+close $record
+puts "scan swap: $swapped flops swapped, [llength $kept] kept plain"

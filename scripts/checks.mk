@@ -1,0 +1,84 @@
+# The project's own checks and measurements on the layout databases. The Makefile includes this file.
+
+CHECKS := $(BUILD)/checks
+CHECK_CORNERS := ss tt ff
+FLOORPLAN_DATABASE ?= $(FLOW)/global_place/global_place.odb
+CLOCK_DATABASE ?= $(FLOW)/cts/cts.odb
+CLOCK_SPEF ?=
+CELL_DATABASE ?= $(CLOCK_DATABASE)
+SLVT_LIMIT ?= 32
+MEASURE_CLOCKS_OPTIONS ?=
+
+CLOCK_TABLES := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(mode)_$(corner).tsv))
+CROSSING_TABLES := $(CHECKS)/timing/func_ss.tsv $(CHECKS)/timing/func_ff.tsv
+
+.PHONY: checks check-floorplan check-floorplan-fault measure-clocks measure-cells crossing-report
+
+checks: check-floorplan measure-clocks measure-cells
+
+# The checks run the layout tool on four threads. Private, so that a stage rebuilt on their account
+# keeps its own count.
+check-floorplan check-floorplan-fault measure-cells $(CLOCK_TABLES): private LAYOUT_THREADS := 4
+
+# Runs the layout tool on a script in a folder of its own and shows the result file, which must be
+# there: $(1) script, $(2) folder, $(3) result file
+define run_check
+rm -f $(3); mkdir -p $(2); \
+	( $(call LAYOUT,$(1),$(2)) ); status=$$?; \
+	if [ -s $(3) ]; then cat $(3); else echo "FAIL no result, see $(2)/$(basename $(notdir $(1))).log"; status=1; fi; \
+	exit $$status
+endef
+
+# floorplan and scan targets: $(1) database, $(2) layout scripts, $(3) folder
+floorplan_environment = export CHECK_DATABASE=$(abspath $(1)) CHECK_FLOW_DIR=$(abspath $(2)) \
+	CHECK_SCAN_EXCLUSIONS=$(abspath scripts/scan_exclusions.txt) CHECK_RESULT=$(abspath $(3))/result.txt
+
+check-floorplan: $(FLOORPLAN_DATABASE)
+	@$(call floorplan_environment,$<,flow,$(CHECKS)/floorplan) && \
+	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS)/floorplan,$(CHECKS)/floorplan/result.txt)
+
+# The check must fail on a copy of the database with an amplitude bank turned to R180, and on a copy of
+# the layout scripts with the utilization set to 60%. Each must fail on its own target and pass the rest.
+FAULT := $(CHECKS)/fault
+check-floorplan-fault: $(FLOORPLAN_DATABASE)
+	@rm -rf $(FAULT) && mkdir -p $(FAULT)/rotated $(FAULT)/utilization
+	@export CHECK_DATABASE=$(abspath $<) CHECK_FAULT_DATABASE=$(abspath $(FAULT))/rotated.odb && \
+		( $(call LAYOUT,scripts/rotate_macro.tcl,$(FAULT)) )
+	@$(call floorplan_environment,$(FAULT)/rotated.odb,flow,$(FAULT)/rotated) && \
+		if ( $(call run_check,scripts/check_floorplan.tcl,$(FAULT)/rotated,$(FAULT)/rotated/result.txt) ); then \
+		echo "check-floorplan-fault: the rotated bank passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(FAULT)/rotated/result.txt)" = 1 && grep -q '^FAIL macro_placement .*u_amplitude_0/u_macro is R180' $(FAULT)/rotated/result.txt
+	@cp -r flow $(FAULT)/flow && sed -i 's/^\(\s*set utilization\) 0\.56$$/\1 0.60/' $(FAULT)/flow/floorplan.tcl
+	@grep -q '^\s*set utilization 0.60$$' $(FAULT)/flow/floorplan.tcl
+	@$(call floorplan_environment,$<,$(FAULT)/flow,$(FAULT)/utilization) && \
+		if ( $(call run_check,scripts/check_floorplan.tcl,$(FAULT)/utilization,$(FAULT)/utilization/result.txt) ); then \
+		echo "check-floorplan-fault: the changed utilization passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(FAULT)/utilization/result.txt)" = 1 && grep -q '^FAIL utilization .*setting 0.60' $(FAULT)/utilization/result.txt
+	@echo "check-floorplan-fault: both bad inputs failed as expected"
+
+# Clock tables, one for each mode and corner. They are made afresh on every call, since the database
+# and SPEF are chosen by variable.
+clock_environment = export CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath $(3)) \
+	CHECK_DATABASE=$(abspath $(CLOCK_DATABASE)) CHECK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
+	CHECK_OUTPUT=$(abspath $@)
+
+$(CHECKS)/timing/func_%.tsv: FORCE | $(CLOCK_DATABASE)
+	@rm -f $@ && mkdir -p $(CHECKS)/timing/func_$*
+	@$(call clock_environment,func,$*,$(SDC_FUNC)) && ( $(call LAYOUT,scripts/clock_timing.tcl,$(CHECKS)/timing/func_$*) )
+
+$(CHECKS)/timing/shift_%.tsv: FORCE | $(CLOCK_DATABASE)
+	@rm -f $@ && mkdir -p $(CHECKS)/timing/shift_$*
+	@$(call clock_environment,shift,$*,$(SDC_SHIFT)) && ( $(call LAYOUT,scripts/clock_timing.tcl,$(CHECKS)/timing/shift_$*) )
+
+measure-clocks: $(CLOCK_TABLES)
+	@python3 scripts/measure_clocks.py $(MEASURE_CLOCKS_OPTIONS) $^ > $(CHECKS)/clocks.txt; status=$$?; \
+		cat $(CHECKS)/clocks.txt; exit $$status
+
+measure-cells: | $(CELL_DATABASE)
+	@export CHECK_DATABASE=$(abspath $(CELL_DATABASE)) CHECK_SLVT_LIMIT=$(SLVT_LIMIT) \
+		CHECK_RESULT=$(abspath $(CHECKS))/cells/result.txt && \
+	$(call run_check,scripts/measure_cells.tcl,$(CHECKS)/cells,$(CHECKS)/cells/result.txt)
+
+crossing-report: $(CROSSING_TABLES)
+	python3 scripts/crossing_report.py --template scripts/crossing_report.rst.in --constraints $(SDC_FUNC) \
+		--output doc/crossing_report.rst $^

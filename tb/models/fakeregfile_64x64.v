@@ -1,0 +1,31 @@
+// Simulation model of the fakeregfile_64x64 macro: one read and one write port.
+// A write replaces the bits selected by wmask_in. A read on the same edge as a
+// write to the same row returns the word before the write, and rdata_out holds
+// between reads.
+module fakeregfile_64x64 (
+  input             rclk,
+  input             wclk,
+  input             ren_in,
+  input             wen_in,
+  input      [5:0]  raddr_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

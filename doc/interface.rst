@@ -116,9 +116,12 @@ three edges of its own clock, followed by two plain flops, so that every
 register of a domain sees the reset start and end on the same edge. The
 divider keeps counting through ``rst_n``, so every converter domain is
 clocked, and reset, while ``rst_n`` is low. When ``rst_n`` is released the
-divider holds clk_h and clk_q low for four clk_dac cycles and then starts at
-phase 0, which never shortens a cycle. clk_dac leaves reset first and clk_q
-last.
+divider drives clk_h and clk_q low at once, holds them low for four clk_dac
+cycles and then starts at phase 0. A high phase can be cut short there, but no
+period from one rising edge to the next is ever shortened. The three converter
+synchronizers take ``rst_n`` together with the divider's restart, so no
+converter domain leaves reset before clk_h and clk_q run again. clk_dac leaves
+reset first and clk_q last.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +134,10 @@ last.
        loop return to idle; ``dac_i`` and ``dac_q`` are 0 until the first
        sample of the next pulse; ``trig_ready`` is 0. Memory contents and all
        APB registers are kept. A memory access pending over APB completes
-       with ``pslverr`` and no effect, and one that starts while the
-       converter domains are in reset completes at once the same way.
+       with ``pslverr``; it has no effect unless clk_q had already carried it
+       out before the reset reached pclk. One that starts while the converter
+       domains are in reset completes within two wait states the same way,
+       and low-half and entry staging writes count as such accesses.
    * - ``rst_n`` released
      - Once the clk_q reset, retimed to pclk, shows released, the APB side
        loads every static register into the converter side again.
@@ -149,9 +154,11 @@ last.
        converter side keeps the last loaded values until software writes a
        static register.
 
-A transfer in the first cycle after either reset ends is served normally:
-APB register accesses at once, and a memory access as soon as the converter
-side is out of reset.
+A transfer in the first cycle after either reset ends is served normally.
+After ``presetn`` the APB side leaves reset three to five pclk edges after the
+pin, so a transfer that starts at once sees ``pready`` low until then and then
+completes; it is not lost. A memory access that starts as ``rst_n`` is
+released waits for the converter side and completes normally.
 
 Registers
 ---------
@@ -159,7 +166,8 @@ Registers
 Registers live on pclk and answer with no wait state (``pready`` high in the
 access phase), also while the converter clocks are stopped or in reset.
 ``pstrb`` selects the bytes written. Offsets in 0x0000 to 0x00FF that are not
-listed read 0 and ignore writes, with no error. ``paddr[1:0]`` is ignored.
+listed read 0 and ignore writes, with no error, and so do writes to ``ID`` and
+``STATUS``. Bits that no field uses read 0. ``paddr[1:0]`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +237,8 @@ and a synchronized acknowledge. A load starts after every write to a static
 register (after the running load, if one runs) and after every release of
 ``rst_n``. STATUS bits come back through synchronizers, so they lag the
 converter side by a few pclk cycles. A load that lands while a pulse plays
-takes effect at a clk_q edge that is not specified, so static registers
+takes effect at a clk_q edge that is not specified (the IF frequency words
+at the next segment start), so static registers
 should be written between pulses.
 
 Memory map
@@ -265,7 +274,8 @@ write has ``pstrb`` other than 0xF, or when it has waited 256 clk_q cycles
 for a free cycle of its memory.
 
 Amplitudes and descriptors are 64-bit and 46-bit words. A write to a low half
-is only staged in the bridge and completes at once. A write to a high half
+is only staged in the bridge and completes at once. A write refused for its
+``pstrb`` leaves the staged half unchanged. A write to a high half
 writes the word ``{high, staged low}`` into the addressed word, so software
 writes the low half first. There is one staging register for both memories.
 A read of either half reads the word from the memory and returns that half.
@@ -335,7 +345,12 @@ descriptor it streams samples ``start``, ``start + 1``, up to
 the next descriptor with no gap. The pulse ends after a descriptor with its
 last bit. A walk that finishes descriptor 31 without a last bit ends there
 and sets ``WALK_ERROR``. A trigger that waits when the walk ends starts its
-pulse in the next clk_q cycle, so queued pulses also play with no gap. When
+pulse in the next clk_q cycle, so queued pulses also play with no gap. A
+trigger accepted while a pulse plays is released back to the slot when its
+own pulse issues its first sample, so at most one trigger waits. The next
+pulse's first sample enters the stream at the later of the cycle after the
+previous pulse's last sample and seven clk_q cycles after the edge that took
+its trigger. When
 ``ABORT`` is loaded, the sequencer issues no further sample; samples already
 issued play out.
 
@@ -464,10 +479,10 @@ Fixed latencies
      - 8
      - first edge that samples ``sync`` high, to the clk_q rising edge
    * - ``TRIGGER_LATENCY``
-     - (set by the RTL)
+     - 60
      - clk_q edge that takes a trigger, to the first output sample of its pulse
    * - ``CAL_LATENCY_DAC``
-     - (set by the RTL, at most 24)
+     - 17
      - window's last monitor sample, to the first output sample with its step
 
 Requests that meet
@@ -488,12 +503,13 @@ Requests that meet
      - The prefetch returns the new entry when the write lands in the same
        cycle or earlier, and the old one otherwise; never a mix.
    * - APB entry write against the playing bin's working set
-     - The working set takes the new entry, and the first window of that bin
-       that ends after the write is discarded, because it was measured with
-       the old taps. The next step builds on the new entry.
+     - The working set takes the new entry, and the window of that bin that
+       is open when the write lands is discarded, because it was measured
+       with the old taps. Dumps that reach clk_q within one cycle of the write
+       are dropped too. The next step builds on the new entry.
    * - APB entry write against a loop write-back of the same bin
      - The APB entry wins, and the step is dropped. For different bins both
-       land, the APB entry first.
+       land, the step first and the APB entry one clk_q cycle later.
    * - Loop write-back against the prefetch of the same bin
      - As for an APB write: the prefetch never returns an entry older than a
        write that has landed.

@@ -32,6 +32,12 @@ PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) QT_QPA_PLATFORM=offscree
 	openroad -no_splash -exit $(abspath flow/picture.tcl) > $(basename $(2))_picture.log 2>&1
 endef
 
+# $(1) DEF, $(2) GDS, $(3) macro masters; KLayout merges the kit's cell layouts into the routed DEF
+define MERGE_GDS
+klayout -zz -rd def_file=$(abspath $(1)) -rd gds_file=$(abspath $(2)) -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	-rd macros="$(3)" -r $(abspath flow/merge_gds.py) > $(basename $(2))_merge.log 2>&1
+endef
+
 # $(1) file list, $(2) testbench top, $(3) seed
 define SIMULATE
 poppy sim -f $(1) --top $(2) --seed $(3)
@@ -40,4 +46,11 @@ endef
 # $(1) folder that holds the job, $(2) job file
 define EQUIVALENCE
 cd $(1) && eqcheck --config $(2)
+endef
+
+# The project's own simulations, four-state and without timing, on four threads: $(1) file list,
+# $(2) top, $(3) defines, $(4) include folders, $(5) plusargs, $(6) log
+define SIMULATE_HARNESS
+poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify \
+	$(addprefix +define+,$(3)) $(addprefix +incdir+,$(4)) $(5) > $(6) 2>&1
 endef

@@ -1,0 +1,132 @@
+# The project's own simulations beside the testbench: unknowns after reset, clock phase after sync and
+# scan shift. The Makefile includes this file after its own variables.
+
+SIMS := $(BUILD)/sims
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(wildcard tb/models/*.v)
+
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have the same functions, so
+# copies with the suffix changed stand in for them. dff.v is left out, since it redefines flops of the
+# sequential file.
+KIT_MODEL_FILES := $(notdir $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)) empty.v
+KIT_MODELS := $(addprefix $(KIT_VERILOG)/,$(KIT_MODEL_FILES))
+CELL_COPIES := $(foreach vt,L SL,$(patsubst %.v,$(SIMS)/cells/%_$(vt).v,$(KIT_MODEL_FILES)))
+CELL_MODELS := $(KIT_MODELS) $(CELL_COPIES)
+
+$(SIMS)/cells/%_L.v: $(KIT_VERILOG)/%.v
+	@mkdir -p $(dir $@)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SIMS)/cells/%_SL.v: $(KIT_VERILOG)/%.v
+	@mkdir -p $(dir $@)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+.PHONY: sims xcheck xcheck-fault sync-phase sync-phase-rtl sync-phase-netlist sync-phase-fault scan-shift \
+	scan-shift-fault
+
+# One simulation at a time, each on four threads
+.NOTPARALLEL: sims sync-phase
+
+sims: xcheck xcheck-fault sync-phase sync-phase-fault scan-shift scan-shift-fault
+
+# Runs a harness in a folder of its own and shows its log. It passes on a zero exit with the closing PASS
+# line and no FAIL line: $(1) folder, $(2) top, $(3) files, $(4) defines, $(5) include folders,
+# $(6) plusargs, $(7) closing line
+define run_harness
+mkdir -p $(1) && printf '%s\n' $(abspath $(3)) > $(1)/files.f && rm -f $(1)/run.log; \
+	( $(call SIMULATE_HARNESS,$(1)/files.f,$(2),$(4),$(5),$(6),$(1)/run.log) ); status=$$?; \
+	cat $(1)/run.log; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(1)/run.log || ! grep -q '^$(7)' $(1)/run.log; then \
+		echo "FAIL $(2): exit $$status, see $(1)/run.log"; exit 1; fi
+endef
+
+# The same on a bad input, which must fail with the given line in its log. The log is shown indented,
+# so that only the verdict starts a line with PASS or FAIL: $(1) to $(6) as above, $(7) expected line,
+# $(8) target
+define run_harness_fault
+mkdir -p $(1) && printf '%s\n' $(abspath $(3)) > $(1)/files.f && rm -f $(1)/run.log; \
+	( $(call SIMULATE_HARNESS,$(1)/files.f,$(2),$(4),$(5),$(6),$(1)/run.log) ); status=$$?; \
+	sed 's/^/    /' $(1)/run.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL $(8): the bad input passed"; exit 1; fi; \
+	if ! grep -q -F '$(7)' $(1)/run.log; then echo "FAIL $(8): the run failed, but not on the bad input"; exit 1; fi; \
+	echo "PASS $(8): the bad input failed as expected"
+endef
+
+# Unknowns after reset, on the RTL
+XCHECK_FILES = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv
+XCHECK_FAULT := $(SIMS)/xcheck_fault
+
+xcheck: $(RTL_FILES) $(CELL_COPIES)
+	@$(call run_harness,$(SIMS)/xcheck,xcheck_tb,$(XCHECK_FILES),,,,PASS xcheck:)
+
+# Bad input: the register file with the reset of pready removed, so pready is unknown from power-up to
+# the first transfer
+xcheck-fault: $(RTL_FILES) $(CELL_COPIES)
+	@rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)
+	@sed "0,/pready <= 1'b0;/{/pready <= 1'b0;/d}" rtl/control_registers.sv > $(XCHECK_FAULT)/control_registers.sv
+	@test "$$(diff rtl/control_registers.sv $(XCHECK_FAULT)/control_registers.sv | grep -c '^<')" = 1 || \
+		{ echo "FAIL xcheck-fault: no reset of pready to remove"; exit 1; }
+	@$(call run_harness_fault,$(XCHECK_FAULT),xcheck_tb,$(subst rtl/control_registers.sv,$(XCHECK_FAULT)/control_registers.sv,$(XCHECK_FILES)),,,,FAIL xcheck after rst_n and presetn: pready unknown,xcheck-fault)
+
+# Clock phase after sync, on the RTL and on a netlist (the synthesized one unless SYNC_NETLIST names
+# another)
+SYNC_NETLIST ?= $(FLOW)/synth/$(TOP).v
+SYNC_FILES = $(CELL_MODELS) $(MACRO_MODELS) tests/sync_phase/sync_phase_tb.sv
+
+sync-phase: sync-phase-rtl sync-phase-netlist
+
+sync-phase-rtl: $(RTL_FILES) $(CELL_COPIES)
+	@$(call run_harness,$(SIMS)/sync_phase_rtl,sync_phase_tb,$(RTL_FILES) $(SYNC_FILES),,,,PASS sync_phase:)
+
+sync-phase-netlist: $(filter $(FLOW)/synth/$(TOP).v,$(SYNC_NETLIST)) $(CELL_COPIES)
+	@test -s "$(SYNC_NETLIST)" || { echo "FAIL sync-phase-netlist: no netlist $(SYNC_NETLIST)"; exit 1; }
+	@echo "sync-phase-netlist: $(SYNC_NETLIST)"
+	@$(call run_harness,$(SIMS)/sync_phase_netlist,sync_phase_tb,$(SYNC_NETLIST) $(SYNC_FILES),NETLIST,,,PASS sync_phase:)
+
+# Bad input: the RTL judged against a latency of 9
+sync-phase-fault: $(RTL_FILES) $(CELL_COPIES)
+	@$(call run_harness_fault,$(SIMS)/sync_phase_fault,sync_phase_tb,$(RTL_FILES) $(SYNC_FILES),,,+sync_latency=9,FAIL first clk_q rise at t0+8,sync-phase-fault)
+
+# Scan shift on a netlist with the chains stitched: by default the global placement, whose database
+# the netlist is written from
+SCAN_DATABASE ?= $(FLOW)/global_place/global_place.odb
+SCAN_RECORD ?= $(FLOW)/global_place/scan_chains.txt
+SCAN_NETLIST ?= $(SIMS)/scan_shift/global_place/$(TOP).v
+SCAN_FILES = $(CELL_MODELS) $(MACRO_MODELS) tests/scan_shift/scan_shift_tb.sv
+SCAN_RUN := $(SIMS)/scan_shift/run
+SCAN_FAULT := $(SIMS)/scan_shift_fault
+
+$(SIMS)/scan_shift/global_place/$(TOP).v: private LAYOUT_THREADS := 4
+$(SIMS)/scan_shift/global_place/$(TOP).v: $(SCAN_DATABASE) flow/write_netlist.tcl flow/common.tcl
+	@mkdir -p $(dir $@)
+	export FLOW_INPUT=$(abspath $(SCAN_DATABASE)) FLOW_STAGE_DIR=$(abspath $(dir $@)) && \
+		$(call LAYOUT,flow/write_netlist.tcl,$(dir $@))
+
+# The netlist is made here only in its default place; one named otherwise must be there already.
+scan_inputs = $(filter $(SIMS)/scan_shift/global_place/$(TOP).v,$(SCAN_NETLIST)) $(CELL_COPIES)
+
+define check_scan_inputs
+for input in "$(SCAN_NETLIST)" "$(SCAN_RECORD)"; do \
+	test -s "$$input" || { echo "FAIL $(1): no file $$input"; exit 1; }; done
+endef
+
+scan-shift: $(scan_inputs)
+	@$(call check_scan_inputs,scan-shift)
+	@rm -rf $(SCAN_RUN) && mkdir -p $(SCAN_RUN)
+	@echo "scan-shift: $(SCAN_NETLIST), chains recorded in $(SCAN_RECORD)"
+	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
+		--output $(SCAN_RUN)/scan_chains.svh; trace=$$?; \
+	( $(call run_harness,$(SCAN_RUN),scan_shift_tb,$(SCAN_NETLIST) $(SCAN_FILES),,$(SCAN_RUN),,PASS scan_shift:) ); \
+	simulation=$$?; [ $$trace -eq 0 ] && [ $$simulation -eq 0 ]
+
+# Bad input: a copy of the netlist with the scan input of flop 426 of chain 3 left open. The trace and
+# the simulation must both fail on it.
+scan-shift-fault: $(scan_inputs)
+	@$(call check_scan_inputs,scan-shift-fault)
+	@rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
+	@python3 tests/scan_shift/scan_chains.py cut --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
+		--chain 3 --position 426 --output $(SCAN_FAULT)/$(TOP).v
+	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_FAULT)/$(TOP).v --record $(SCAN_RECORD) \
+		--output $(SCAN_FAULT)/scan_chains.svh > $(SCAN_FAULT)/trace.log; status=$$?; sed 's/^/    /' $(SCAN_FAULT)/trace.log; \
+		if [ $$status -eq 0 ]; then echo "FAIL scan-shift-fault: the trace passed the cut chain"; exit 1; fi
+	@$(call run_harness_fault,$(SCAN_FAULT),scan_shift_tb,$(SCAN_FAULT)/$(TOP).v $(SCAN_FILES),,$(SCAN_FAULT),,first flop that lost the pattern: position 426,scan-shift-fault)

@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 TOP := awg_channel
-CONJUGATE_TAPS ?= 2
+CONJUGATE_TAPS ?= 3
 BUILD := build
 FLOW := $(BUILD)/flow
 
@@ -101,3 +101,20 @@ ci-flow: $(FLOW)/global_place/global_place.odb
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/check/shift/check.log)
 
 FORCE:
+
+include scripts/checks.mk
+include tests/tests.mk
+
+# continuous integration: function checks with mutants, the flow through global placement with its
+# checks, the equivalence proof of that netlist, the early sign-off on its DEF and the own simulations
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: ci signoff-function signoff-early
+
+ci: signoff-function ci-flow check-floorplan equiv signoff-early sims
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+signoff-early: $(FLOW)/global_place/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/global_place/global_place.def --out $(BUILD)/signoff/early

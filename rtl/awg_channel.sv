@@ -1,6 +1,6 @@
 // Digby-AWG drive channel
 module awg_channel #(
-  parameter int CONJUGATE_TAPS = 2
+  parameter int CONJUGATE_TAPS = 3
 ) (
   // East: converter
   input  logic        clk_dac,

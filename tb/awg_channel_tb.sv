@@ -4,7 +4,7 @@
 module awg_channel_tb;
 
   // values that the RTL sets
-  localparam int CONJUGATE_TAPS = 2;
+  localparam int CONJUGATE_TAPS = 3;
   localparam int TRIGGER_LATENCY = 60;
 
   localparam int SYNC_LATENCY = 8;

@@ -48,6 +48,37 @@ define EQUIVALENCE
 cd $(1) && eqcheck --config $(2)
 endef
 
+# Equivalence setup: the SS libraries that synthesis reads, every clock port, and scan held off. The
+# scan outputs leave the reference, since the RTL ties them low and the layout stitches the chains to them.
+EQUIVALENCE_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(EQUIVALENCE_KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(EQUIVALENCE_KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(EQUIVALENCE_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(foreach macro,fakeram_256x64 fakeram_32x46 fakeregfile_64x64,$(EQUIVALENCE_KIT_LIB)/$(macro).lib)
+EQUIVALENCE_CLOCKS := clk_dac pclk scan_clk
+EQUIVALENCE_CONSTANTS := scan_en=0
+EQUIVALENCE_REMOVED_PORTS := scan_out
+EQUIVALENCE_THREADS := 8
+EQUIVALENCE_BUDGET_S := 300
+
+# $(1) reference file, $(2) RTL files, $(3) top parameters
+define EQUIVALENCE_REFERENCE
+gatesyn ref --top $(TOP) $(addprefix -G ,$(3)) $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) \
+	$(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) --findings $(basename $(1)).findings \
+	-o $(1) $(2) > $(basename $(1)).log 2>&1
+endef
+
+# $(1) working folder, taken by its real path, $(2) reference, $(3) netlist, $(4) stages folder of
+# synthesis, $(5) scope of a changed gate for the failing run, or empty
+define EQUIVALENCE_JOB
+python3 tools/eqcheck_job.py --folder $(1) --top $(TOP) --reference $(2) --netlist $(3) --stages $(4) \
+	--liberty $(EQUIVALENCE_LIBRARIES) --clock $(EQUIVALENCE_CLOCKS) --constant $(EQUIVALENCE_CONSTANTS) \
+	--threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S) $(if $(5),--fault $(5))
+endef
+
+# eqcheck ends 0 for a proof, 1 for a difference, 2 for no answer and 3 to 5 for a refused or failed run.
+EQUIVALENCE_DIFFERENCE_EXIT := 1
+
 # The project's own simulations, four-state and without timing, on four threads: $(1) file list,
 # $(2) top, $(3) defines, $(4) include folders, $(5) plusargs, $(6) log
 define SIMULATE_HARNESS

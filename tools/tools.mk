@@ -71,7 +71,7 @@ endef
 # $(1) working folder, taken by its real path, $(2) reference, $(3) netlist, $(4) stages folder of
 # synthesis, $(5) scope of a changed gate for the failing run, or empty
 define EQUIVALENCE_JOB
-python3 tools/eqcheck_job.py --folder $(1) --top $(TOP) --reference $(2) --netlist $(3) --stages $(4) \
+python3 tools/equivalence_job.py --folder $(1) --top $(TOP) --reference $(2) --netlist $(3) --stages $(4) \
 	--liberty $(EQUIVALENCE_LIBRARIES) --clock $(EQUIVALENCE_CLOCKS) --constant $(EQUIVALENCE_CONSTANTS) \
 	--threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S) $(if $(5),--fault $(5))
 endef

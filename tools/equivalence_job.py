@@ -23,7 +23,7 @@ def change_one_gate(netlist, scope):
     pattern = re.compile(r"^(\s*)XOR2(x\w+_ASAP7_75t_[A-Z]+)\s+(\\" + re.escape(scope) + r"/\S+)", re.M)
     match = pattern.search(text)
     if match is None:
-        sys.exit(f"eqcheck_job: no XOR2 cell under {scope} in {netlist}")
+        sys.exit(f"equivalence_job: no XOR2 cell under {scope} in {netlist}")
     indent, flavour, instance = match.groups()
     text = text[:match.start()] + f"{indent}XNOR2{flavour} {instance}" + text[match.end():]
     with open(netlist, "w") as handle:
@@ -56,9 +56,9 @@ def main():
     boxes = arguments.reference + ".boxes"
     for path in (arguments.reference, boxes, arguments.netlist):
         if not os.path.isfile(path):
-            sys.exit(f"eqcheck_job: missing {path}")
+            sys.exit(f"equivalence_job: missing {path}")
     if not os.path.isfile(os.path.join(arguments.stages, "hints.lec")):
-        sys.exit(f"eqcheck_job: no hints.lec in {arguments.stages}")
+        sys.exit(f"equivalence_job: no hints.lec in {arguments.stages}")
 
     shutil.copyfile(real(arguments.reference), os.path.join(inputs, "reference.v"))
     shutil.copyfile(real(boxes), os.path.join(inputs, "reference.v.boxes"))
@@ -69,19 +69,19 @@ def main():
         change = change_one_gate(os.path.join(inputs, "netlist.v"), arguments.fault)
         with open(os.path.join(folder, "fault.txt"), "w") as handle:
             handle.write(change + "\n")
-        print(f"eqcheck_job: changed {change}")
+        print(f"equivalence_job: changed {change}")
 
     libraries = []
     for path in arguments.liberty:
         if not os.path.isfile(path):
-            sys.exit(f"eqcheck_job: missing library {path}")
+            sys.exit(f"equivalence_job: missing library {path}")
         libraries.append(real(path))
 
     constants = []
     for item in arguments.constant:
         name, _, value = item.partition("=")
         if value not in ("0", "1"):
-            sys.exit(f"eqcheck_job: constant {item} is not NAME=0 or NAME=1")
+            sys.exit(f"equivalence_job: constant {item} is not NAME=0 or NAME=1")
         constants.append(f"{name}: {value}")
 
     # Registers are free under mode replace: every power-up of the netlist must act as one of the RTL.

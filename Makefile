@@ -14,16 +14,20 @@ endif
 
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
+MACRO_MASTERS := fakeram_256x64 fakeram_32x46 fakeregfile_64x64
 
-.PHONY: synth floorplan global_place place cts ci-flow picture FORCE
+.PHONY: synth floorplan global_place place cts route final gds ci-flow picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW)/synth/$(TOP).v $(FLOW)/synth/cells_by_unit.txt
 floorplan: $(FLOW)/floorplan/floorplan.odb
 global_place: $(FLOW)/global_place/global_place.odb
 place: $(FLOW)/place/place.odb
-cts: $(FLOW)/cts/cts.odb
-picture: $(FLOW)/cts/cts.png
+cts: $(FLOW)/cts/cts.odb $(FLOW)/cts/figures.txt
+route: $(FLOW)/route/route.odb $(FLOW)/route/figures.txt
+final: $(FLOW)/final/final.odb $(FLOW)/final/figures.txt
+gds: $(FLOW)/final/$(TOP).gds
+picture: $(FLOW)/cts/cts.png $(FLOW)/final/final.png
 
 # A stage reruns when the content of its inputs changes: its stamp holds their hashes and is rewritten
 # only when these differ.
@@ -36,6 +40,29 @@ endef
 # Environment of a layout stage: $(1) stage, $(2) input database, $(3) constraints
 stage_environment = FLOW_STAGE_DIR=$(abspath $(FLOW)/$(1)) FLOW_INPUT=$(abspath $(2)) \
 	FLOW_NETLIST=$(abspath $(FLOW)/synth/$(TOP).v) FLOW_SDC=$(abspath $(3))
+
+# From the clock tree on, repair loads SS and FF and ends with hold in shift mode.
+repair_environment = FLOW_CORNERS="ss ff" FLOW_SHIFT_SDC=$(abspath $(SDC_SHIFT))
+
+# Figures of a stage in one mode at one corner: $(1) stage, $(2) mode, $(3) corner, $(4) parasitics
+define stage_report
+@mkdir -p $(FLOW)/$(1)/$(2)_$(3)
+export $(call stage_environment,$(1)/$(2)_$(3),$(FLOW)/$(1)/$(1).odb,constraints/$(TOP)_$(2).sdc) FLOW_CORNERS=$(3) \
+	FLOW_PARASITICS=$(4) FLOW_REPORT=$(abspath $(FLOW)/$(1)/$(2)_$(3)/report.txt) && \
+	$(call LAYOUT,flow/report.tcl,$(FLOW)/$(1)/$(2)_$(3))
+$(call LAYOUT_LOG_CHECK,$(FLOW)/$(1)/$(2)_$(3)/report.log)
+endef
+
+# Both modes at SS and FF, and functional mode at TT for the clock slew, gathered in figures.txt: $(1) stage, $(2) parasitics
+define stage_reports
+$(call stage_report,$(1),func,ss,$(2))
+$(call stage_report,$(1),func,tt,$(2))
+$(call stage_report,$(1),func,ff,$(2))
+$(call stage_report,$(1),shift,ss,$(2))
+$(call stage_report,$(1),shift,ff,$(2))
+@for report in func_ss func_tt func_ff shift_ss shift_ff; do echo "# $$report"; cat $(FLOW)/$(1)/$$report/report.txt; done \
+	> $(FLOW)/$(1)/figures.txt
+endef
 
 # synthesis
 $(FLOW)/synth/inputs.sha256: FORCE
@@ -63,7 +90,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan/inputs.sha256
 
 $(FLOW)/global_place/inputs.sha256: FORCE | $(FLOW)/floorplan/floorplan.odb
 	$(call content_stamp,$(FLOW)/floorplan/floorplan.odb $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl \
-		global_place.tcl scan_stitch.tcl report_stage.tcl))
+		global_place.tcl scan_stitch.tcl port_buffers.tcl report_stage.tcl))
 
 $(FLOW)/global_place/global_place.odb: $(FLOW)/global_place/inputs.sha256
 	export $(call stage_environment,global_place,$(FLOW)/floorplan/floorplan.odb,$(SDC_FUNC)) && \
@@ -80,16 +107,65 @@ $(FLOW)/place/place.odb: $(FLOW)/place/inputs.sha256
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/place/place.log)
 
 $(FLOW)/cts/inputs.sha256: FORCE | $(FLOW)/place/place.odb
-	$(call content_stamp,$(FLOW)/place/place.odb $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl cts.tcl \
-		report_stage.tcl))
+	$(call content_stamp,$(FLOW)/place/place.odb $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(addprefix flow/,common.tcl \
+		cts.tcl clock_figures.tcl))
 
 $(FLOW)/cts/cts.odb: $(FLOW)/cts/inputs.sha256
-	export $(call stage_environment,cts,$(FLOW)/place/place.odb,$(SDC_FUNC)) && \
+	export $(call stage_environment,cts,$(FLOW)/place/place.odb,$(SDC_FUNC)) $(repair_environment) && \
 		$(call LAYOUT,flow/cts.tcl,$(FLOW)/cts)
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/cts/cts.log)
 
+$(FLOW)/route/inputs.sha256: FORCE | $(FLOW)/cts/cts.odb
+	$(call content_stamp,$(FLOW)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(addprefix flow/,common.tcl \
+		route.tcl))
+
+$(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha256
+	export $(call stage_environment,route,$(FLOW)/cts/cts.odb,$(SDC_FUNC)) $(repair_environment) && \
+		$(call LAYOUT,flow/route.tcl,$(FLOW)/route)
+	$(call LAYOUT_LOG_CHECK,$(FLOW)/route/route.log)
+
+# The final database, DEF, netlist and SPEF
+$(FLOW)/final/inputs.sha256: FORCE | $(FLOW)/route/route.odb
+	$(call content_stamp,$(FLOW)/route/route.odb $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl final.tcl))
+
+$(FLOW)/final/final.odb: $(FLOW)/final/inputs.sha256
+	export $(call stage_environment,final,$(FLOW)/route/route.odb,$(SDC_FUNC)) && \
+		$(call LAYOUT,flow/final.tcl,$(FLOW)/final)
+	$(call LAYOUT_LOG_CHECK,$(FLOW)/final/final.log)
+
+# stage figures, each from its own database
+report_inputs = $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(addprefix flow/,common.tcl report.tcl clock_figures.tcl)
+
+$(FLOW)/cts/figures.sha256: FORCE | $(FLOW)/cts/cts.odb
+	$(call content_stamp,$(FLOW)/cts/cts.odb $(report_inputs))
+
+$(FLOW)/cts/figures.txt: $(FLOW)/cts/figures.sha256
+	$(call stage_reports,cts,placement)
+
+$(FLOW)/route/figures.sha256: FORCE | $(FLOW)/route/route.odb
+	$(call content_stamp,$(FLOW)/route/route.odb $(report_inputs))
+
+$(FLOW)/route/figures.txt: $(FLOW)/route/figures.sha256
+	$(call stage_reports,route,extracted)
+
+$(FLOW)/final/figures.sha256: FORCE | $(FLOW)/final/final.odb
+	$(call content_stamp,$(FLOW)/final/final.odb $(report_inputs))
+
+$(FLOW)/final/figures.txt: $(FLOW)/final/figures.sha256
+	$(call stage_reports,final,extracted)
+
+# GDS: the kit's cell layouts merged into the final DEF
+$(FLOW)/final/gds.sha256: FORCE | $(FLOW)/final/final.odb
+	$(call content_stamp,$(FLOW)/final/final.def flow/merge_gds.py tools/tools.mk)
+
+$(FLOW)/final/$(TOP).gds: $(FLOW)/final/gds.sha256
+	$(call MERGE_GDS,$(FLOW)/final/final.def,$@,$(MACRO_MASTERS))
+
 $(FLOW)/cts/cts.png: $(FLOW)/cts/cts.odb flow/picture.tcl
 	$(call PICTURE,$(FLOW)/cts/cts.def,$@)
+
+$(FLOW)/final/final.png: $(FLOW)/final/final.odb flow/picture.tcl
+	$(call PICTURE,$(FLOW)/final/final.def,$@)
 
 # CI: through global placement with the chains stitched, then both modes' constraints and the supplies
 # checked on that database
@@ -99,6 +175,37 @@ ci-flow: $(FLOW)/global_place/global_place.odb
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/check/func/check.log)
 	export $(call stage_environment,check/shift,$<,$(SDC_SHIFT)) && $(call LAYOUT,flow/check.tcl,$(FLOW)/check/shift)
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/check/shift/check.log)
+
+# Equivalence of the placed netlist, chains stitched, with the RTL. Each run works in a real folder under
+# build/equiv, with its inputs copied one folder below it.
+EQUIV := $(BUILD)/equiv
+EQUIV_REFERENCE := $(EQUIV)/reference/$(TOP).v
+EQUIV_NETLIST := $(EQUIV)/netlist/$(TOP)_functional.v
+
+.PHONY: equiv equiv-fault
+
+$(EQUIV_NETLIST): $(FLOW)/global_place/global_place.odb flow/write_netlist.tcl flow/common.tcl
+	@mkdir -p $(dir $@)
+	export FLOW_STAGE_DIR=$(abspath $(dir $@)) FLOW_INPUT=$(abspath $<) && \
+		$(call LAYOUT,flow/write_netlist.tcl,$(dir $@))
+
+$(EQUIV)/reference/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) tools/tools.mk,$(CONJUGATE_TAPS))
+
+$(EQUIV_REFERENCE): $(EQUIV)/reference/inputs.sha256
+	$(call EQUIVALENCE_REFERENCE,$@,$(RTL_FILES),CONJUGATE_TAPS=$(CONJUGATE_TAPS))
+
+equiv: $(EQUIV_REFERENCE) $(EQUIV_NETLIST) tools/equivalence_job.py
+	$(call EQUIVALENCE_JOB,$(EQUIV)/proof,$(EQUIV_REFERENCE),$(EQUIV_NETLIST),$(FLOW)/synth/stages)
+	( $(call EQUIVALENCE,$$(realpath $(EQUIV)/proof),job.yaml) )
+
+# The same job on a copy of the netlist with one gate of the sequencer changed must end in a difference.
+equiv-fault: equiv
+	$(call EQUIVALENCE_JOB,$(EQUIV)/fault,$(EQUIV_REFERENCE),$(EQUIV_NETLIST),$(FLOW)/synth/stages,u_sequencer)
+	@( $(call EQUIVALENCE,$$(realpath $(EQUIV)/fault),job.yaml) ); status=$$?; \
+		if [ $$status -ne $(EQUIVALENCE_DIFFERENCE_EXIT) ]; then \
+		echo "equiv-fault: the changed netlist ended with exit $$status, not with a difference"; exit 1; fi; \
+		echo "equiv-fault: the changed gate was found"
 
 FORCE:
 

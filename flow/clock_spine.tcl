@@ -15,6 +15,20 @@ foreach inst [$block getInsts] {
         lappend spine $inst
     }
 }
+
+# The inverter between a divider flop and its mux (the flop has only QN) is a clock cell too, sized
+# up so that it adds as little as it can to clk_h and clk_q.
+set inverter_master [$db findMaster INVx3_ASAP7_75t_SL]
+foreach inst $spine {
+    if {![regexp {^AO22} [[$inst getMaster] getName]]} continue
+    foreach iterm [[[$inst findITerm A1] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^INV} [[$driver getMaster] getName]]} {
+            $driver swapMaster $inverter_master
+            lappend spine $driver
+        }
+    }
+}
 if {[llength $spine] < 6} {
     error "clock spine: found only [llength $spine] cells"
 }

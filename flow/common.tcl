@@ -17,19 +17,30 @@ proc read_kit {} {
     read_libraries
 }
 
-# SS only: the layout stages judge setup, and hold is left to the routed runs.
+# The corners of a session come from FLOW_CORNERS (ss, ff or both), SS alone by default. Setup is judged
+# at SS, hold at SS and FF.
 proc read_libraries {} {
     global platform macro_masters
+    set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss"}]
     set lib_dir $platform/lib/NLDM
-    foreach vt {LVT RVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach master $macro_masters {
-        read_liberty $lib_dir/$master.lib
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set kit_corner [string toupper $corner]
+        foreach vt {LVT RVT SLVT} {
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+        }
+
+        # The macros have a typical view alone, which serves both corners under the SDC's derate.
+        foreach master $macro_masters {
+            read_liberty {*}$scene $lib_dir/$master.lib
+        }
     }
 }
 
@@ -55,6 +66,34 @@ proc read_stage {db} {
     set_wire_values
     set_layers
     set_layout_dont_use
+}
+
+# Repair with both corners loaded: setup at SS, hold at SS and FF, then hold in shift mode, whose
+# trees start at the muxes together. Setup repair takes RVT and LVT cells first and SLVT cells only
+# where paths still fail, and hold repair never takes them. The hold margin covers the step from
+# estimated to extracted wires. Shift mode replaces the functional constraints for the rest of the
+# session.
+proc repair_both_modes {} {
+    set_dont_use {*_ASAP7_75t_SL}
+    repair_timing -setup -setup_margin 10
+    if {[worst_slack -max] < 10} {
+        unset_dont_use {*_ASAP7_75t_SL}
+        set_layout_dont_use
+        repair_timing -setup -setup_margin 10
+        set_dont_use {*_ASAP7_75t_SL}
+    }
+    repair_timing -hold -hold_margin 15
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    repair_timing -hold -hold_margin 15
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_layout_dont_use
+}
+
+# Supply pins of the cells that a step added join the grid.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
 }
 
 proc write_stage {name} {

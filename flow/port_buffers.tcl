@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-foreach port {clk_dac pclk scan_clk test_mode scan_en} {
+if {![info exists unbuffered_ports]} {
+    set unbuffered_ports {clk_dac pclk scan_clk test_mode scan_en}
+}
+foreach port $unbuffered_ports {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
@@ -17,4 +20,16 @@ foreach port {clk_dac pclk scan_clk test_mode scan_en} {
     set y [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]
     insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -location [list $x $y] \
         -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Setup repair takes a port buffer out again where that gains slack, and sign-off wants a buffer at
+# every port that switches, so a buffer that alone loads or drives a port is kept as it is.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
 }

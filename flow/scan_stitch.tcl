@@ -1,6 +1,7 @@
-# Scan chains stitched by location. The die is cut into one band of rows per chain, with equal flop
-# counts. A chain runs east along the upper half of its band and back west along the lower half, so both
-# ends come out at the west edge, where the scan pins are. Falling-edge flops go last in their chain.
+# Scan chains stitched by location. The die is cut into one band of rows per chain, with flop counts
+# equal to one flop. A chain runs east along the upper half of its band and back west along the lower
+# half, so both ends come out at the west edge, where the scan pins are. Falling-edge flops go last in
+# their chain.
 
 set block [ord::get_db_block]
 
@@ -16,11 +17,11 @@ foreach inst [$block getInsts] {
     }
 }
 set flops [lsort -integer -decreasing -index 2 $flops]
-set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
 
 set record [open $::env(FLOW_STAGE_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set first [expr {$chain * [llength $flops] / $chain_count}]
+    set band [lrange $flops $first [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]]
     set half [expr {[llength $band] / 2}]
     set outward [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]

@@ -80,7 +80,6 @@ module apb_bridge (
   // Converter reset as seen from pclk. rst_n clears this chain at once, so an
   // access that starts in reset is refused; the clk_q reset and the divider's
   // ready flag, each synchronized, tell when the converter side is back.
-  logic [1:0] reset_chain;
   logic       converter_running_p;
   logic       q_released_p;
   logic       clocks_ready_p;
@@ -89,15 +88,11 @@ module apb_bridge (
   logic       busy_p;
   logic       walk_error_p;
 
-  always_ff @(posedge pclk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_chain <= '0;
-    end else begin
-      reset_chain <= {reset_chain[0], 1'b1};
-    end
-  end
-
-  assign converter_running_p = reset_chain[1];
+  release_synchronizer u_converter_release (
+    .clk      (pclk),
+    .rst_n    (rst_n),
+    .released (converter_running_p)
+  );
 
   synchronizer #(.WIDTH(5)) u_status_sync (
     .clk   (pclk),

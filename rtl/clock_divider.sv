@@ -53,21 +53,19 @@ module clock_divider (
   end
 
   // rst_n release, retimed to the port clock
-  logic [1:0] release_chain;
+  logic       released;
   logic       release_seen;
   logic       release_last;
   logic       restart;
 
-  always_ff @(posedge clk_dac_in or negedge rst_n) begin
-    if (!rst_n) begin
-      release_chain <= '0;
-    end else begin
-      release_chain <= {release_chain[0], 1'b1};
-    end
-  end
+  release_synchronizer u_release (
+    .clk      (clk_dac_in),
+    .rst_n    (rst_n),
+    .released (released)
+  );
 
   always_ff @(posedge clk_dac_in) begin
-    release_seen <= release_chain[1];
+    release_seen <= released;
     release_last <= release_seen;
   end
 

@@ -468,7 +468,14 @@ module sequencer (
   //--------------------------------------------------------------------------
   // Status
 
-  assign busy = entry_valid | fetch_active | (queue_count != 3'd0) | read1_valid | read2_valid
-              | playing | stage1_valid | stage2_valid | seq_valid;
+  // Registered, since it crosses to pclk through a synchronizer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= entry_valid | fetch_active | (queue_count != 3'd0) | read1_valid | read2_valid
+            | playing | stage1_valid | stage2_valid | seq_valid;
+    end
+  end
 
 endmodule

@@ -4,7 +4,8 @@ related_clocks = [["clk_dac", "clk_h", "clk_q"]]
 
 [files]
 synth = "build/flow/synth/awg_channel.v"
-def = "build/flow/global_place/global_place.def"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/awg_channel.gds"
 
 [[mode]]
 name = "func"
@@ -34,3 +35,30 @@ reason = "the scan chains are stitched by location after the first global placem
 
 [power]
 workload = "test=workload"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asynchronous: it clears the converter domains' reset synchronizers, the divider's release chain and the bridge's copy of the converter reset, and each is released on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "presetn is asynchronous: it clears the pclk reset synchronizer, released on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_q.retime[1]"]
+reason = "the clk_q domain reset reaches pclk only as a status bit through a two-flop synchronizer"
+
+# bridge and static load handshakes, status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.access_ack", "u_apb_bridge.access_request", "u_apb_bridge.configured", "u_apb_bridge.load_ack", "u_apb_bridge.load_request", "u_clock_divider.clocks_ready", "u_sequencer.walk_error", "u_sequencer.busy"]
+reason = "four-phase request and acknowledge of memory accesses and of the static load, and single status bits, each a register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_result", "u_apb_bridge.access_result_error", "u_apb_bridge.access_word", "u_apb_bridge.access_data", "u_apb_bridge.access_write", "u_apb_bridge.access_target", "u_apb_bridge.access_index", "u_apb_bridge.snapshot"]
+reason = "address, data and the static snapshot are held while the request that qualifies them crosses, and read data and its error while the acknowledge crosses back"

@@ -19,6 +19,7 @@
   "rtl/iq_corrector.sv",
   "rtl/marker_delay.sv",
   "rtl/nco.sv",
+  "rtl/release_synchronizer.sv",
   "rtl/reset_synchronizer.sv",
   "rtl/sequencer.sv",
   "rtl/sideband_correlator.sv",

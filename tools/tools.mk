@@ -85,3 +85,16 @@ define SIMULATE_HARNESS
 poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify \
 	$(addprefix +define+,$(3)) $(addprefix +incdir+,$(4)) $(5) > $(6) 2>&1
 endef
+
+# $(1) script, $(2) folder; OpenROAD itself reads back the views that the layout tool wrote, as the flow of
+# the top will
+define OPENROAD_CHECK
+cd $(2) && openroad -threads $(LAYOUT_THREADS) -no_splash -exit -log $(basename $(notdir $(1))).log \
+	$(abspath $(1)) > /dev/null
+endef
+
+# $(1) GDS, $(2) picture, $(3) macro masters, $(4) log; KLayout draws the picture from the GDS
+define LAYOUT_PICTURE
+klayout -zz -rd gds_file=$(abspath $(1)) -rd png_file=$(abspath $(2)) -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	-rd macros="$(3)" -r $(abspath flow/layout_picture.py) > $(4) 2>&1
+endef

@@ -225,3 +225,109 @@ signoff-function:
 
 signoff-early: $(FLOW)/global_place/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/global_place/global_place.def --out $(BUILD)/signoff/early
+
+# Hand-off views for the top: GDS, abstract, a timing view for each mode and corner, netlist, SPEF and
+# constraints, then the views read back and checked in a fresh session
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(notdir $(SDC_FUNC) $(SDC_SHIFT))) \
+	$(HANDOFF_LIBERTY)
+handoff_inputs := $(FLOW)/final/final.odb flow/common.tcl flow/handoff.tcl tools/tools.mk
+
+.PHONY: handoff
+
+handoff: $(HANDOFF)/check.txt $(HANDOFF)/sha256.txt
+
+$(HANDOFF)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef: $(HANDOFF)/%: $(FLOW)/final/final.odb
+	@mkdir -p $(dir $@)
+	cp $(FLOW)/final/$* $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef: $(handoff_inputs)
+	@mkdir -p $(HANDOFF_WORK)/abstract
+	export HANDOFF_STEP=abstract FLOW_INPUT=$(abspath $<) HANDOFF_LEF=$(abspath $@) \
+		HANDOFF_RECORD=$(abspath $(HANDOFF_WORK)/abstract/ports.txt) && \
+		$(call LAYOUT,flow/handoff.tcl,$(HANDOFF_WORK)/abstract)
+
+# Each timing view is written in a session with its one corner loaded, since the divided clocks'
+# latency mixes corners in a session that holds several.
+$(HANDOFF)/$(TOP)_%.lib: $(handoff_inputs) $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(HANDOFF_WORK)/$*
+	export HANDOFF_STEP=timing FLOW_INPUT=$(abspath $<) FLOW_SPEF=$(abspath $(FLOW)/final/$(TOP).spef) \
+		FLOW_SDC=$(abspath constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc) FLOW_CORNERS=$(lastword $(subst _, ,$*)) \
+		HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_LIBERTY=$(abspath $@) && \
+		$(call LAYOUT,flow/handoff.tcl,$(HANDOFF_WORK)/$*)
+	$(call LAYOUT_LOG_CHECK,$(HANDOFF_WORK)/$*/handoff.log)
+
+# The abstract and the views of each mode, read back: pins, size and obstructions against the layout,
+# an arc for every port, and a smaller clock-to-output at FF than at SS
+$(HANDOFF)/check.txt: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) flow/handoff.tcl
+	@rm -f $@
+	@status=0; for mode in $(HANDOFF_MODES); do \
+		mkdir -p $(HANDOFF_WORK)/check_$$mode && rm -f $(HANDOFF_WORK)/check_$$mode/result.txt; \
+		( export HANDOFF_STEP=check HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) \
+			HANDOFF_LEF=$(abspath $(HANDOFF)/$(TOP).lef) HANDOFF_RECORD=$(abspath $(HANDOFF_WORK)/abstract/ports.txt) \
+			HANDOFF_RESULT=$(abspath $(HANDOFF_WORK))/check_$$mode/result.txt && \
+			$(call OPENROAD_CHECK,flow/handoff.tcl,$(HANDOFF_WORK)/check_$$mode) ) || status=1; \
+		if [ -s $(HANDOFF_WORK)/check_$$mode/result.txt ]; then sed "s/^\(PASS\|FAIL\) /\1 $$mode /" \
+			$(HANDOFF_WORK)/check_$$mode/result.txt; \
+		else echo "FAIL $$mode no result, see $(HANDOFF_WORK)/check_$$mode/handoff.log"; status=1; fi; \
+	done > $@.new; cat $@.new; [ $$status -eq 0 ] && ! grep -q '^FAIL' $@.new && mv $@.new $@
+
+$(HANDOFF)/sha256.txt: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $^) > $(notdir $@)
+
+# The README's picture of the layout, drawn from the GDS with the supply grid left out
+.PHONY: layout-picture
+
+layout-picture: doc/layout.png
+
+doc/layout.png: $(FLOW)/final/$(TOP).gds flow/layout_picture.py
+	@mkdir -p $(BUILD)
+	$(call LAYOUT_PICTURE,$<,$@,$(MACRO_MASTERS),$(BUILD)/layout_picture.log)
+	@cat $(BUILD)/layout_picture.log
+
+# Full sign-off: every result rebuilt (synthesis through GDS and the hand-off views), the sign-off command,
+# then the own checks on the final database, its SPEF and its netlist. The floorplan check keeps its
+# placed database, since fillers fill the final rows. Each step runs whatever the steps before it gave,
+# and the target fails at the end if one did.
+SIGNOFF_RECORD := $(BUILD)/signoff/full_steps.txt
+final_checks := CLOCK_DATABASE=$(FLOW)/final/final.odb CLOCK_SPEF=$(FLOW)/final/$(TOP).spef \
+	CELL_DATABASE=$(FLOW)/final/final.odb
+final_sims := SYNC_NETLIST=$(FLOW)/final/$(TOP).v SCAN_NETLIST=$(FLOW)/final/$(TOP).v
+
+# The command ends with 0 on OPEN and PARTIAL too, so only its closing line SIGNOFF PASS passes.
+signoff_full = signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log && \
+	tail -n 1 $(BUILD)/signoff/full.log | grep -q '^SIGNOFF PASS'
+
+# Runs a step and records its verdict: $(1) name, $(2) command. Once the layout has failed to build, the
+# steps after it are recorded as failed without running, so that none of them judges an older layout.
+define signoff_step
+echo "=== $(1)"; \
+if grep -q '^FAIL layout' $(SIGNOFF_RECORD); then echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
+elif $(2); then echo "PASS $(1)" >> $(SIGNOFF_RECORD); else echo "FAIL $(1)" >> $(SIGNOFF_RECORD); fi
+endef
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p $(BUILD)/signoff && : > $(SIGNOFF_RECORD)
+	@$(call signoff_step,layout,$(MAKE) synth cts route final gds)
+	@$(call signoff_step,handoff,$(MAKE) handoff)
+	@$(call signoff_step,signoff,$(signoff_full))
+	@$(call signoff_step,check-floorplan,$(MAKE) check-floorplan)
+	@$(call signoff_step,measure-clocks,$(MAKE) measure-clocks $(final_checks))
+	@$(call signoff_step,measure-cells,$(MAKE) measure-cells $(final_checks))
+	@$(call signoff_step,crossing-report,$(MAKE) crossing-report $(final_checks))
+	@$(call signoff_step,sims,$(MAKE) -k sims $(final_sims))
+	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

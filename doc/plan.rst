@@ -261,7 +261,43 @@ own 3% as the limit states; the top's share is the top's budget.
 Sizing
 ------
 
-``CONJUGATE_TAPS`` (1 to 3) moves the size most, about 5,000 instances a tap.
-The first synthesis counts the cells by unit, and ``CONJUGATE_TAPS`` is set
-within its range to come nearest 50,000 instances. Nothing is padded or cut;
-if the count is still far off, the planned size here is corrected.
+``CONJUGATE_TAPS`` (1 to 3) moves the size most. The first synthesis counted
+32,162 cells at one tap, 35,614 at two and 39,848 at three, macros included,
+against the 50,000 first planned: the interpolators and the mixer came out far
+smaller than their estimates. Three taps come nearest, so ``CONJUGATE_TAPS`` is
+3 and the planned size is corrected to about 40,000 instances at synthesis and
+about 45,000 once the tree, repair, taps and fill are in. Nothing is padded or
+cut. With three taps the taps are 16 bits, the coefficient bus 96 bits and a
+calibration entry uses 124 of its 128 bits. ``runs/first-synthesis.rst`` has
+the counts by unit.
+
+The outline follows from that count. Standard cells, taps and macros take
+12,000 um2 after the scan swap, so 56% gives a core of 165.3 x 127.2 um and a
+die of 171.2 x 132.3 um (22,647 um2), 1.3:1 with the long side east-west.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - clk_dac cycles
+     - Made of
+   * - Trigger taken on clk_q to first output sample
+     - 60
+     - 7 clk_q cycles of walk and fetch, 8 of datapath
+   * - Sequencer output register to output group
+     - 32
+     - ``OUT_DELAY_Q`` = 8 clk_q cycles, aligned to phase 0
+   * - Window's last monitor sample to first output with the step
+     - 17
+     - dump at +4, capture on clk_q at +5, step, working set at +9, and the
+       corrector's 8 cycles from the working set to the pin
+   * - ``sync`` edge to clk_q rising edge
+     - 8
+     - port register, two pipeline stages, the hold decision and the divider
+
+The loop latency of 17 clk_dac cycles is 4.25 clk_q cycles, against the
+specification's 6.

@@ -136,3 +136,21 @@ proc check_macros {} {
         lappend placed $inst
     }
 }
+
+# A driver that the SPEF leaves out passes only where its net has no load (unused adder carries and
+# read data bits), since a loaded net would be timed without its wire.
+proc check_annotation {spef} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set unloaded 0
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ni {"" NULL} && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                || [llength [get_ports -quiet -of_objects $net]])} {
+            error "$spef has no parasitics for the loaded net of $name"
+        }
+        incr unloaded
+    }
+    return $unloaded
+}

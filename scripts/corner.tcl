@@ -1,6 +1,8 @@
 # Reads a database for timing at one corner: the kit's cells of that corner, the macros, the mode's
 # constraints with the tree built, and parasitics from SPEF or from the placement
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+
 proc read_corner {corner database sdc spef} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     set lib_dir $platform/lib/NLDM
@@ -27,13 +29,7 @@ proc read_corner {corner database sdc spef} {
 
     if {$spef ne ""} {
         read_spef $spef
-        # A net that the SPEF leaves out would be timed without wire, so every driver must be annotated.
-        with_output_to_variable annotation { report_parasitic_annotation }
-        foreach line [split $annotation \n] {
-            if {[regexp {Found ([0-9]+) .*unannotated} $line -> count] && $count > 0} {
-                error "$spef: [string trim $line]"
-            }
-        }
+        check_annotation $spef
     } else {
         # Wire values as the layout stages take them, with the clock nets on M5
         source $platform/setRC.tcl

@@ -83,8 +83,16 @@ module awg_channel #(
 
   // The converter domains leave reset only once the divider has restarted
   // and clk_h and clk_q have clocked their reset in, so no domain is
-  // released while the one it samples still holds old state.
-  assign converter_reset_n = rst_n & clocks_ready;
+  // released while the one it samples still holds old state. The flag is
+  // retimed onto the clk_dac tree first: the divider's own flops sit ahead of
+  // the tree, too early against the clk_h and clk_q synchronizers.
+  logic clocks_ready_tree;
+
+  always_ff @(posedge dac_clk) begin
+    clocks_ready_tree <= clocks_ready;
+  end
+
+  assign converter_reset_n = rst_n & clocks_ready_tree;
 
   reset_synchronizer u_reset_dac (
     .clk       (dac_clk),
@@ -226,7 +234,7 @@ module awg_channel #(
     .status              (status),
     .clk_q               (clk_q),
     .rst_q_n             (rst_q_n),
-    .clocks_ready        (clocks_ready),
+    .clocks_ready        (clocks_ready_tree),
     .cfg_ftw_base        (cfg_ftw_base),
     .cfg_ftw_step        (cfg_ftw_step),
     .cfg_image_base      (cfg_image_base),

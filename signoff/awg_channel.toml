@@ -55,7 +55,7 @@ reason = "the clk_q domain reset reaches pclk only as a status bit through a two
 # bridge and static load handshakes, status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.access_ack", "u_apb_bridge.access_request", "u_apb_bridge.configured", "u_apb_bridge.load_ack", "u_apb_bridge.load_request", "u_clock_divider.clocks_ready", "u_sequencer.walk_error", "u_sequencer.busy"]
+from = ["u_apb_bridge.access_ack", "u_apb_bridge.access_request", "u_apb_bridge.configured", "u_apb_bridge.load_ack", "u_apb_bridge.load_request", "clocks_ready_tree", "u_sequencer.walk_error", "u_sequencer.busy"]
 reason = "four-phase request and acknowledge of memory accesses and of the static load, and single status bits, each a register into a two-flop synchronizer"
 
 [[crossing]]

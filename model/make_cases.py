@@ -236,17 +236,21 @@ def segments(taps):
                                                 bin=rng.choice(bins), phase=rng.randrange(1 << 15))
     for bin_number in bins:
         entry = random_entry(rng, taps, 9000, (500, 2000), rng.randrange(16))
+        # the long segment's bin steps by 2^6, so that its first step shows at once
+        if bin_number == 6:
+            entry.shift = 6
         memory.calibration[bin_number] = model.pack_entry(entry, taps)
     registers = Registers(ftw_base=rng.randrange(CYCLE), ftw_step=rng.randrange(CYCLE),
                           image_base=rng.randrange(CYCLE), image_step=rng.randrange(CYCLE),
-                          cal_window=63, cal_latency=2, cal_enable=False, cal_tap=0)
+                          cal_window=63, cal_latency=8, cal_enable=True, cal_tap=0)
 
     def check(result):
         if [pulse.walk_error for pulse in result.pulses] != [False, True]:
             raise model.ModelError("segments: the second walk must end at descriptor 31 with WALK_ERROR")
 
     return Case("segments", "length-1 segments, one 4,096-sample segment that wraps, length-1 "
-                "segments, then a walk that ends at descriptor 31 (WALK_ERROR)",
+                "segments, then a walk that ends at descriptor 31 (WALK_ERROR), calibration on at "
+                "a loopback latency of 8",
                 memory, registers, [0, 21], image=(1800, 900), leakage=(200, 100),
                 offset_word=rng.randrange(CYCLE), seed=12, check=check)
 
@@ -295,11 +299,48 @@ def calbins(taps):
     offset_word = 11 * step
     registers = Registers(ftw_base=step, ftw_step=step,
                           image_base=(offset_word - step) & MASK32, image_step=-step & MASK32,
-                          cal_window=7, cal_latency=5, cal_enable=True, cal_tap=min(1, taps - 1))
+                          cal_window=7, cal_latency=11, cal_enable=True, cal_tap=min(1, taps - 1))
     return Case("calbins", "segments shorter and longer than the 8-group window, alternating and "
-                "repeated bins, three pulses, calibration on",
+                "repeated bins, three pulses, calibration on at a loopback latency of 11",
                 memory, registers, [0, 16, 0], image=(-2200, 1500), leakage=(-150, 400),
                 offset_word=offset_word, seed=14, least_changing_steps=8)
+
+
+def calpairs(taps):
+    rng = random.Random(6)
+    memory = Memory()
+    place(memory, 0, smooth_random(rng, 512, (14000, 1500), 5000))
+
+    # Bins 48 and 49 differ in bit 0 alone and have bits 4 and 5 set, and bins 6 and 7 have them
+    # clear. The segments between the first and the last are short, so steps of the two bins of a
+    # pair follow each other within the loopback latency.
+    pulses = []
+    for first_bin in (48, 7):
+        pair = (first_bin & ~1, first_bin | 1)
+        plan = [(first_bin, 32)]
+        for number in range(12):
+            plan.append((pair[number % 2], rng.randint(1, 6)))
+        plan.append((first_bin ^ 1, 20))
+        pulses.append(plan)
+    for number, plan in ((0, pulses[0]), (16, pulses[1])):
+        start = rng.randrange(256)
+        segments_list = []
+        for bin_number, length in plan:
+            segments_list.append((bin_number, start, length, rng.randrange(1 << 15)))
+            start += length
+        chain(memory, number, segments_list)
+    for bin_number in (6, 7, 48, 49):
+        entry = random_entry(rng, taps, 3000, (100, 800), 6)
+        memory.calibration[bin_number] = model.pack_entry(entry, taps)
+    step = 1 << 26
+    offset_word = 13 * step
+    registers = Registers(ftw_base=5 * step, ftw_step=step,
+                          image_base=(offset_word - 5 * step) & MASK32, image_step=-step & MASK32,
+                          cal_window=0, cal_latency=15, cal_enable=True, cal_tap=taps - 1)
+    return Case("calpairs", "one-group windows on the last tap at the longest loopback latency, "
+                "short segments alternating between bins 48 and 49, then 6 and 7, two pulses",
+                memory, registers, [0, 16], image=(1900, -2300), leakage=(250, -100),
+                offset_word=offset_word, seed=16, least_changing_steps=32)
 
 
 def full_scale_taps(taps, angles, total=65536):
@@ -376,7 +417,7 @@ def fullscale(taps):
                 memory, registers, [0], seed=15, check=check)
 
 
-CASES = [workload, segments, queue, calbins, fullscale]
+CASES = [workload, segments, queue, calbins, fullscale, calpairs]
 
 
 # APB traffic

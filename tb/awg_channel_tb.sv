@@ -470,6 +470,17 @@ module awg_channel_tb;
     sync_at_phase(0, sync_edge);
   endtask
 
+  // rst_n alone, for a run that plays a second case
+  task automatic restart_converter();
+    int sync_edge;
+    @(negedge clk_dac);
+    rst_n = 1'b0;
+    repeat (40) @(negedge clk_dac);
+    rst_n = 1'b1;
+    wait_ready(200);
+    sync_at_phase(0, sync_edge);
+  endtask
+
   // Offers a trigger from the next falling edge on and returns at the
   // falling edge after the accepting edge.
   task automatic offer_trigger(input logic [4:0] index, input bit hold, input int limit,
@@ -710,7 +721,7 @@ module awg_channel_tb;
 
   task automatic load_case(input string name);
     string folder;
-    string others [5];
+    string others [6];
     logic [31:0] other_meta [0:15];
     folder = {"tests/cases/", name, "/"};
 
@@ -729,7 +740,7 @@ module awg_channel_tb;
                      name, case_meta[6]));
 
     // CAL_LATENCY_DAC is one number for every case
-    others = '{"workload", "segments", "queue", "calbins", "fullscale"};
+    others = '{"workload", "segments", "queue", "calbins", "fullscale", "calpairs"};
     foreach (others[index]) begin
       if (file_exists({"tests/cases/", others[index], "/meta.hex"})) begin
         $readmemh({"tests/cases/", others[index], "/meta.hex"}, other_meta);
@@ -857,14 +868,17 @@ module awg_channel_tb;
   // the second shows the loop latency as the first sample where the two
   // differ, counted from the last monitor sample of the model's first
   // stepped window (meta[9]).
-  task automatic run_case(input string name, input bit figures);
+  task automatic run_case(input string name, input bit figures, input bit apb_reset);
     logic [31:0] data;
     logic [31:0] control;
     bit has_control;
     int final_mismatches;
     load_case(name);
-    watchdog_ns = 100000.0 + 120.0 * case_meta[0] + 2.4 * case_meta[2] + 200.0 * case_meta[4];
-    start_converter();
+    watchdog_ns = $realtime + 100000.0 + 120.0 * case_meta[0] + 2.4 * case_meta[2] + 200.0 * case_meta[4];
+    if (rst_n)
+      restart_converter();
+    else
+      start_converter();
 
     has_control = 0;
     control = 32'h0;
@@ -878,6 +892,8 @@ module awg_channel_tb;
       end
     end
     wait_ready(200);
+    if (apb_reset)
+      reset_apb_side();
 
     if (figures) begin
       if (!has_control || !control[0] || case_meta[7] == 0 || case_meta[8] == 32'hFFFFFFFF)
@@ -916,6 +932,14 @@ module awg_channel_tb;
                      case_mismatches, case_meta[2], case_first_mismatch));
     if (final_mismatches > 0)
       fail($sformatf("%0d of %0d final reads differ from the model", final_mismatches, case_meta[4]));
+
+    // the first static write after presetn loads the converter side again
+    if (apb_reset) begin
+      for (int index = 0; index < case_meta[0]; index++)
+        if (case_setup[index][47:32] < 16'h0100)
+          write_word(case_setup[index][47:32], case_setup[index][31:0]);
+      wait_ready(200);
+    end
   endtask
 
   // Matched samples over the clk_dac cycles from T0 to the last expected
@@ -1065,6 +1089,45 @@ module awg_channel_tb;
     check_memory_patterns(words, descriptors, entry_bins, "after the refused accesses");
     expect_entry(0, {4{32'h0000_FF00}}, "entry overwrite");
     expect_word(REG_FTW_BASE, 32'h0, "register after unmapped writes");
+
+    run_bank_sharing();
+  endtask
+
+  // The LONG pulse reads bank 0 in about every other clk_q cycle. Accesses
+  // to other rows of that bank and to its partner bank 4 must take the free
+  // cycles, land or read exactly and leave the pulse as recorded before.
+  task automatic run_bank_sharing();
+    int first;
+    int accept;
+    int finished_edge;
+
+    setup_directed(32'h0);
+    play(LONG_INDEX, 4 * LONG_SAMPLES, first);
+    reference_a = captured;
+
+    offer_trigger(LONG_INDEX, 1'b0, 4000, accept);
+    fork
+      capture(accept, 4 * LONG_SAMPLES, 32, first);
+      begin
+        for (int index = 0; index < 3; index++) begin
+          write_amplitude_word(64 + index, {pattern(16'(index), 1), pattern(16'(index), 0)});
+          write_amplitude_word(4 * 256 + index, {pattern(16'(index + 8), 1), pattern(16'(index + 8), 0)});
+          expect_word(amplitude_address(2 * index + 1, 1'b0), stored_sample(4 * index + 2), "played word read in the pulse");
+          expect_word(amplitude_address(2 * index, 1'b1), stored_sample(4 * index + 1), "played word read in the pulse");
+        end
+        finished_edge = cycle;
+      end
+    join
+    if (finished_edge >= first + 4 * LONG_SAMPLES)
+      fail($sformatf("bank accesses ended at edge %0d, after the pulse that ended at %0d",
+                     finished_edge, first + 4 * LONG_SAMPLES));
+    expect_capture(4 * LONG_SAMPLES, 0, "pulse with accesses to its bank");
+    for (int index = 0; index < 3; index++) begin
+      expect_word(amplitude_address(64 + index, 1'b0), pattern(16'(index), 0), "word written in the pulse");
+      expect_word(amplitude_address(64 + index, 1'b1), pattern(16'(index), 1), "word written in the pulse");
+      expect_word(amplitude_address(4 * 256 + index, 1'b0), pattern(16'(index + 8), 0), "word written in the pulse");
+      expect_word(amplitude_address(4 * 256 + index, 1'b1), pattern(16'(index + 8), 1), "word written in the pulse");
+    end
   endtask
 
   task automatic check_memory_patterns(input int words [8], input int descriptors [3], input int entry_bins [3],
@@ -1121,6 +1184,23 @@ module awg_channel_tb;
       fail($sformatf("register write to 0x%04h took %0d wait states", offset, apb_waits));
   endtask
 
+  // presetn alone between the setup and the pulses. The registers return to
+  // their reset values, but no load starts, so the pulses must still match
+  // the model with the configuration loaded before.
+  task automatic reset_apb_side();
+    logic [31:0] data;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    read_word(REG_ID, data);
+    if (data !== BLOCK_ID)
+      fail($sformatf("first read after presetn: ID 0x%08h", data));
+    foreach (rw_registers[index])
+      expect_register(rw_registers[index].offset, rw_registers[index].reset_value, "reset value after presetn");
+    wait_ready(20);
+  endtask
+
   task automatic converter_reset_status(input string what);
     logic [31:0] status;
     for (int attempt = 0; attempt < 20; attempt++) begin
@@ -1151,6 +1231,7 @@ module awg_channel_tb;
   task automatic run_registers();
     logic [31:0] value;
     int first;
+    int accept;
     int sync_edge;
 
     watchdog_ns = 200000.0;
@@ -1239,13 +1320,24 @@ module awg_channel_tb;
     expect_register(REG_FTW_BASE, FTW_BASE, "written in reset");
     expect_register(REG_CAL_WINDOW, 32'd15, "written in reset");
 
+    // a trigger waiting at the release plays with the values written in reset
     clk_dac_running = 1;
     repeat (40) @(negedge clk_dac);
+    trig_index = SHORT_INDEX;
+    trig_valid = 1'b1;
     rst_n = 1'b1;
+    while (!trig_ready)
+      @(negedge clk_dac);
+    accept = cycle + 1;
+    @(negedge clk_dac);
+    trig_valid = 1'b0;
+    phase_zero_edge = -1;
+    capture(accept, 4 * SHORT_SAMPLES, 32, first);
+    reference_b = captured;
     wait_ready(200);
     sync_at_phase(0, sync_edge);
     play(SHORT_INDEX, 4 * SHORT_SAMPLES, first);
-    reference_b = captured;
+    expect_capture(4 * SHORT_SAMPLES, 1, "first pulse after rst_n, against a later one");
     begin
       bit differs;
       differs = 0;
@@ -1261,6 +1353,73 @@ module awg_channel_tb;
     wait_ready(200);
     play(SHORT_INDEX, 4 * SHORT_SAMPLES, first);
     expect_capture(4 * SHORT_SAMPLES, 0, "pulse with FTW_BASE restored");
+
+    // a load requested while clk_dac is stopped outside reset stays pending
+    // until clk_q runs again, and is then used
+    @(negedge clk_dac);
+    clk_dac_running = 0;
+    write_register(REG_FTW_BASE, FTW_BASE, 4'hF);
+    repeat (20) @(negedge pclk);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      read_status(value);
+      if (value[1:0] != 2'b10)
+        fail($sformatf("load while clk_dac is stopped: STATUS 0x%08h, expected LOAD_PENDING without READY", value));
+    end
+    clk_dac_running = 1;
+    wait_ready(200);
+    play(SHORT_INDEX, 4 * SHORT_SAMPLES, first);
+    expect_capture(4 * SHORT_SAMPLES, 1, "pulse after a load while clk_dac was stopped");
+    write_word(REG_FTW_BASE, 32'h0600_0000);
+    wait_ready(200);
+
+    run_load_in_segment();
+  endtask
+
+  // A load that lands in a pulse changes the IF word at the next segment
+  // start, so the pulse first departs from the one recorded before on the
+  // first sample of a segment. Two write times make it unlikely that both
+  // loads land exactly on a segment start. Entry reads in the same pulse
+  // take the calibration memory's free read cycles.
+  task automatic run_load_in_segment();
+    int first;
+    int accept;
+    int departure;
+    int delays [2];
+    logic [127:0] expected;
+
+    play(LONG_INDEX, 4 * LONG_SAMPLES, first);
+    reference_b = captured;
+    expected = pack_entry(bin_entry(2)) & entry_field_mask();
+
+    delays = '{300, 337};
+    foreach (delays[attempt]) begin
+      offer_trigger(LONG_INDEX, 1'b0, 4000, accept);
+      fork
+        capture(accept, 4 * LONG_SAMPLES, 32, first);
+        begin
+          while (cycle < accept + TRIGGER_LATENCY + delays[attempt])
+            @(negedge clk_dac);
+          write_word(REG_FTW_BASE, FTW_BASE);
+          for (int word = 0; word < 4; word++)
+            expect_word(entry_address(2, word), expected[32 * word +: 32], "entry read while its bin plays");
+        end
+      join
+
+      departure = -1;
+      for (int index = 0; index < 4 * LONG_SAMPLES; index++)
+        if (captured[index] !== reference_b[index]) begin
+          departure = index;
+          break;
+        end
+      if (departure < 0)
+        fail("FTW_BASE written in the pulse never took effect in it");
+      if (departure % (4 * SEGMENT_SAMPLES) != 0)
+        fail($sformatf("FTW_BASE loaded in the pulse took effect at sample %0d, inside segment %0d",
+                       departure, departure / (4 * SEGMENT_SAMPLES)));
+
+      write_word(REG_FTW_BASE, 32'h0600_0000);
+      wait_ready(200);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1402,6 +1561,34 @@ module awg_channel_tb;
     join
     if (accept_count < 1)
       fail("no acceptance recorded");
+
+    // rst_n released while presetn is low: no load starts at either release,
+    // so the converter side waits unconfigured for a static write
+    @(negedge clk_dac);
+    rst_n = 1'b0;
+    repeat (40) @(negedge clk_dac);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    @(negedge clk_dac);
+    rst_n = 1'b1;
+    repeat (400) @(negedge clk_dac);
+    @(negedge pclk);
+    presetn = 1'b1;
+    read_word(REG_ID, data);
+    repeat (2000) begin
+      @(negedge clk_dac);
+      if (trig_ready)
+        fail("trig_ready rose after both resets, before any static register was written");
+    end
+    read_status(data);
+    if (data[4:0] != 5'b00000)
+      fail($sformatf("after both resets: STATUS 0x%08h, expected neither READY nor LOAD_PENDING", data));
+    write_static_registers(32'h0);
+    wait_ready(200);
+    phase_zero_edge = -1;
+    play(LONG_INDEX, 4 * LONG_SAMPLES, first);
+    expect_capture(4 * LONG_SAMPLES, 0, "pulse after both resets and a static write");
   endtask
 
   // ------------------------------------------------------------------
@@ -1768,11 +1955,14 @@ module awg_channel_tb;
       test_name = "workload";
     #1;
     case (test_name)
-      "workload": run_case("workload", 1'b1);
-      "segments": run_case("segments", 1'b0);
-      "queue": run_case("queue", 1'b0);
-      "calbins": run_case("calbins", 1'b0);
-      "fullscale": run_case("fullscale", 1'b0);
+      "workload": run_case("workload", 1'b1, 1'b0);
+      "segments": run_case("segments", 1'b0, 1'b0);
+      "queue": run_case("queue", 1'b0, 1'b1);
+      "calbins": begin
+        run_case("calbins", 1'b0, 1'b0);
+        run_case("calpairs", 1'b0, 1'b0);
+      end
+      "fullscale": run_case("fullscale", 1'b0, 1'b0);
       "memory": run_memory();
       "resets": run_resets();
       "registers": run_registers();

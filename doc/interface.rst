@@ -142,7 +142,9 @@ reset first and clk_q last.
      - Once the clk_q reset, retimed to pclk, shows released, the APB side
        loads every static register into the converter side again.
        ``trig_ready`` stays 0 until that load is acknowledged, so a pulse
-       never plays with reset values that software did not write.
+       never plays with reset values that software did not write. If
+       ``presetn`` is low while ``rst_n`` is released, no load starts, and
+       ``trig_ready`` stays 0 until software writes a static register.
    * - ``presetn`` low
      - APB registers return to their reset values, ``pready`` and
        ``pslverr`` are 0 and no transfer is accepted. A memory access already
@@ -235,7 +237,9 @@ listed read 0 and ignore writes, with no error, and so do writes to ``ID`` and
 side uses a copy of them, which is loaded as one snapshot through a request
 and a synchronized acknowledge. A load starts after every write to a static
 register (after the running load, if one runs) and after every release of
-``rst_n``. STATUS bits come back through synchronizers, so they lag the
+``rst_n``. A load requested while clk_dac is stopped stays pending, with
+``LOAD_PENDING`` set and ``READY`` clear, until the clock runs again. STATUS
+bits come back through synchronizers, so they lag the
 converter side by a few pclk cycles. A load that lands while a pulse plays
 takes effect at a clk_q edge that is not specified (the IF frequency words
 at the next segment start), so static registers

@@ -272,7 +272,7 @@ calibration entry uses 124 of its 128 bits. ``runs/first-synthesis.rst`` has
 the counts by unit.
 
 The outline follows from that count. Standard cells, taps and macros take
-12,000 um2 after the scan swap, so 56% gives a core of 165.3 x 127.2 um and a
+12,440 um2 after the scan swap, so 56% gives a core of 169.2 x 130.1 um and a
 die of 171.2 x 132.3 um (22,647 um2), 1.3:1 with the long side east-west.
 
 Latencies

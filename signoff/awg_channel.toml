@@ -62,3 +62,8 @@ reason = "four-phase request and acknowledge of memory accesses and of the stati
 scheme = "qualified"
 from = ["u_apb_bridge.access_result", "u_apb_bridge.access_result_error", "u_apb_bridge.access_word", "u_apb_bridge.access_data", "u_apb_bridge.access_write", "u_apb_bridge.access_target", "u_apb_bridge.access_index", "u_apb_bridge.snapshot"]
 reason = "address, data and the static snapshot are held while the request that qualifies them crosses, and read data and its error while the acknowledge crosses back"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB transfers are whole words, so the byte offset within a word is ignored, as the interface states"

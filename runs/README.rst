@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is the worst at
+SS (setup) and at SS and FF (hold) from the flow's own reports, in ps; the
+placed and trial-tree rows use parasitics estimated from the placement, the
+routed rows extracted ones. Overflow is global routing's, DRC the router's
+violations after detailed routing. SRAM timing rests on the typical-only
+views with a 10% derate, so every slack that touches a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 7 13 8 6 10 9
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold SS / FF
+     - Overflow
+     - DRC
+     - Cells
+     - Util. %
+   * - trial, two taps
+     - 30fe060
+     - trial tree
+     - 0 (+8.7)
+     - 0
+     - not repaired (-66 at crossings)
+     -
+     -
+     - 38,271
+     - 57.0
+   * - balanced trees, three taps
+     - 2e9fc01
+     - GDS
+     - 0 (+20.4)
+     - 0
+     - +28 / +8.6
+     - 0
+     - 0
+     - 45,200
+     - 58.1
+   * - final
+     - e979483
+     - GDS, whole sign-off
+     - 0 (+18.4)
+     - 0
+     - +32.6 / +10.6
+     - 0
+     - 0
+     - 45,534
+     - 58.0
+
+Records
+-------
+
+* ``first-synthesis.rst``: the cell count by unit and the tap count.
+* ``trial-tree.rst``: crossing skew at the trial tree and the balanced trees.
+* ``final.rst``: the whole sign-off run on the final layout.
+* ``mutants.rst``: the mutant check and the bench checks that answered its
+  survivors.

@@ -231,6 +231,14 @@ module awg_channel_tb;
   always @(posedge pclk)
     preset_edges <= presetn ? 0 : preset_edges + 1;
 
+  // The APB outputs are judged only once presetn has acted, since a netlist
+  // starts from random register values
+  bit apb_reset_acted = 0;
+
+  always @(posedge pclk)
+    if (preset_edges >= 3)
+      apb_reset_acted <= 1;
+
   // output outside a pulse
   bit output_quiet = 0;
 
@@ -252,11 +260,11 @@ module awg_channel_tb;
     else fail("dac_i or dac_q not zero while rst_n is low");
 
   pready_in_access_phase: assert property (
-    @(posedge pclk) pready |-> psel && penable)
+    @(posedge pclk) apb_reset_acted && pready |-> psel && penable)
     else fail("pready outside an access phase");
 
   pslverr_with_pready: assert property (
-    @(posedge pclk) pslverr |-> psel && penable && pready)
+    @(posedge pclk) apb_reset_acted && pslverr |-> psel && penable && pready)
     else fail("pslverr outside the completing cycle of an access phase");
 
   apb_silent_in_reset: assert property (

@@ -67,3 +67,7 @@ reason = "address, data and the static snapshot are held while the request that 
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "APB transfers are whole words, so the byte offset within a word is ignored, as the interface states"
+
+[[retimed]]
+registers = ["u_calibration_loop.*"]
+reason = "synthesis rebuilds the prefetch schedule of the calibration loop (the lead markers, fetch stages and read enables), which the register-by-register comparison does not follow; make equiv proves the placed netlist equal to the RTL at the outputs and the macro pins"

@@ -212,7 +212,7 @@ FORCE:
 include scripts/checks.mk
 include tests/tests.mk
 
-# continuous integration: function checks with mutants, the flow through global placement with its
+# continuous integration: function checks with coverage and mutants, the flow through global placement with its
 # checks, the equivalence proof of that netlist, the early sign-off on its DEF and the own simulations
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -221,7 +221,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci: signoff-function ci-flow check-floorplan equiv signoff-early sims
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff-early: $(FLOW)/global_place/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/global_place/global_place.def --out $(BUILD)/signoff/early

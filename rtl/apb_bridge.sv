@@ -331,8 +331,14 @@ module apb_bridge (
   logic load_pending;
 
   assign load_pending = load_wanted | (load_state != LOAD_IDLE);
-  assign status = {~converter_released_p, walk_error_p, busy_p, load_pending,
-                   converter_released_p & configured_p & ~load_pending};
+  // The bits from clk_q count only while rst_n, seen on pclk, is released:
+  // with clk_dac stopped the clk_q registers and their synchronized copies
+  // never take their reset.
+  logic converter_up_p;
+
+  assign converter_up_p = converter_running_p & converter_released_p;
+  assign status = {~converter_up_p, walk_error_p & converter_up_p, busy_p & converter_up_p, load_pending,
+                   converter_up_p & configured_p & ~load_pending};
 
   //==========================================================================
   // clk_q side

@@ -71,3 +71,7 @@ reason = "APB transfers are whole words, so the byte offset within a word is ign
 [[retimed]]
 registers = ["u_calibration_loop.*"]
 reason = "synthesis rebuilds the prefetch schedule of the calibration loop (the lead markers, fetch stages and read enables), which the register-by-register comparison does not follow; make equiv proves the placed netlist equal to the RTL at the outputs and the macro pins"
+
+[[retimed]]
+registers = ["u_sideband_correlator.marker_*", "u_sideband_correlator.image_first"]
+reason = "synthesis shifts the correlator's marker delay line by one stage against the RTL's numbering, so its registers pair with the wrong neighbours; make equiv proves the placed netlist equal to the RTL at the outputs and the macro pins"

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run of the flow that decided something. Slack is the worst at
-SS (setup) and at SS and FF (hold) from the flow's own reports, in ps; the
+SS (setup) and at SS and FF (hold), in ps, from the flow's own reports and,
+for the final row, from the sign-off run; the
 placed and trial-tree rows use parasitics estimated from the placement, the
 routed rows extracted ones. Overflow is global routing's, DRC the router's
 violations after detailed routing. SRAM timing rests on the typical-only
@@ -42,15 +43,25 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 45,200
      - 58.1
-   * - final
+   * - reset release retimed
      - e979483
-     - GDS, whole sign-off
+     - GDS, whole sign-off (FAIL: gatesim, rtl)
      - 0 (+18.4)
      - 0
      - +32.6 / +10.6
      - 0
      - 0
      - 45,534
+     - 58.0
+   * - final
+     - d88ca90
+     - GDS, whole sign-off (PASS)
+     - 0 (+26.6)
+     - 0
+     - +33.2 / +12.1
+     - 0
+     - 0
+     - 45,380
      - 58.0
 
 Records

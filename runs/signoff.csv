@@ -1,0 +1,16 @@
+name,figure,value
+awg_channel,bench_cal_latency_q_cycles,4.25
+awg_channel,bench_dac_samples_per_cycle,1
+awg_channel,cell_area_um2,6566.86
+awg_channel,core_area_um2,22017.3
+awg_channel,die_area_um2,22668.5
+awg_channel,excepted_endpoints,1948
+awg_channel,exceptions,21
+awg_channel,hold_slack_ns,0.012087
+awg_channel,max_delays_ns,13.5556
+awg_channel,period_ns,0.888889
+awg_channel,power_mw,20.6012
+awg_channel,setup_slack_ns,0.026611
+awg_channel,synth_cells,40263
+awg_channel,timed_endpoints,30595
+awg_channel,wire_length_um,274995

@@ -273,7 +273,7 @@ the counts by unit.
 
 The outline follows from that count. Standard cells, taps and macros take
 12,440 um2 after the scan swap, so 56% gives a core of 169.2 x 130.1 um and a
-die of 171.2 x 132.3 um (22,647 um2), 1.3:1 with the long side east-west.
+die of 171.3 x 132.3 um (22,669 um2), 1.3:1 with the long side east-west.
 
 Latencies
 ---------

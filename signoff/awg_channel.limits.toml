@@ -110,3 +110,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_cal_latency_q_cycles"
 max = 6
+
+# outline at RTL freeze: the 56% starting utilization over the frozen netlist and macros
+[[goal]]
+figure = "die_area_um2"
+max = 22700

@@ -75,3 +75,12 @@ reason = "synthesis rebuilds the prefetch schedule of the calibration loop (the 
 [[retimed]]
 registers = ["u_sideband_correlator.marker_*", "u_sideband_correlator.image_first"]
 reason = "synthesis shifts the correlator's marker delay line by one stage against the RTL's numbering, so its registers pair with the wrong neighbours; make equiv proves the placed netlist equal to the RTL at the outputs and the macro pins"
+
+# Hold at FF keeps 10 ps for the 4 to 6 ps that flat timing inside the top reads worse than the block alone.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010

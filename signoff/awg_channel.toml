@@ -68,13 +68,21 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "APB transfers are whole words, so the byte offset within a word is ignored, as the interface states"
 
+# The comparison's own reading of the RTL numbers the elements of an unpacked array declared by its size
+# in reverse, so that element 0 becomes the highest bit. In these two delay lines element 0 is a wire and
+# the rest are registers, so the names pair registers of different stages, and the readers of each line's
+# last stage (the prefetch schedule and read enables, the image reference's first flag and the windows)
+# were reported as different. Synthesis keeps every register of both lines under its source name
+# (stages/ladder.txt lists each as kept), but for the phase bits past the image tap, which nothing reads.
+# With the lines listed, their readers are proved again, all but window_open, which rests on the random
+# runs.
 [[retimed]]
-registers = ["u_calibration_loop.*"]
-reason = "synthesis rebuilds the prefetch schedule of the calibration loop (the lead markers, fetch stages and read enables), which the register-by-register comparison does not follow; make equiv proves the placed netlist equal to the RTL at the outputs and the macro pins"
+registers = ["u_calibration_loop.lead_start*", "u_calibration_loop.lead_bin*"]
+reason = "the comparison reads the prefetch delay line lead_start/lead_bin with its element numbers reversed and element 0 a wire, so its register names pair different stages; synthesis keeps each register under its source name, and the line's readers are proved"
 
 [[retimed]]
-registers = ["u_sideband_correlator.marker_*", "u_sideband_correlator.image_first"]
-reason = "synthesis shifts the correlator's marker delay line by one stage against the RTL's numbering, so its registers pair with the wrong neighbours; make equiv proves the placed netlist equal to the RTL at the outputs and the macro pins"
+registers = ["u_sideband_correlator.marker_*"]
+reason = "the comparison reads the correlator's marker delay line (valid, start, bin, phase) with its element numbers reversed and element 0 a wire, so its register names pair different stages; synthesis keeps each register that is read under its source name, and the line's readers are proved but window_open, which rests on the random runs"
 
 # Hold at FF keeps 10 ps for the 4 to 6 ps that flat timing inside the top reads worse than the block alone.
 [[goal]]

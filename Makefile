@@ -226,18 +226,22 @@ signoff-function:
 signoff-early: $(FLOW)/global_place/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/global_place/global_place.def --out $(BUILD)/signoff/early
 
-# Hand-off views for the top: GDS, abstract, a timing view for each mode and corner, netlist, SPEF and
-# constraints, then the views read back and checked in a fresh session
+# Hand-off views for the top: GDS, abstract, a timing view for each mode and corner, netlist, SPEF,
+# stand-alone constraints and the crossing report, then all of it read back and checked in fresh sessions
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_ARC_CORNERS := ss ff
 HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(notdir $(SDC_FUNC) $(SDC_SHIFT))) \
-	$(HANDOFF_LIBERTY)
+HANDOFF_SDC_LISTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(mode).list)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef crossing_report.rst) $(HANDOFF_LIBERTY)
 handoff_inputs := $(FLOW)/final/final.odb flow/common.tcl flow/handoff.tcl tools/tools.mk
+handoff_layout := FLOW_INPUT=$(abspath $(FLOW)/final/final.odb) FLOW_SPEF=$(abspath $(FLOW)/final/$(TOP).spef)
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
 
-.PHONY: handoff
+.PHONY: handoff handoff-fault
 
 handoff: $(HANDOFF)/check.txt $(HANDOFF)/sha256.txt
 
@@ -249,10 +253,6 @@ $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef: $(HANDOFF)/%: $(FLOW)/final/final.od
 	@mkdir -p $(dir $@)
 	cp $(FLOW)/final/$* $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-
 $(HANDOFF)/$(TOP).lef: $(handoff_inputs)
 	@mkdir -p $(HANDOFF_WORK)/abstract
 	export HANDOFF_STEP=abstract FLOW_INPUT=$(abspath $<) HANDOFF_LEF=$(abspath $@) \
@@ -263,29 +263,161 @@ $(HANDOFF)/$(TOP).lef: $(handoff_inputs)
 # latency mixes corners in a session that holds several.
 $(HANDOFF)/$(TOP)_%.lib: $(handoff_inputs) $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(HANDOFF_WORK)/$*
-	export HANDOFF_STEP=timing FLOW_INPUT=$(abspath $<) FLOW_SPEF=$(abspath $(FLOW)/final/$(TOP).spef) \
-		FLOW_SDC=$(abspath constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc) FLOW_CORNERS=$(lastword $(subst _, ,$*)) \
-		HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_LIBERTY=$(abspath $@) && \
+	export HANDOFF_STEP=timing $(handoff_layout) FLOW_SDC=$(abspath constraints/$(TOP)_$(call handoff_mode,$*).sdc) \
+		FLOW_CORNERS=$(call handoff_corner,$*) HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_LIBERTY=$(abspath $@) && \
 		$(call LAYOUT,flow/handoff.tcl,$(HANDOFF_WORK)/$*)
 	$(call LAYOUT_LOG_CHECK,$(HANDOFF_WORK)/$*/handoff.log)
 
-# The abstract and the views of each mode, read back: pins, size and obstructions against the layout,
-# an arc for every port, and a smaller clock-to-output at FF than at SS
-$(HANDOFF)/check.txt: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) flow/handoff.tcl
-	@rm -f $@
-	@status=0; for mode in $(HANDOFF_MODES); do \
-		mkdir -p $(HANDOFF_WORK)/check_$$mode && rm -f $(HANDOFF_WORK)/check_$$mode/result.txt; \
-		( export HANDOFF_STEP=check HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) \
-			HANDOFF_LEF=$(abspath $(HANDOFF)/$(TOP).lef) HANDOFF_RECORD=$(abspath $(HANDOFF_WORK)/abstract/ports.txt) \
-			HANDOFF_RESULT=$(abspath $(HANDOFF_WORK))/check_$$mode/result.txt && \
-			$(call OPENROAD_CHECK,flow/handoff.tcl,$(HANDOFF_WORK)/check_$$mode) ) || status=1; \
-		if [ -s $(HANDOFF_WORK)/check_$$mode/result.txt ]; then sed "s/^\(PASS\|FAIL\) /\1 $$mode /" \
-			$(HANDOFF_WORK)/check_$$mode/result.txt; \
-		else echo "FAIL $$mode no result, see $(HANDOFF_WORK)/check_$$mode/handoff.log"; status=1; fi; \
-	done > $@.new; cat $@.new; [ $$status -eq 0 ] && ! grep -q '^FAIL' $@.new && mv $@.new $@
+# The functional view at SS once more, from the constraints without set_driving_cell
+handoff_undriven := $(HANDOFF_WORK)/driver/$(TOP)_func_ss.lib
 
-$(HANDOFF)/sha256.txt: $(HANDOFF_FILES)
-	cd $(HANDOFF) && sha256sum $(notdir $^) > $(notdir $@)
+$(handoff_undriven): $(handoff_inputs) $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	grep -q '^\s*set_driving_cell' $(SDC_FUNC)
+	grep -v '^\s*set_driving_cell' $(SDC_FUNC) > $(dir $@)$(notdir $(SDC_FUNC))
+	export HANDOFF_STEP=timing $(handoff_layout) FLOW_SDC=$(abspath $(dir $@)$(notdir $(SDC_FUNC))) FLOW_CORNERS=ss \
+		HANDOFF_LIBRARY=$(TOP)_func_ss HANDOFF_LIBERTY=$(abspath $@) && \
+		$(call LAYOUT,flow/handoff.tcl,$(dir $@))
+	$(call LAYOUT_LOG_CHECK,$(dir $@)handoff.log)
+
+# Stand-alone constraints. Each mode and corner is written in a session of its own, as sign-off reads
+# them, and the mode then gets one file, or one for each corner where the reference pins differ.
+handoff_sdc_inputs := $(FLOW)/final/final.odb flow/common.tcl flow/sdc_text.tcl flow/handoff_sdc.tcl tools/tools.mk
+
+$(HANDOFF_WORK)/sdc/$(TOP)_%.sdc: $(handoff_sdc_inputs) $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(HANDOFF_WORK)/sdc/$*
+	export HANDOFF_STEP=write $(handoff_layout) FLOW_SDC=$(abspath constraints/$(TOP)_$(call handoff_mode,$*).sdc) \
+		FLOW_CORNERS=$(call handoff_corner,$*) HANDOFF_SDC=$(abspath $@) \
+		HANDOFF_RECORD=$(abspath $(HANDOFF_WORK)/sdc/$*/figures.txt) && \
+		$(call LAYOUT,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc/$*)
+	$(call LAYOUT_LOG_CHECK,$(HANDOFF_WORK)/sdc/$*/handoff_sdc.log)
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(TOP)_$(mode)_$(corner).sdc)) \
+	$(HANDOFF_WORK)/timing/func_ss.tsv $(HANDOFF_WORK)/timing/func_ff.tsv
+
+$(HANDOFF_WORK)/sdc/%.list: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(TOP)_%_$(corner).sdc)
+	export HANDOFF_STEP=merge HANDOFF_MODE=$* HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(abspath $(HANDOFF)) \
+		HANDOFF_CANDIDATES=$(abspath $(HANDOFF_WORK)/sdc) HANDOFF_LIST=$(abspath $@) && \
+		$(call LAYOUT,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc)
+	@cat $@
+
+# The crossing report of the layout handed off, from its own clock tables at SS and FF.
+$(HANDOFF_WORK)/timing/func_%.tsv: $(FLOW)/final/final.odb $(SDC_FUNC) flow/common.tcl scripts/corner.tcl \
+		scripts/clock_timing.tcl tools/tools.mk
+	@mkdir -p $(HANDOFF_WORK)/timing/func_$*
+	export CHECK_MODE=func CHECK_CORNER=$* CHECK_SDC=$(abspath $(SDC_FUNC)) CHECK_DATABASE=$(abspath $<) \
+		CHECK_SPEF=$(abspath $(FLOW)/final/$(TOP).spef) CHECK_OUTPUT=$(abspath $@) && \
+		$(call LAYOUT,scripts/clock_timing.tcl,$(HANDOFF_WORK)/timing/func_$*)
+
+# The report names the checkout that it was written in, so it is written on every call and replaced
+# only where it changed.
+$(HANDOFF)/crossing_report.rst: $(HANDOFF_WORK)/timing/func_ss.tsv $(HANDOFF_WORK)/timing/func_ff.tsv \
+		scripts/crossing_report.py scripts/crossing_report.rst.in scripts/clock_tables.py FORCE
+	python3 scripts/crossing_report.py --template scripts/crossing_report.rst.in --constraints $(SDC_FUNC) \
+		--output $(HANDOFF_WORK)/crossing_report.rst $(filter %.tsv,$^)
+	@if cmp -s $(HANDOFF_WORK)/crossing_report.rst $@; then rm $(HANDOFF_WORK)/crossing_report.rst; \
+		else mv $(HANDOFF_WORK)/crossing_report.rst $@; fi
+
+# The check sessions. Each works in a folder of its own, given by its full path, and writes result.txt there.
+
+# $(1) hand-off SDC, $(2) corner, $(3) figures of the session that wrote it, $(4) folder
+handoff_reread = export HANDOFF_STEP=reread $(handoff_layout) FLOW_CORNERS=$(2) HANDOFF_SDC=$(1) \
+	HANDOFF_RECORD=$(3) HANDOFF_RESULT=$(4)/result.txt && $(call LAYOUT,flow/handoff_sdc.tcl,$(4))
+
+# $(1) hand-off SDC, $(2) the corners that it serves, $(3) folder
+handoff_read = export HANDOFF_STEP=read HANDOFF_SDC=$(1) HANDOFF_SDC_CORNERS="$(2)" \
+	HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(TOP).spef) \
+	HANDOFF_RESULT=$(3)/result.txt && $(call OPENROAD_CHECK,flow/handoff_sdc.tcl,$(3))
+
+# $(1) mode, $(2) corner, $(3) hand-off SDC, $(4) table of the flat timing, $(5) folder
+handoff_flat = export HANDOFF_STEP=flat HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_TABLE=$(4) \
+	HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(TOP).spef) && \
+	$(call LAYOUT,flow/handoff_arcs.tcl,$(5))
+handoff_view = export HANDOFF_STEP=view HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_TABLE=$(4) \
+	HANDOFF_LEF=$(abspath $(HANDOFF)/$(TOP).lef) HANDOFF_LIBERTY=$(abspath $(HANDOFF))/$(TOP)_$(1)_$(2).lib \
+	HANDOFF_RESULT=$(5)/result.txt && $(call OPENROAD_CHECK,flow/handoff_arcs.tcl,$(5))
+
+# $(1) view, $(2) the same view written without driving cells, $(3) folder
+handoff_driver = export HANDOFF_STEP=driver HANDOFF_MODE=func HANDOFF_LIBERTY=$(1) HANDOFF_UNDRIVEN_LIBERTY=$(2) \
+	HANDOFF_RESULT=$(3)/result.txt && $(call LAYOUT,flow/handoff_arcs.tcl,$(3))
+
+# Runs one check session and prints its result lines with the mode put in, or a failure where there are
+# none: $(1) command, $(2) folder, $(3) mode, $(4) log
+handoff_check_step = mkdir -p $(2) && rm -f $(2)/result.txt; ( $(1) ) || status=1; \
+	if [ -s $(2)/result.txt ]; then sed "s/^\(PASS\|FAIL\) /\1 $(3) /" $(2)/result.txt; \
+	else echo "FAIL $(3) no result, see $(2)/$(4)"; status=1; fi
+
+# The hand-off SDC of a mode that serves a corner: $(1) mode, $(2) corner
+handoff_sdc_of = $$(awk -v corner=$(2) '{ for (i = 2; i <= NF; i++) if ($$i == corner) print $$1 }' \
+	$(abspath $(HANDOFF_WORK))/sdc/$(1).list)
+
+# For each mode: the abstract and the views, read back as in the top's flow: pins, size and obstructions
+# against the layout, an arc for every port, and a smaller clock-to-output at FF than at SS. Each hand-off
+# SDC read again in the layout tool, which must give the slacks of the mode's own constraints (slack_*),
+# and as the top reads it (sdc_*). The views against the block's flat timing at SS and FF (arcs_*,
+# ports_*). Last, the driving cells, which must not enter the arcs.
+$(HANDOFF)/check.txt: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
+		$(HANDOFF_SDC_LISTS) $(handoff_undriven) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_arcs.tcl \
+		flow/sdc_text.tcl
+	@rm -f $@
+	@status=0; handoff=$(abspath $(HANDOFF)); work=$(abspath $(HANDOFF_WORK)); \
+	for mode in $(HANDOFF_MODES); do \
+		check=$$work/check_$$mode; \
+		$(call handoff_check_step,export HANDOFF_STEP=check HANDOFF_MODE=$$mode HANDOFF_DIR=$$handoff \
+			HANDOFF_LEF=$$handoff/$(TOP).lef HANDOFF_RECORD=$$work/abstract/ports.txt HANDOFF_RESULT=$$check/result.txt && \
+			$(call OPENROAD_CHECK,flow/handoff.tcl,$$check),$$check,$$mode,handoff.log); \
+		while read sdc corners; do \
+			for corner in $$corners; do \
+				$(call handoff_check_step,$(call handoff_reread,$$handoff/$$sdc,$$corner,$$work/sdc/$${mode}_$$corner/figures.txt,$$check/reread_$$corner),$$check/reread_$$corner,$$mode,handoff_sdc.log); \
+			done; \
+			$(call handoff_check_step,$(call handoff_read,$$handoff/$$sdc,$$corners,$$check/read_$${sdc%.sdc}),$$check/read_$${sdc%.sdc},$$mode,handoff_sdc.log); \
+		done < $$work/sdc/$$mode.list; \
+		for corner in $(HANDOFF_ARC_CORNERS); do \
+			sdc=$$handoff/$(call handoff_sdc_of,$$mode,$$corner); table=$$check/flat_$$corner/ports.txt; \
+			mkdir -p $$check/flat_$$corner && rm -f $$table; \
+			( $(call handoff_flat,$${mode},$${corner},$$sdc,$$table,$$check/flat_$$corner) ); \
+			$(call handoff_check_step,$(call handoff_view,$${mode},$${corner},$$sdc,$$table,$$check/view_$$corner),$$check/view_$$corner,$$mode,handoff_arcs.log); \
+		done; \
+	done > $@.new; \
+	$(call handoff_check_step,$(call handoff_driver,$$handoff/$(TOP)_func_ss.lib,$(abspath $(handoff_undriven)),$$work/driver),$$work/driver,func,handoff_arcs.log) >> $@.new; \
+	cat $@.new; [ $$status -eq 0 ] && ! grep -q '^FAIL' $@.new && mv $@.new $@
+
+# Each check must fail on a bad input: the functional constraints as they stand, which source the
+# sign-off helper, and a hand-off file with one port misspelt (sdc); a hand-off file with one budget
+# changed (slack); a flat timing table with one arrival 5 ps later (arcs, ports); and the TT view in
+# place of the one written without driving cells (driving_cell). Every case must fail on its own line.
+handoff_fault := $(abspath $(HANDOFF_WORK))/fault
+
+handoff-fault: private LAYOUT_THREADS := 4
+handoff-fault: $(HANDOFF)/check.txt
+	@rm -rf $(handoff_fault) && mkdir -p $(addprefix $(handoff_fault)/,copied misspelt changed shifted)
+	@cp $(SDC_FUNC) $(handoff_fault)/copied/
+	@sdc=$(call handoff_sdc_of,func,ss); \
+		sed 's/\[get_ports trig_ready\]/[get_ports trig_redy]/' $(HANDOFF)/$$sdc > $(handoff_fault)/misspelt/$$sdc && \
+		sed 's/-max 400.0 \[get_ports {mon_data\[\*\]}\]/-max 390.0 [get_ports {mon_data[*]}]/' $(HANDOFF)/$$sdc \
+			> $(handoff_fault)/changed/$$sdc && \
+		awk '$$1 == "{dac_i[0]}" { $$4 += 5 } { print }' $(HANDOFF_WORK)/check_func/flat_ss/ports.txt \
+			> $(handoff_fault)/shifted/ports.txt && \
+		! cmp -s $(HANDOFF)/$$sdc $(handoff_fault)/misspelt/$$sdc && ! cmp -s $(HANDOFF)/$$sdc $(handoff_fault)/changed/$$sdc && \
+		! cmp -s $(HANDOFF_WORK)/check_func/flat_ss/ports.txt $(handoff_fault)/shifted/ports.txt
+	@status=0; sdc=$(call handoff_sdc_of,func,ss); \
+	$(call handoff_check_step,$(call handoff_read,$(handoff_fault)/copied/$(notdir $(SDC_FUNC)),ss,$(handoff_fault)/copied),$(handoff_fault)/copied,copied,handoff_sdc.log); \
+	$(call handoff_check_step,$(call handoff_read,$(handoff_fault)/misspelt/$$sdc,ss,$(handoff_fault)/misspelt),$(handoff_fault)/misspelt,misspelt,handoff_sdc.log); \
+	$(call handoff_check_step,$(call handoff_reread,$(handoff_fault)/changed/$$sdc,ss,$(abspath $(HANDOFF_WORK))/sdc/func_ss/figures.txt,$(handoff_fault)/changed),$(handoff_fault)/changed,changed,handoff_sdc.log); \
+	$(call handoff_check_step,$(call handoff_view,func,ss,$(abspath $(HANDOFF))/$$sdc,$(handoff_fault)/shifted/ports.txt,$(handoff_fault)/shifted),$(handoff_fault)/shifted,shifted,handoff_arcs.log); \
+	$(call handoff_check_step,$(call handoff_driver,$(abspath $(HANDOFF))/$(TOP)_func_ss.lib,$(abspath $(HANDOFF))/$(TOP)_func_tt.lib,$(handoff_fault)/other),$(handoff_fault)/other,other,handoff_arcs.log); \
+	true
+	@cd $(handoff_fault) && \
+		grep -q "^FAIL sdc_ss .*source is refused in a hand-off SDC: /opt/signoff/sdc.tcl.*names the paths /opt/signoff/sdc.tcl" copied/result.txt && \
+		grep -q "^FAIL sdc_ss .*port 'trig_redy' not found" misspelt/result.txt && \
+		grep -q "^FAIL slack_ss .*differences: .*mon_data" changed/result.txt && \
+		grep -q "^FAIL arcs_ss " shifted/result.txt && grep -q "^FAIL ports_ss .*dac_i\[0\] late" shifted/result.txt && \
+		grep -q "^FAIL driving_cell " other/result.txt && \
+		test "$$(cat */result.txt | grep -c '^PASS')" = 0 || { echo "handoff-fault: a bad input was not caught"; exit 1; }
+	@echo "handoff-fault: every bad input failed as expected"
+
+$(HANDOFF)/sha256.txt: $(HANDOFF_FILES) $(HANDOFF_SDC_LISTS)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) $$(cut -d' ' -f1 $(abspath $(HANDOFF_SDC_LISTS))) > $(notdir $@)
 
 # The README's picture of the layout, drawn from the GDS with the supply grid left out
 .PHONY: layout-picture

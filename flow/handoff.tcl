@@ -43,7 +43,9 @@ if {$step eq "timing"} {
     puts "drivers without parasitics, all without load: $unloaded"
 
     # The mode's SDC is read as it stands. The model gives each arc by the transition at its related pin,
-    # so the SDC's driving cells do not enter the arcs. The arcs do carry the SDC's derates, OCV included.
+    # so the SDC's driving cells do not enter the arcs, as the check shows on a view written without them.
+    # The setup and hold arcs carry the SDC's derates, the SRAMs' included, but the clock-to-output arcs
+    # are written at nominal delay, so the top must derate the block's cell as it derates any other.
     report_worst_slack -max
     report_worst_slack -min
     write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $top $::env(HANDOFF_LIBERTY)

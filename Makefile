@@ -430,24 +430,29 @@ doc/layout.png: $(FLOW)/final/$(TOP).gds flow/layout_picture.py
 	@cat $(BUILD)/layout_picture.log
 
 # Full sign-off: every result rebuilt (synthesis through GDS and the hand-off views), the sign-off command,
-# then the own checks on the final database, its SPEF and its netlist. The floorplan check keeps its
-# placed database, since fillers fill the final rows. Each step runs whatever the steps before it gave,
+# then the own checks and measurements on the final database, its SPEF and its netlist, the congestion
+# map and the README's picture. The floorplan check keeps its placed database, since fillers fill the
+# final rows. Each step runs whatever the steps before it gave,
 # and the target fails at the end if one did.
 SIGNOFF_RECORD := $(BUILD)/signoff/full_steps.txt
 final_checks := CLOCK_DATABASE=$(FLOW)/final/final.odb CLOCK_SPEF=$(FLOW)/final/$(TOP).spef \
 	CELL_DATABASE=$(FLOW)/final/final.odb
 final_sims := SYNC_NETLIST=$(FLOW)/final/$(TOP).v SCAN_NETLIST=$(FLOW)/final/$(TOP).v
 
-# The command ends with 0 on OPEN and PARTIAL too, so only its closing line SIGNOFF PASS passes.
-signoff_full = signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log && \
+# The command ends with 0 on OPEN and PARTIAL too, so only its closing line SIGNOFF PASS passes. A run that
+# renews runs/signoff.csv is 'make signoff SIGNOFF_OPTIONS=--record'.
+SIGNOFF_OPTIONS ?=
+signoff_full = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log && \
 	tail -n 1 $(BUILD)/signoff/full.log | grep -q '^SIGNOFF PASS'
 
-# Runs a step and records its verdict: $(1) name, $(2) command. Once the layout has failed to build, the
-# steps after it are recorded as failed without running, so that none of them judges an older layout.
+# Runs a step and records its verdict and time: $(1) name, $(2) command. Once the layout has failed to
+# build, the steps after it are recorded as failed without running, so that none of them judges an older
+# layout.
 define signoff_step
-echo "=== $(1)"; \
+echo "=== $(1)"; start=$$(date +%s); \
 if grep -q '^FAIL layout' $(SIGNOFF_RECORD); then echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
-elif $(2); then echo "PASS $(1)" >> $(SIGNOFF_RECORD); else echo "FAIL $(1)" >> $(SIGNOFF_RECORD); fi
+elif $(2); then echo "PASS $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); \
+else echo "FAIL $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); fi
 endef
 
 .PHONY: signoff
@@ -461,5 +466,8 @@ signoff:
 	@$(call signoff_step,measure-clocks,$(MAKE) measure-clocks $(final_checks))
 	@$(call signoff_step,measure-cells,$(MAKE) measure-cells $(final_checks))
 	@$(call signoff_step,crossing-report,$(MAKE) crossing-report $(final_checks))
+	@$(call signoff_step,worst-paths,$(MAKE) worst-paths)
+	@$(call signoff_step,congestion-map,$(MAKE) congestion-map)
+	@$(call signoff_step,layout-picture,$(MAKE) layout-picture)
 	@$(call signoff_step,sims,$(MAKE) -k sims $(final_sims))
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

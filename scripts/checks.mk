@@ -82,3 +82,62 @@ measure-cells: | $(CELL_DATABASE)
 crossing-report: $(CROSSING_TABLES)
 	python3 scripts/crossing_report.py --template scripts/crossing_report.rst.in --constraints $(SDC_FUNC) \
 		--output doc/crossing_report.rst $^
+
+# Worst paths of each clock and the port margins of the final layout, one session for each mode and
+# corner: setup at SS, hold at FF.
+WORST_PATHS := $(CHECKS)/worst_paths
+WORST_PATH_DATABASE ?= $(FLOW)/final/final.odb
+WORST_PATH_SPEF ?= $(FLOW)/final/$(TOP).spef
+WORST_PATH_TABLES := $(foreach session,func_ss func_ff shift_ss shift_ff,$(WORST_PATHS)/$(session).tsv)
+
+.PHONY: worst-paths worst-paths-fault congestion-map
+
+$(WORST_PATH_TABLES) worst-paths-fault congestion-map: private LAYOUT_THREADS := 4
+
+# $(1) mode, $(2) corner, $(3) constraints, $(4) table
+worst_path_environment = export CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath $(3)) \
+	CHECK_DATABASE=$(abspath $(WORST_PATH_DATABASE)) CHECK_SPEF=$(abspath $(WORST_PATH_SPEF)) CHECK_OUTPUT=$(abspath $(4))
+
+$(WORST_PATHS)/%.tsv: FORCE | $(WORST_PATH_DATABASE) $(WORST_PATH_SPEF)
+	@rm -f $@ && mkdir -p $(WORST_PATHS)/$*
+	@$(call worst_path_environment,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc,$@) && \
+		( $(call LAYOUT,scripts/worst_paths.tcl,$(WORST_PATHS)/$*) ) || \
+		{ echo "FAIL worst paths $*, see $(WORST_PATHS)/$*/worst_paths.log"; exit 1; }
+	@test -s $@
+
+# Five paths for each of the four functional clocks and scan_clk, at SS and at FF, and every port group
+# in both: 14 sections, 50 paths and 16 port lines.
+worst-paths: $(WORST_PATH_TABLES)
+	@cat $^ > $(WORST_PATHS)/worst_paths.tsv
+	@test "$$(awk -F'\t' '$$1 == "section" { s++ } $$1 == "path" && $$2 ~ /^-?[0-9]/ { p++ } \
+		$$1 == "port" && $$3 ~ /^-?[0-9]/ { q++ } END { print s + 0, p + 0, q + 0 }' $(WORST_PATHS)/worst_paths.tsv)" = "14 50 16" || \
+		{ echo "FAIL worst paths: sections, paths or port lines missing in $(WORST_PATHS)/worst_paths.tsv"; exit 1; }
+	@cat $(WORST_PATHS)/worst_paths.tsv
+
+# The table must fail on a copy of the functional constraints without clk_h, whose section is then
+# missing, and write nothing.
+worst-paths-fault: | $(WORST_PATH_DATABASE) $(WORST_PATH_SPEF)
+	@rm -rf $(WORST_PATHS)/fault && mkdir -p $(WORST_PATHS)/fault
+	@sed -e 's/{clk_dac clk_h clk_q}/{clk_dac clk_q}/' -e '/-name clk_h /,+1d' -e '/clk_h/d' $(SDC_FUNC) \
+		> $(WORST_PATHS)/fault/no_clk_h.sdc
+	@! grep -q clk_h $(WORST_PATHS)/fault/no_clk_h.sdc
+	@$(call worst_path_environment,func,ss,$(WORST_PATHS)/fault/no_clk_h.sdc,$(WORST_PATHS)/fault/func_ss.tsv) && \
+		if ( $(call LAYOUT,scripts/worst_paths.tcl,$(WORST_PATHS)/fault) ); then \
+		echo "worst-paths-fault: the constraints without clk_h passed"; exit 1; fi
+	@grep -q 'clock clk_h is not defined' $(WORST_PATHS)/fault/worst_paths.log && test ! -e $(WORST_PATHS)/fault/func_ss.tsv
+	@echo "worst-paths-fault: the constraints without clk_h failed as expected"
+
+# Congestion of global routing on the clock-tree DEF, which is the router's input, with the route stage's
+# layers and adjustments. OpenROAD routes and draws it, since the layout tool draws no picture.
+CONGESTION := $(CHECKS)/congestion
+CONGESTION_DEF ?= $(FLOW)/cts/cts.def
+
+congestion-map: | $(CONGESTION_DEF)
+	@rm -f $(addprefix $(CONGESTION)/,congestion.png regions.txt overflow.rpt) && mkdir -p $(CONGESTION)
+	@export CONGESTION_DEF=$(abspath $(CONGESTION_DEF)) CONGESTION_SDC=$(abspath $(SDC_FUNC)) \
+		CONGESTION_OUT=$(abspath $(CONGESTION)) QT_QPA_PLATFORM=offscreen && \
+		( $(call OPENROAD_CHECK,scripts/congestion_map.tcl,$(CONGESTION)) ) || \
+		{ echo "FAIL congestion map, see $(CONGESTION)/congestion_map.log"; exit 1; }
+	@test -s $(CONGESTION)/congestion.png && test -s $(CONGESTION)/regions.txt
+	@cat $(CONGESTION)/regions.txt
+	@ls -l $(CONGESTION)/congestion.png

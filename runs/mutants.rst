@@ -29,8 +29,141 @@ pointed at behaviour that no run looked at:
 
 Each new check was seen failing on its mutant, applied by hand in a scratch
 copy, and passing on the RTL. The same draw then caught 30 of 30 over all
-modules and 19 of 20 in control logic. The one control survivor left,
-``apb_bridge.sv:184`` (``access_target[1]`` stuck at 0), changes a register
-that only a low-half write made during a converter reset loads, and every
-access that reaches clk_q rewrites it first; it is taken to be equivalent but
-was not proved.
+modules and 19 of 20 in control logic. We took the one control survivor left,
+``access_target[1]`` stuck at 0 in the bridge, to be equivalent without a
+proof. It is not, as the next section shows.
+
+Survivor ``apb_bridge.sv:179``
+------------------------------
+
+The start of a memory access on pclk loads the fields that the bridge holds
+for clk_q. A low-half write that starts while the converter domains are in
+reset is refused, but its start still loads ``access_write`` and
+``access_data``, and it keeps ``access_target`` and the address of the access
+before it. The mutant clears bit 1 of the kept target there, which turns a
+calibration target into an amplitude one. Every access that pclk sends on
+loads its own target, so the mutant only shows when clk_q takes a request
+that pclk has already ended.
+
+That happens when clk_dac stops while a request is still in the clk_q
+synchronizer. rst_n then ends the access on pclk at once with ``pslverr``,
+and a low-half write after it is refused. The clk_q reset passes two plain
+flops after its synchronizer, so the clk_q registers first see it on the
+third clk_q edge after clk_dac runs again. Until then clk_q takes the old
+request with the fields as they are by then, that is the address of the
+ended access with the write flag and data of the refused write. With the mutant, an entry read of bin 21 ended
+this way becomes a write of ``{0, data}`` to amplitude bank 0, row 21. On the
+RTL it stays a calibration access, which the calibration loop drops if it
+already sees its own reset and otherwise takes as a staged word.
+
+``test=resets`` now ends with that sequence. clk_dac stops 1 to 12 clk_dac
+edges into the access phase of a read of entry 21, word 0, so that the stop
+falls on every step of the request through the synchronizer. rst_n follows,
+then a low-half write in reset, then clk_dac runs for 40 cycles before rst_n
+is released. As the Resets section of the interface specification requires,
+both accesses must complete with ``pslverr``, the write within two wait
+states, and amplitude word 21, descriptor 21 and entry 21 must read back as
+they were written before. The run now simulates 28 us instead of 15 us
+(0.18 s in Verilator).
+
+With the mutant applied by hand to a scratch copy of ``apb_bridge.sv``
+(``build/mutant/rtl_mutant``), the run fails in Verilator and in the
+simulator, and on the RTL it passes::
+
+   BENCH FAIL entry word 0 read of 0x0550, clk_dac stopped 3 edges into the access phase: 0x40a8 read 0x57000003, expected 0x2115a001
+
+``signoff run signoff/awg_channel.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/mutant`` then gave::
+
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  bench        17 of 17 items passed, 253 s
+   PASS  coverage     3 of 3 items passed, 256 s
+   PASS  mutants      2 of 2 items passed, 671 s
+   all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   110,control,caught,test=resets,"rtl/apb_bridge.sv:179: u_apb_bridge.access_target[1] stuck at 0 ..."
+
+Before is the last whole sign-off (see Final layout and the whole sign-off),
+after is the run above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Control mutants caught
+     - 19 of 20 (1 proved equivalent)
+     - 20 of 20 (1 proved equivalent)
+   * - Mutants caught over all modules
+     - 30 of 30
+     - 30 of 30
+   * - Line and branch coverage
+     - 98.6 % and 98.4 %
+     - 98.6 % and 98.4 %
+   * - ``test=resets``, simulated time
+     - 15 us
+     - 28 us
+
+Miss: refused writes land after a clk_dac stop
+----------------------------------------------
+
+The same sequence breaks the Resets section of the specification on the RTL
+itself whenever the ended access goes to the amplitude or descriptor memory,
+to word 3 of an entry, or is a write. The stale request then writes the data
+of the refused low-half write into the word that the ended access addressed,
+with an upper half of 0, or commits the entry. Neither access may have any
+effect. An entry read of word 0 passes, which is why ``test=resets`` uses it
+(words 1 and 2 take the same path in the calibration loop). It still is not
+clean, since a probe that wrote only word 3 afterwards read the refused data
+back as word 0 when the stop fell in the request's second clk_q cycle (stops
+of 5 to 8 edges in that probe).
+
+The other cases stay in a testbench run of their own, ``test=stopped``. It is
+not a sign-off run, because it fails on the present bridge and design.json
+already lists the twelve runs that the sign-off takes. ``make
+stopped-access`` runs it in the simulator and fails::
+
+   BENCH FAIL amplitude read of 0x40ac, clk_dac stopped 3 edges into the access phase: 0x40a8 read 0x57000003, expected 0x2115a001
+
+The run stops at its first failure. Scratch copies with one case each gave
+these first failing stops on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Access ended by rst_n
+     - First failing stop
+     - What lands
+   * - amplitude read, word 21
+     - 3 edges
+     - the refused data (0x5700_0003) in the low half of amplitude word 21,
+       and 0 in its high half
+   * - descriptor read, descriptor 21
+     - 3 edges
+     - the refused data in descriptor 21
+   * - entry read, bin 21, word 3
+     - 7 edges
+     - entry 21 committed with the refused data as word 3
+   * - amplitude write, word 21
+     - 1 edge
+     - the refused data (0x5700_0001) in the low half of amplitude word 21,
+       and 0 in its high half
+
+A scratch bridge whose request synchronizer is also cleared at once by rst_n
+passed every read case of ``test=stopped`` and ``test=resets``, but still
+failed the write case at a stop of 12 edges, where clk_q had already taken the
+request and writes it once clk_dac runs again. The fix therefore has to stop
+the clk_q side from acting on anything it holds once rst_n falls. With such a
+fix the stale request never reaches clk_q, so survivor 110 is expected to
+become equivalent (the scratch bridge with the mutant added passed
+``test=resets``), and it would then need a proof.
+
+With clk_dac running, a write pending when rst_n falls can also land up to
+two clk_q edges after rst_n, after pclk has answered ``pslverr``. In a probe
+with rst_n 5 ns after the request rose, the write landed 1.4 ns after the
+``pslverr`` edge. Whether that counts as carried out before the reset reached
+pclk is not settled by the specification. The new step was not run on a
+netlist, since the sign-off's gate-level runs were not part of this run.

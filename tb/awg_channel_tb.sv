@@ -1431,6 +1431,82 @@ module awg_channel_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // memory accesses cut off by a clk_dac stop
+
+  // A stale access to index STOP_INDEX of any memory reaches one of these
+  localparam int STOP_INDEX = 21;
+  localparam logic [63:0] STOP_AMPLITUDE = 64'h2115_A002_2115_A001;
+  localparam logic [45:0] STOP_DESCRIPTOR = 46'h02B1_2115_D001;
+  localparam logic [127:0] STOP_ENTRY = {32'h0000_0005, 32'h2115_E003, 32'h2115_E002, 32'h2115_E001};
+
+  task automatic write_stop_words();
+    write_amplitude_word(STOP_INDEX, STOP_AMPLITUDE);
+    write_descriptor(STOP_INDEX, STOP_DESCRIPTOR);
+    write_entry(STOP_INDEX, STOP_ENTRY);
+  endtask
+
+  task automatic expect_stop_words(input string what);
+    expect_word(amplitude_address(STOP_INDEX, 1'b0), STOP_AMPLITUDE[31:0], what);
+    expect_word(amplitude_address(STOP_INDEX, 1'b1), STOP_AMPLITUDE[63:32], what);
+    expect_word(descriptor_address(STOP_INDEX, 1'b0), STOP_DESCRIPTOR[31:0], what);
+    expect_word(descriptor_address(STOP_INDEX, 1'b1), {18'h0, STOP_DESCRIPTOR[45:32]}, what);
+    expect_entry(STOP_INDEX, STOP_ENTRY, what);
+  endtask
+
+  // clk_dac stops 1 to 12 edges into the access phase, at every step of the
+  // request through the clk_q synchronizer and before clk_q can carry the
+  // access out. rst_n then ends the access, a low-half write follows in
+  // reset, and clk_dac runs again before rst_n is released. Both accesses
+  // complete with pslverr, and no memory may change. The clk_q registers
+  // first see rst_n on the third clk_q edge after the restart, so a request
+  // left in the synchronizer is taken before that, with the address of the
+  // ended access and the data of the refused write.
+  task automatic access_cut_by_stop(input logic write, input logic [15:0] address, input string what);
+    string where;
+    for (int edges = 1; edges <= 12; edges++) begin
+      where = $sformatf("%s of 0x%04h, clk_dac stopped %0d edges into the access phase", what, address, edges);
+      if (write && address[2])
+        write_word(address & ~16'h4, 32'h5600_0000 + edges);
+      apb.idle(4);
+      fork
+        apb_transfer(write, address, write ? 32'h5500_0000 + edges : 32'h0, write ? 4'hF : 4'h0);
+        begin
+          wait (apb.in_access);
+          @(posedge pclk);
+          repeat (edges) @(posedge clk_dac);
+          clk_dac_running = 0;
+          repeat (2) @(negedge pclk);
+          rst_n = 1'b0;
+        end
+      join
+      if (!apb_error)
+        fail($sformatf("%s: the access completed without pslverr", where));
+
+      expect_error(1'b1, amplitude_address(STOP_INDEX, 1'b0), 32'h5700_0000 + edges, 4'hF, where);
+      if (apb_waits > 2)
+        fail($sformatf("%s: low-half write in reset took %0d wait states", where, apb_waits));
+
+      clk_dac_running = 1;
+      repeat (40) @(negedge clk_dac);
+      rst_n = 1'b1;
+      wait_ready(200);
+      expect_stop_words(where);
+    end
+  endtask
+
+  // The same on the other memories and for a write. This run is not one of
+  // the sign-off runs, since the present bridge fails it.
+  task automatic run_stopped();
+    watchdog_ns = 200000.0;
+    start_converter();
+    write_stop_words();
+    access_cut_by_stop(1'b0, amplitude_address(STOP_INDEX, 1'b1), "amplitude read");
+    access_cut_by_stop(1'b0, descriptor_address(STOP_INDEX, 1'b1), "descriptor read");
+    access_cut_by_stop(1'b0, entry_address(STOP_INDEX, 3), "entry word 3 read");
+    access_cut_by_stop(1'b1, amplitude_address(STOP_INDEX, 1'b1), "amplitude write");
+  endtask
+
+  // ------------------------------------------------------------------
   // resets
 
   task automatic run_resets();
@@ -1597,6 +1673,10 @@ module awg_channel_tb;
     phase_zero_edge = -1;
     play(LONG_INDEX, 4 * LONG_SAMPLES, first);
     expect_capture(4 * LONG_SAMPLES, 0, "pulse after both resets and a static write");
+
+    // an entry read cut off by a clk_dac stop and rst_n
+    write_stop_words();
+    access_cut_by_stop(1'b0, entry_address(STOP_INDEX, 0), "entry word 0 read");
   endtask
 
   // ------------------------------------------------------------------
@@ -1978,6 +2058,7 @@ module awg_channel_tb;
       "walk": run_walk();
       "sync": run_sync();
       "abort": run_abort();
+      "stopped": run_stopped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

@@ -1,5 +1,5 @@
-# The project's own simulations beside the testbench: unknowns after reset, clock phase after sync and
-# scan shift. The Makefile includes this file after its own variables.
+# The project's own simulations beside the testbench: unknowns after reset, clock phase after sync, scan
+# shift and the testbench's stopped run. The Makefile includes this file after its own variables.
 
 SIMS := $(BUILD)/sims
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -22,7 +22,7 @@ $(SIMS)/cells/%_SL.v: $(KIT_VERILOG)/%.v
 	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 .PHONY: sims xcheck xcheck-fault sync-phase sync-phase-rtl sync-phase-netlist sync-phase-fault scan-shift \
-	scan-shift-fault
+	scan-shift-fault stopped-access
 
 # One simulation at a time, each on four threads
 .NOTPARALLEL: sims sync-phase
@@ -130,3 +130,10 @@ scan-shift-fault: $(scan_inputs)
 		--output $(SCAN_FAULT)/scan_chains.svh > $(SCAN_FAULT)/trace.log; status=$$?; sed 's/^/    /' $(SCAN_FAULT)/trace.log; \
 		if [ $$status -eq 0 ]; then echo "FAIL scan-shift-fault: the trace passed the cut chain"; exit 1; fi
 	@$(call run_harness_fault,$(SCAN_FAULT),scan_shift_tb,$(SCAN_FAULT)/$(TOP).v $(SCAN_FILES),,$(SCAN_FAULT),,first flop that lost the pattern: position 426,scan-shift-fault)
+
+# The testbench's stopped run: memory accesses cut off by a clk_dac stop and rst_n, on every memory. The
+# present bridge fails it, so sims leaves it out, and the Mutants run record lists it as a miss.
+STOPPED_FILES = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tb/apb_requester.sv tb/awg_channel_tb.sv
+
+stopped-access: $(RTL_FILES) $(CELL_COPIES)
+	@$(call run_harness,$(SIMS)/stopped_access,awg_channel_tb,$(STOPPED_FILES),,,+test=stopped,BENCH PASS)

@@ -169,3 +169,32 @@ These cases were found by reading the plan; nothing had been run.
        scale of 7/16 is applied in the mixer, sized from the filters' worst
        absolute gain of 1.39.
      - ``test=fullscale``
+
+Departures in the implementation
+--------------------------------
+
+Where the layout departs from the plan, the table gives the reason and the
+figures of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - ID
+     - Departure
+     - Reason
+     - Measured
+   * - D1
+     - The trigger slot's copy for clk_q (``slot_full``, ``slot_index``)
+       captures ``trig_valid`` and ``trig_index`` and launches their
+       crossing to clk_q, where the plan keeps port and crossing registers
+       apart.
+     - The first clk_q edge after the accepting edge must take the trigger.
+       A port register ahead of the copy would miss that edge after an
+       acceptance on the clk_dac edge before it.
+     - Port registers within 5.5 ps of the clk_dac mean (limit 30). West
+       inputs +25.6 ps of setup at SS (``trig_valid`` through the slot's
+       enable logic and six hold buffers) and +20.8 ps of hold at FF
+       (``trig_index[4]``). The crossing from ``slot_index`` to the
+       sequencer's capture register has +14.9 ps of skew at SS (limit 80).
+

@@ -188,6 +188,15 @@ crossing. The pclk and clk_q synchronizers are bounded by
 ``set_max_delay -ignore_clock_latency`` of one clk_q period with the hold
 check removed.
 
+The trigger slot is the one exception to the last rule. Its copy for clk_q
+(``slot_full`` and ``slot_index``) loads from ``trig_valid`` and
+``trig_index`` on the accepting edge, so those flops are the ports' capture
+registers and the launch of the crossing to clk_q at once. The interface has
+the first clk_q edge after the accepting edge take the trigger, and a port
+register ahead of the copy would miss that edge when the trigger is accepted
+on the clk_dac edge just before it. The layout meets both budgets with this
+structure (see :doc:`design_review`, D1, for the figures).
+
 Memories
 --------
 

@@ -1,0 +1,286 @@
+Integration notes
+=================
+
+These notes are for the owner of the transmitter top, which places 32 copies
+of ``awg_channel`` side by side, one per drive line. They say how a copy is
+placed, supplied, clocked, reset and timed, and what each hand-off view holds.
+The ports, registers and behaviour are specified in :doc:`interface`, and the
+floorplan and clocking in :doc:`plan`. Every figure here comes from the
+release run named in the README (the clean ``make signoff`` at commit
+1bb3551), unless the text says otherwise.
+
+Placement
+---------
+
+The block is a hard macro of 171.342 x 132.300 um (22,668.5 um2), class
+BLOCK, with its origin at the lower left. Its east edge must abut the
+converter interface: ``clk_dac``, ``dac_i``, ``dac_q`` and ``mon_data`` are on
+that edge, with ``clk_dac`` at its middle (y = 66.15 um). All other signal
+pins are on the west edge, between the two rows of amplitude banks, grouped
+from north to south as trigger and sync, APB control and address, ``pwdata``,
+read data, ``rst_n`` and scan.
+
+A copy may be placed in R0 or MX. Both keep the converter pins on the east
+edge and the supply bars at the same x positions; MX reverses the pin order
+from north to south. MY and R180 put the converter pins on the west edge and
+are not allowed. Copies should be stacked north to south at the block's height, so that every east edge lines up with
+its converter.
+
+Signal pins are on M4, 0.024 um wide, at the die edge. The abstract obstructs
+M1 to M9 over the whole die except the pin shapes, so the top routes nothing
+across the block and reaches it only at its pins. Tracks for the top's wires
+into the west pins must come in on M4 or drop to M4 at the edge.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are eight vertical M9 bars each, 1.6 um wide, from
+y = 1.071 to 131.229 um, on a 21.6 um pitch. Measured from the block's origin
+the VDD bars start at x = 6.88 um and the VSS bars at x = 4.28 um. Inside, an
+M8/M9 mesh feeds M7, M6 and M5 straps and the M1/M2 follow-pin rails, and the
+M5 straps over the macros reach their M4 supply pins. The top should continue
+its own M9 straps through the block at the same pitch and offsets, or land on
+every bar from above, so that each bar is fed along its length.
+
+The static drop inside the block, fed at these bars, is 0.53% of the
+supply (3.7 mV) on the workload at 20.6 mW. The limit of 3% per rail is
+shared between the levels, since their drops add, so the top's grid and bumps
+have 2.47% (17.3 mV at 0.7 V) left for each copy. The workload and the feed
+points are those of ``signoff/awg_channel.toml`` (``[power]``).
+
+Clocks
+------
+
+``clk_dac`` is the only converter clock at the ports. clk_h and clk_q are made
+inside the block by a two-bit divider on clk_dac and reach their registers
+through their own trees from the centre of the block. The top therefore
+balances each copy's ``clk_dac`` pin against its converter only, using the
+insertion delay below, measured from the ``clk_dac`` pin to the registers
+with the final parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Notes
+   * - clk_dac
+     - 268.8 / 301.0
+     - 208.0 / 231.8
+     - 175.5 / 194.4
+     - From the ``clk_dac`` pin, mean / latest register
+   * - clk_h
+     - 279.2 / 301.4
+     - 212.4 / 229.0
+     - 175.8 / 189.2
+     - Divided in the block, counted from the ``clk_dac`` pin
+   * - clk_q
+     - 273.4 / 344.2
+     - 206.9 / 261.5
+     - 171.1 / 217.2
+     - The same; the latest sink is an SRAM clock pin, which the mean
+       leaves out
+   * - pclk
+     - 202.6 / 217.7
+     - 155.1 / 166.7
+     - 129.6 / 139.3
+     - From the ``pclk`` pin
+
+Mean is the mean arrival over the clock's registers, which is where the port
+budgets are counted from (sign-off's figure), and latest is the latest sink of
+the tree (``make measure-clocks``). The 14 divider flops are clocked ahead of
+the tree by design and are left out of both.
+
+``pclk`` has its own tree from the west edge. The APB side is asynchronous to
+the converter clocks, and all crossings are synchronized inside the block, so
+the top only has to meet the APB budgets against ``pclk``.
+
+Sync
+----
+
+``sync`` is a clk_dac input. The first clk_dac edge that samples it high
+after low restarts the divider, and clk_q rises 8 clk_dac cycles later in
+every channel (see :doc:`interface`). For all 32 channels to divide in phase,
+the top must deliver ``sync`` so that every copy samples its rising edge on
+the same clk_dac edge. It is timed like any other clk_dac input: at most
+400 ps from the mean clock arrival (setup) and at least 0 ps (hold) at every
+copy, with the top's own skew between the copies' ``clk_dac`` pins counted.
+In practice ``sync`` should leave one register on the top's clk_dac tree and
+reach the 32 pins through a balanced tree.
+
+There is no synchronizer on ``sync``. A copy whose ``sync`` arrives late
+samples it one edge later than the others, and its clk_q phase then differs by
+one clk_dac cycle from its neighbours until the next sync; nothing else goes
+wrong, and a second, well-timed sync puts it back in phase. A sync that lands
+inside the setup or hold window can make the port register metastable, so
+the window must be met. Sync is meant to be given while no pulse plays.
+
+Reset and start-up
+------------------
+
+``rst_n`` resets the three converter domains and ``presetn`` the APB domain.
+Both assert asynchronously and release through synchronizers inside the
+block, so the top needs no timing on either beyond the bound of one clk_q
+period to reach the synchronizers. The divider keeps counting while ``rst_n``
+is low, so ``clk_dac`` must run during the reset.
+
+The usual sequence is:
+
+1. Hold both resets low with ``clk_dac`` and ``pclk`` running.
+2. Release ``presetn``. The APB side leaves reset three to five ``pclk``
+   edges later; a transfer in that time waits with ``pready`` low.
+3. Release ``rst_n``. The divider holds clk_h and clk_q low for four clk_dac
+   cycles and then starts at phase 0. Once the clk_q reset shows released at
+   the APB side, the block loads every static register into the converter
+   side by itself; ``trig_ready`` stays 0 until that load is acknowledged.
+4. Give ``sync`` to align the channels, then program the memories and
+   registers and trigger pulses.
+
+If ``presetn`` is still low when ``rst_n`` is released, no load starts and
+``trig_ready`` stays 0 until software writes a static register. Register
+accesses are served in the first cycle after either reset ends. Memory
+accesses wait for the converter side and complete normally; one that meets a
+converter reset completes with ``pslverr``.
+
+Do not stop ``clk_dac`` while an APB memory access is pending. The clk_q side
+sees ``rst_n`` only two clk_q edges after its clock runs again, so a request
+that was still crossing when the clock stopped is carried out then, after the
+access has already ended with ``pslverr``, and can write the data of a later
+refused write into the addressed word. The testbench run ``test=stopped``
+(``make stopped-access``) shows it and fails on the present RTL.
+
+APB
+---
+
+The block is an APB4 completer on ``pclk`` (100 MHz). Inputs and outputs have
+4.5 ns each from the mean ``pclk`` arrival inside the block, which leaves the
+top 5.2 ns of the 10 ns period after 0.3 ns of uncertainty. Register accesses
+have no wait state; memory accesses hold ``pready`` low while they travel to
+clk_q and back. ``paddr[1:0]`` is not read.
+
+Port margins
+------------
+
+Worst slack at each group of ports in functional mode, setup at SS and hold
+at FF, from ``make worst-paths`` on the release layout (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 19 19
+
+   * - Group
+     - Ports
+     - Setup at SS
+     - Hold at FF
+   * - East inputs
+     - ``mon_data``
+     - +252.7
+     - +17.2
+   * - East outputs
+     - ``dac_i``, ``dac_q``
+     - +293.7
+     - +41.3
+   * - West inputs
+     - ``sync``, ``trig_valid``, ``trig_index``
+     - +25.6
+     - +20.8
+   * - West outputs
+     - ``trig_ready``
+     - +288.6
+     - +53.0
+   * - APB inputs
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``
+     - +4,277.9
+     - +9.9
+   * - APB outputs
+     - ``prdata``, ``pready``, ``pslverr``
+     - +4,917.1
+     - +77.5
+   * - Scan inputs (shift)
+     - ``scan_in``
+     - +6,478.8
+     - +21.8
+   * - Scan outputs (shift)
+     - ``scan_out``
+     - +6,429.0
+     - +42.9
+
+The west inputs have the least setup margin: ``trig_valid`` reaches the
+trigger slot through its enable logic and a string of hold buffers (see
+:doc:`design_review`, D1). Hold at the ports is the margin inside which the
+top's own clock skew between its registers and the copies must stay. These
+figures are the layout tool's timing with the flow's parasitics; sign-off's
+timing, with its own extraction, reads the block's worst hold at FF as
++12.1 ps, and the 9.9 ps at ``pwdata[9]`` above is the only port figure
+under 10 ps. Flat timing of a block inside its top has read 4 to 6 ps worse
+than the block alone on this kit.
+
+Views
+-----
+
+``make handoff`` writes these into ``build/handoff`` and lists their
+checksums in ``sha256.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``awg_channel.gds``
+     - Layout with the kit's cells merged in. The kit's SRAM macros have a
+       LEF view and no layout, so their cells hold what the LEF draws: pins
+       and obstructions. The top must put the memories' own layout in.
+   * - ``awg_channel.lef``
+     - Abstract: size, pins on M4 and M9, obstructions M1 to M9 over the
+       die.
+   * - ``awg_channel.v``
+     - Final netlist, with the scan chains stitched and the supply pins
+       left out.
+   * - ``awg_channel.spef``
+     - Parasitics of the final layout, one set for every corner.
+   * - ``awg_channel_MODE_CORNER.sdc``
+     - Constraints of one mode at one corner in plain SDC, to time the block
+       alone on its netlist and SPEF. The port budgets count from a named
+       register clock pin, the one nearest the mean arrival of that clock's
+       registers at that corner, so the file differs by corner.
+   * - ``awg_channel_MODE_CORNER.lib``
+     - Timing view of one mode (func or shift) at one corner (ss, tt or ff),
+       each written in a session of its own.
+   * - ``crossing_report.rst``
+     - Every path among clk_dac, clk_h and clk_q with its slack, made from
+       the layout that the views come from and naming its commit.
+
+The timing views give clock-to-output arcs at nominal cell and wire delay,
+and setup and hold arcs that already hold the block's 5% OCV and the SRAMs'
+10%. The top applies its own cell derate (0.95 early, 1.05 late) to the
+``awg_channel`` cell as to any other cell and leaves its check derate at 1.0,
+so nothing is derated twice. Read that way, the arcs of ``dac_i[0]``,
+``mon_data[0]``, ``prdata[0]`` and the scan ports agreed with the block's own
+flat timing within 0.5 ps at SS and FF, and every delayed port within 3 ps
+(``make handoff``, ``check.txt``). A derate of 1.0 on the block's cell would
+move the late arrival of ``dac_i[0]`` about 20 ps earlier and the early one
+about 19 ps later at SS, which is optimistic for both setup and hold.
+
+Each arc is indexed by the transition at its pin, so the top's own drivers
+set it, and no driving cell of the block's constraints is inside the arcs: a
+view written from constraints without ``set_driving_cell`` was identical.
+Time each mode and corner with its own view; the one SPEF serves every
+corner. With the views, the clock latency is already inside the arcs, so the
+top times its paths to the pins and needs no reference pin.
+
+What was not checked
+--------------------
+
+* The SRAM macros have a typical Liberty view only. They are timed with it
+  at every corner with a derate of 10%, so the figures at their pins are
+  estimates.
+* The SRAMs are black boxes in DRC and LVS: the kit ships their abstracts
+  only, and the checks stop at their pins.
+* DRC was run on 51 of the die's 252 windows of 10 um, as the sign-off
+  command samples a block of this size, with no violation in them.
+* One set of extraction rules serves every corner, so RC does not vary with
+  the corner.

@@ -40,7 +40,8 @@ about 28 minutes. Two earlier whole runs on the layouts of e979483 and
        before presetn had reached a netlist that starts from random values;
        it now judges it after three edges of presetn. The loop's prefetch
        schedule is rebuilt by synthesis, which ``make equiv`` proves at the
-       outputs, so it is listed as restructured.
+       outputs, so it is listed as restructured. (That cause was wrong; see
+       the note below.)
    * - second run (e979483)
      - gatesim, ``test=registers`` from random and all-ones starts; rtl, 24
        registers of the correlator's marker line
@@ -49,7 +50,7 @@ about 28 minutes. Two earlier whole runs on the layouts of e979483 and
        their reset without a clock. Those bits now count only while the pclk
        copy of rst_n shows the converter released. Synthesis numbers the
        marker line's stages one apart from the RTL, so that line joins the
-       restructured registers.
+       restructured registers. (Also wrong; see the note below.)
    * - third run (d88ca90)
      - nothing
      - SIGNOFF PASS
@@ -62,3 +63,16 @@ measurement passes all 54 lines. Not checked by the command and noted by it:
 the DRC deck ran on 51 of 252 windows, the SRAM macros are black boxes in DRC
 and LVS, their timing rests on typical-only views with a 10% derate, and the
 one RC rule set serves every corner.
+
+Note on the register comparison
+-------------------------------
+
+The causes given above for the rtl failures were wrong. Synthesis keeps every
+register of the calibration loop and of the marker line under its source name
+(its register record lists them as kept). A run of the rtl check without any
+``[[retimed]]`` entry on this layout reported the readers of two delay lines
+as different, and the comparison's own reading of the RTL numbers those
+unpacked arrays in reverse (element 0, a wire, becomes the highest bit), so
+their register names pair different stages. ``release-1.0.rst`` has the
+narrowed entries.
+

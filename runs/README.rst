@@ -63,6 +63,16 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 45,380
      - 58.0
+   * - release 1.0, clean ``make signoff``
+     - d88ca90 (at 1bb3551)
+     - GDS, whole sign-off (PASS), ``--release`` (PASS)
+     - 0 (+26.6)
+     - 0
+     - +33.2 / +12.1
+     - 0
+     - 0
+     - 45,380
+     - 58.0
 
 Records
 -------
@@ -71,4 +81,8 @@ Records
 * ``trial-tree.rst``: crossing skew at the trial tree and the balanced trees.
 * ``final.rst``: the whole sign-off run on the final layout.
 * ``mutants.rst``: the mutant check and the bench checks that answered its
-  survivors.
+  survivors, and the bridge fault that the last one uncovered.
+* ``release-1.0.rst``: the clean ``make signoff`` and the ``--release`` run
+  of release 1.0, with the time of each step.
+* ``worst-paths.rst``: the five worst paths of each clock, the port margins
+  and the routing congestion of the release layout.

@@ -211,6 +211,7 @@ FORCE:
 
 include scripts/checks.mk
 include tests/tests.mk
+include eco/eco1.mk
 
 # continuous integration: function checks with coverage and mutants, the flow through global placement with its
 # checks, the equivalence proof of that netlist, the early sign-off on its DEF and the own simulations

@@ -134,10 +134,10 @@ reset first and clk_q last.
        loop return to idle; ``dac_i`` and ``dac_q`` are 0 until the first
        sample of the next pulse; ``trig_ready`` is 0. Memory contents and all
        APB registers are kept. A memory access pending over APB completes
-       with ``pslverr``; it has no effect unless clk_q had already carried it
-       out before the reset reached pclk. One that starts while the converter
-       domains are in reset completes within two wait states the same way,
-       and low-half and entry staging writes count as such accesses.
+       with ``pslverr``, as set out below. One that starts while the
+       converter domains are in reset completes within two wait states with
+       ``pslverr`` and no effect, and low-half and entry staging writes count
+       as such accesses.
    * - ``rst_n`` released
      - Once the clk_q reset, retimed to pclk, shows released, the APB side
        loads every static register into the converter side again.
@@ -161,6 +161,52 @@ After ``presetn`` the APB side leaves reset three to five pclk edges after the
 pin, so a transfer that starts at once sees ``pready`` low until then and then
 completes; it is not lost. A memory access that starts as ``rst_n`` is
 released waits for the converter side and completes normally.
+
+Memory accesses cut off by ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory access takes effect on the clk_q edge at which its memory grants it
+(see Requests that meet), and the bridge acknowledges it to pclk after that.
+The bridge gates its requests to the memories with ``rst_n`` itself, from the
+moment the pin falls until the clk_q domain has left reset, whether clk_dac
+runs or not. An access pending when ``rst_n`` falls completes on pclk with
+``pslverr`` and reads 0, and its effect is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Access
+     - Effect
+   * - Read of any memory or entry word
+     - None. A read never writes.
+   * - Amplitude or descriptor high-half write, entry word 0 to 3 write
+     - The write has landed if it was granted on a clk_q edge before
+       ``rst_n`` fell. Otherwise it never lands, so no write lands after
+       ``rst_n`` falls or after its ``pslverr``.
+   * - Amplitude or descriptor low-half write
+     - None. It is held on pclk and completes at once while the converter
+       domains are out of reset, so it is never pending when ``rst_n`` falls.
+
+The words that an entry write stages (words 0 to 2) are kept through
+``rst_n``, as the memories are. ``rst_n`` is asynchronous, so a grant on the
+clk_q edge at which it falls may or may not take effect. Software that has to
+know whether a write landed reads the word back once the reset has ended.
+
+clk_dac may stop at any time, also while a memory access is pending. The
+access then waits, with ``pready`` low, until clk_dac runs again or ``rst_n``
+falls, and in the second case it completes with ``pslverr`` and no effect.
+Nothing that clk_q held when its clock stopped is carried out later: the
+bridge's gate closes as ``rst_n`` falls, and when clk_dac runs again the
+clk_q domain takes its reset on its third edge, before the gate opens. This
+holds whether ``rst_n`` is released before or after clk_dac runs again. If
+``rst_n`` is released while clk_dac is still stopped, the converter domains
+take their reset only when clk_dac runs again, so a memory access that starts
+in between waits and then completes with ``pslverr`` and no effect.
+
+Release 1.0 does not meet this: a request held when ``rst_n`` fell could still
+be carried out up to two clk_q edges after ``rst_n`` with clk_dac running, and
+on the first clk_q edges after a restart with it stopped. The README lists it.
 
 Registers
 ---------
@@ -488,6 +534,12 @@ Fixed latencies
    * - ``CAL_LATENCY_DAC``
      - 17
      - window's last monitor sample, to the first output sample with its step
+
+A memory access over APB whose memory is free is granted on the fourth clk_q
+rising edge after the pclk edge that ends the first cycle of its access
+phase, and takes effect there. Where a clk_q edge falls within the
+synchronizer's resolution of that pclk edge, the grant can come one clk_q
+edge later.
 
 Requests that meet
 ------------------

@@ -1,24 +1,26 @@
 --- a/rtl/apb_bridge.sv
 +++ b/rtl/apb_bridge.sv
-@@ -48,7 +48,7 @@
-   input  logic        seq_walk_error,
+@@ -119,6 +119,19 @@
+     .q     ({access_ack_p, load_ack_p})
+   );
  
-   // Amplitude and descriptor access through the sequencer
--  output logic        bridge_request,
-+  output logic        bridge_request_gated,
-   output logic        bridge_descriptor,
-   output logic        bridge_write,
-   output logic [2:0]  bridge_bank,
-@@ -59,7 +59,7 @@
-   input  logic [63:0] bridge_read_data,
- 
-   // Calibration memory access
--  output logic        cal_req,
-+  output logic        cal_req_gated,
-   output logic        cal_write,
-   output logic [5:0]  cal_bin,
-   output logic [1:0]  cal_word,
-@@ -139,6 +139,15 @@
++  // An access that clk_q still holds, seen on pclk. presetn can end an access
++  // on pclk while clk_q carries it on, so a new request waits until clk_q has
++  // let go of the old one, and its acknowledge never answers the new one.
++  logic access_held;
++  logic access_held_p;
++
++  synchronizer #(.WIDTH(1)) u_held_sync (
++    .clk   (pclk),
++    .rst_n (1'b1),
++    .d     (access_held),
++    .q     (access_held_p)
++  );
++
+   // Address decode of a memory access
+   logic       is_amplitude;
+   logic       is_descriptor;
+@@ -139,6 +152,15 @@
    assign mem_immediate = strobe_error | (staging_only & converter_running_p);
    assign mem_immediate_error = strobe_error;
  
@@ -34,7 +36,7 @@
    // Low-half staging, shared by amplitudes and descriptors
    logic [31:0] staged_low;
    logic        stage_now;
-@@ -151,15 +160,6 @@
+@@ -151,15 +173,6 @@
      end
    end
  
@@ -50,20 +52,91 @@
    typedef enum logic [1:0] {
      PCLK_IDLE,
      PCLK_REQUEST,
-@@ -410,7 +410,26 @@
+@@ -232,7 +245,7 @@
+             reset_wait <= 1'b0;
+             if (refuse_now || stage_now) begin
+               access_pending <= 1'b0;
+-            end else if (converter_running_p && converter_released_p && !access_ack_p) begin
++            end else if (converter_running_p && converter_released_p && !access_ack_p && !access_held_p) begin
+               access_request <= 1'b1;
+               access_state <= PCLK_REQUEST;
+             end
+@@ -431,8 +444,6 @@
+     if (!rst_q_n) begin
+       q_state <= ACCESS_DRAIN;
+       access_ack <= 1'b0;
+-      bridge_request <= 1'b0;
+-      cal_req <= 1'b0;
+     end else begin
+       case (q_state)
+         ACCESS_DRAIN: begin
+@@ -447,13 +458,11 @@
+             q_state <= ACCESS_WAIT;
+             q_target <= access_target;
+             q_half <= access_word[0];
+-            bridge_request <= (access_target != TARGET_CALIBRATION);
+             bridge_descriptor <= (access_target == TARGET_DESCRIPTOR);
+             bridge_write <= access_write;
+             bridge_bank <= access_index[10:8];
+             bridge_row <= access_index[7:0];
+             bridge_write_data <= access_data;
+-            cal_req <= (access_target == TARGET_CALIBRATION);
+             cal_write <= access_write;
+             cal_bin <= access_index[5:0];
+             cal_word <= access_word;
+@@ -465,20 +474,17 @@
+           wait_count <= wait_count + 8'd1;
+           if (q_target == TARGET_CALIBRATION) begin
+             if (cal_ack) begin
+-              cal_req <= 1'b0;
+               access_result <= cal_rdata;
+               access_result_error <= 1'b0;
+               access_ack <= 1'b1;
+               q_state <= ACCESS_ACK;
+             end else if (timeout) begin
+-              cal_req <= 1'b0;
+               access_result_error <= 1'b1;
+               access_ack <= 1'b1;
+               q_state <= ACCESS_ACK;
+             end
+           end else begin
+             if (bridge_grant) begin
+-              bridge_request <= 1'b0;
+               access_result_error <= 1'b0;
+               if (bridge_write) begin
+                 access_ack <= 1'b1;
+@@ -487,7 +493,6 @@
+                 q_state <= ACCESS_READ;
+               end
+             end else if (timeout) begin
+-              bridge_request <= 1'b0;
+               access_result_error <= 1'b1;
+               access_ack <= 1'b1;
+               q_state <= ACCESS_ACK;
+@@ -515,6 +520,63 @@
+         end
+       endcase
      end
-   end
- 
--  // Memory access
-+  // Memory access. rst_n clears q_running at once, also while clk_dac is
-+  // stopped, and the requests to the memories are gated with it. A request
-+  // held from before the reset then never reaches a memory on the clk_q edges
-+  // before the domain reset takes over, and rst_q_n keeps the gate closed
-+  // until the domain leaves reset.
++  end
++
++  // From the take of a request to the return to idle
++  always_ff @(posedge clk_q) begin
++    if (!rst_q_n) begin
++      access_held <= 1'b0;
++    end else if (q_state == ACCESS_IDLE && access_request_q) begin
++      access_held <= 1'b1;
++    end else if (q_state == ACCESS_ACK && !access_request_q) begin
++      access_held <= 1'b0;
++    end
++  end
++
++  // Requests to the memories. rst_n clears q_running at once, also while
++  // clk_dac is stopped, and q_running clears the two request flops, so a
++  // request that clk_q holds as rst_n falls never reaches a memory. They stay
++  // clear for two clk_q edges after rst_n is released or clk_dac runs again,
++  // and by then the domain reset holds them. These flops are not on a scan
++  // chain, because a scan flop has no asynchronous clear.
 +  logic q_running;
-+  logic q_live;
-+  logic bridge_request;
-+  logic cal_req;
 +
 +  release_synchronizer u_q_release (
 +    .clk      (clk_q),
@@ -71,30 +144,36 @@
 +    .released (q_running)
 +  );
 +
-+  assign q_live = q_running & rst_q_n;
-+  assign bridge_request_gated = bridge_request & q_live;
-+  assign cal_req_gated = cal_req & q_live;
++  always_ff @(posedge clk_q or negedge q_running) begin
++    if (!q_running) begin
++      bridge_request <= 1'b0;
++      cal_req <= 1'b0;
++    end else if (!rst_q_n) begin
++      bridge_request <= 1'b0;
++      cal_req <= 1'b0;
++    end else begin
++      case (q_state)
++        ACCESS_IDLE: begin
++          if (access_request_q) begin
++            bridge_request <= (access_target != TARGET_CALIBRATION);
++            cal_req <= (access_target == TARGET_CALIBRATION);
++          end
++        end
 +
-   typedef enum logic [2:0] {
-     ACCESS_DRAIN,
-     ACCESS_IDLE,
---- a/rtl/awg_channel.sv
-+++ b/rtl/awg_channel.sv
-@@ -247,7 +247,7 @@
-     .configured          (configured),
-     .seq_busy            (seq_busy),
-     .seq_walk_error      (seq_walk_error),
--    .bridge_request      (bridge_request),
-+    .bridge_request_gated (bridge_request),
-     .bridge_descriptor   (bridge_descriptor),
-     .bridge_write        (bridge_write),
-     .bridge_bank         (bridge_bank),
-@@ -256,7 +256,7 @@
-     .bridge_grant        (bridge_grant),
-     .bridge_read_valid   (bridge_read_valid),
-     .bridge_read_data    (bridge_read_data),
--    .cal_req             (cal_req),
-+    .cal_req_gated       (cal_req),
-     .cal_write           (cal_write),
-     .cal_bin             (cal_bin),
-     .cal_word            (cal_word),
++        ACCESS_WAIT: begin
++          if (q_target == TARGET_CALIBRATION) begin
++            if (cal_ack || timeout) begin
++              cal_req <= 1'b0;
++            end
++          end else if (bridge_grant || timeout) begin
++            bridge_request <= 1'b0;
++          end
++        end
++
++        default: begin
++        end
++      endcase
++    end
+   end
+ 
+ endmodule

@@ -29,3 +29,85 @@ ECO1_STOPPED_FILES = $(ECO1_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) $(ECO1)/tb
 
 eco1-stopped-access: $(ECO1_DESIGN) $(CELL_COPIES)
 	@$(call run_harness,$(ECO1)/sims/stopped_access,awg_channel_tb,$(ECO1_STOPPED_FILES),,,+test=stopped,BENCH PASS)
+
+# Synthesis of the patched RTL, with the script, constraints and settings of release 1.0
+$(ECO1)/synth/inputs.sha256: FORCE | $(ECO1_DESIGN)
+	$(call content_stamp,$(ECO1_DESIGN) $(ECO1_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(CONJUGATE_TAPS) $(SYNTH_EFFORT))
+
+$(ECO1)/synth/$(TOP).v: $(ECO1)/synth/inputs.sha256
+	$(call SYNTHESIZE,$(ECO1)/synth,$(ECO1_RTL_FILES),CONJUGATE_TAPS=$(CONJUGATE_TAPS),$(SDC_FUNC))
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1)/synth/$(TOP).v
+
+# The ECO on the released database: cones, edits and incremental routing, then the final step of the
+# flow. It starts from the released final database and the parasitics of its whole sign-off run.
+ECO1_START := $(FLOW)/final/final.odb
+ECO1_START_SPEF := $(BUILD)/signoff/full/parasitics
+ECO1_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addsuffix .lef,$(MACRO_MASTERS)))
+
+$(ECO1)/cones/cones.tcl: $(ECO1)/synth/$(TOP).v $(FLOW)/final/$(TOP).v flow/eco_cones.py
+	@mkdir -p $(dir $@)
+	python3 flow/eco_cones.py --netlist $< --released $(FLOW)/final/$(TOP).v --lef $(ECO1_LEF) \
+		--tcl $@ --record $(dir $@)cones.txt
+
+$(ECO1)/route/inputs.sha256: FORCE | $(ECO1)/cones/cones.tcl $(ECO1_START)
+	@test -f $(ECO1_START_SPEF)/SS.spef -a -f $(ECO1_START_SPEF)/FF.spef || \
+		{ echo "the ECO starts from the released layout's sign-off parasitics in $(ECO1_START_SPEF): run its sign-off first"; exit 1; }
+	$(call content_stamp,$(ECO1_START) $(ECO1_START_SPEF)/SS.spef $(ECO1_START_SPEF)/FF.spef $(ECO1)/cones/cones.tcl \
+		$(FLOW)/global_place/scan_chains.txt $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk flow/common.tcl flow/eco1.tcl)
+
+$(ECO1)/route/eco1.odb: $(ECO1)/route/inputs.sha256
+	export $(call stage_environment,../eco1/route,$(ECO1_START),$(SDC_FUNC)) FLOW_CORNERS="ss ff" \
+		FLOW_STAGE_DIR=$(abspath $(ECO1)/route) FLOW_SHIFT_SDC=$(abspath $(SDC_SHIFT)) ECO_SPEF_DIR=$(abspath $(ECO1_START_SPEF)) \
+		ECO_CONES=$(abspath $(ECO1)/cones/cones.tcl) ECO_SCAN_RECORD=$(abspath $(FLOW)/global_place/scan_chains.txt) && \
+		$(call LAYOUT,flow/eco1.tcl,$(ECO1)/route)
+	$(call LAYOUT_LOG_CHECK,$(ECO1)/route/eco1.log)
+
+.PHONY: eco1-route
+
+eco1-route: $(ECO1)/route/eco1.odb
+
+# The final step of the flow on the changed database: fillers, netlist, extracted parasitics, GDS, figures
+ECO1_FINAL := $(ECO1)/final
+
+$(ECO1_FINAL)/inputs.sha256: FORCE | $(ECO1)/route/eco1.odb
+	$(call content_stamp,$(ECO1)/route/eco1.odb $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl final.tcl))
+
+$(ECO1_FINAL)/final.odb: $(ECO1_FINAL)/inputs.sha256
+	export $(call stage_environment,../eco1/final,$(ECO1)/route/eco1.odb,$(SDC_FUNC)) && \
+		$(call LAYOUT,flow/final.tcl,$(ECO1_FINAL))
+	$(call LAYOUT_LOG_CHECK,$(ECO1_FINAL)/final.log)
+
+$(ECO1_FINAL)/gds.sha256: FORCE | $(ECO1_FINAL)/final.odb
+	$(call content_stamp,$(ECO1_FINAL)/final.def flow/merge_gds.py tools/tools.mk)
+
+$(ECO1_FINAL)/$(TOP).gds: $(ECO1_FINAL)/gds.sha256
+	$(call MERGE_GDS,$(ECO1_FINAL)/final.def,$@,$(MACRO_MASTERS))
+
+$(ECO1_FINAL)/figures.sha256: FORCE | $(ECO1_FINAL)/final.odb
+	$(call content_stamp,$(ECO1_FINAL)/final.odb $(report_inputs))
+
+# Figures in one mode at one corner, as for the released stages: $(1) mode, $(2) corner
+define eco1_report
+@mkdir -p $(ECO1_FINAL)/$(1)_$(2)
+export $(call stage_environment,../eco1/final/$(1)_$(2),$(ECO1_FINAL)/final.odb,constraints/$(TOP)_$(1).sdc) \
+	FLOW_STAGE_DIR=$(abspath $(ECO1_FINAL)/$(1)_$(2)) FLOW_CORNERS=$(2) FLOW_PARASITICS=extracted \
+	FLOW_REPORT=$(abspath $(ECO1_FINAL)/$(1)_$(2)/report.txt) && $(call LAYOUT,flow/report.tcl,$(ECO1_FINAL)/$(1)_$(2))
+$(call LAYOUT_LOG_CHECK,$(ECO1_FINAL)/$(1)_$(2)/report.log)
+endef
+
+$(ECO1_FINAL)/figures.txt: $(ECO1_FINAL)/figures.sha256
+	$(call eco1_report,func,ss)
+	$(call eco1_report,func,tt)
+	$(call eco1_report,func,ff)
+	$(call eco1_report,shift,ss)
+	$(call eco1_report,shift,ff)
+	@for report in func_ss func_tt func_ff shift_ss shift_ff; do echo "# $$report"; cat $(ECO1_FINAL)/$$report/report.txt; done > $@
+
+.PHONY: eco1-final eco1-gds
+
+eco1-final: $(ECO1_FINAL)/final.odb $(ECO1_FINAL)/figures.txt
+eco1-gds: $(ECO1_FINAL)/$(TOP).gds

@@ -95,3 +95,9 @@ min = 0.010
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.010
+
+# The ECO starts from the released layout and keeps its ports, pins, outline, clock tree and placement.
+[frozen]
+start = "build/flow/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "functional ECO on the released database"

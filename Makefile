@@ -213,23 +213,30 @@ include scripts/checks.mk
 include tests/tests.mk
 include eco/eco1.mk
 
-# continuous integration: function checks with coverage and mutants, the flow through global placement with its
-# checks, the equivalence proof of that netlist, the early sign-off on its DEF and the own simulations
+# continuous integration: function checks with coverage and mutants of the release and of its first ECO, the
+# flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off on
+# its DEF and the own simulations
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: ci signoff-function signoff-early
+.PHONY: ci signoff-function eco1-function signoff-early
 
-ci: signoff-function ci-flow check-floorplan equiv signoff-early sims
+ci: signoff-function eco1-function ci-flow check-floorplan equiv signoff-early sims
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# The first ECO's patched RTL and bench, with its own mutants
+eco1-function: $(ECO1_DESIGN)
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_function
 
 signoff-early: $(FLOW)/global_place/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/global_place/global_place.def --out $(BUILD)/signoff/early
 
 # Hand-off views for the top: GDS, abstract, a timing view for each mode and corner, netlist, SPEF,
 # stand-alone constraints and the crossing report, then all of it read back and checked in fresh sessions
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LAYOUT ?= $(FLOW)/final
+HANDOFF_TARGET ?= handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
@@ -237,8 +244,8 @@ HANDOFF_ARC_CORNERS := ss ff
 HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_SDC_LISTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(mode).list)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef crossing_report.rst) $(HANDOFF_LIBERTY)
-handoff_inputs := $(FLOW)/final/final.odb flow/common.tcl flow/handoff.tcl tools/tools.mk
-handoff_layout := FLOW_INPUT=$(abspath $(FLOW)/final/final.odb) FLOW_SPEF=$(abspath $(FLOW)/final/$(TOP).spef)
+handoff_inputs := $(HANDOFF_LAYOUT)/final.odb flow/common.tcl flow/handoff.tcl tools/tools.mk
+handoff_layout := FLOW_INPUT=$(abspath $(HANDOFF_LAYOUT)/final.odb) FLOW_SPEF=$(abspath $(HANDOFF_LAYOUT)/$(TOP).spef)
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 
@@ -246,13 +253,13 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 
 handoff: $(HANDOFF)/check.txt $(HANDOFF)/sha256.txt
 
-$(HANDOFF)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_LAYOUT)/$(TOP).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef: $(HANDOFF)/%: $(FLOW)/final/final.odb
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef: $(HANDOFF)/%: $(HANDOFF_LAYOUT)/final.odb
 	@mkdir -p $(dir $@)
-	cp $(FLOW)/final/$* $@
+	cp $(HANDOFF_LAYOUT)/$* $@
 
 $(HANDOFF)/$(TOP).lef: $(handoff_inputs)
 	@mkdir -p $(HANDOFF_WORK)/abstract
@@ -283,7 +290,7 @@ $(handoff_undriven): $(handoff_inputs) $(SDC_FUNC)
 
 # Stand-alone constraints. Each mode and corner is written in a session of its own, as sign-off reads
 # them, and the mode then gets one file, or one for each corner where the reference pins differ.
-handoff_sdc_inputs := $(FLOW)/final/final.odb flow/common.tcl flow/sdc_text.tcl flow/handoff_sdc.tcl tools/tools.mk
+handoff_sdc_inputs := $(HANDOFF_LAYOUT)/final.odb flow/common.tcl flow/sdc_text.tcl flow/handoff_sdc.tcl tools/tools.mk
 
 $(HANDOFF_WORK)/sdc/$(TOP)_%.sdc: $(handoff_sdc_inputs) $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(HANDOFF_WORK)/sdc/$*
@@ -303,11 +310,11 @@ $(HANDOFF_WORK)/sdc/%.list: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/
 	@cat $@
 
 # The crossing report of the layout handed off, from its own clock tables at SS and FF.
-$(HANDOFF_WORK)/timing/func_%.tsv: $(FLOW)/final/final.odb $(SDC_FUNC) flow/common.tcl scripts/corner.tcl \
+$(HANDOFF_WORK)/timing/func_%.tsv: $(HANDOFF_LAYOUT)/final.odb $(SDC_FUNC) flow/common.tcl scripts/corner.tcl \
 		scripts/clock_timing.tcl tools/tools.mk
 	@mkdir -p $(HANDOFF_WORK)/timing/func_$*
 	export CHECK_MODE=func CHECK_CORNER=$* CHECK_SDC=$(abspath $(SDC_FUNC)) CHECK_DATABASE=$(abspath $<) \
-		CHECK_SPEF=$(abspath $(FLOW)/final/$(TOP).spef) CHECK_OUTPUT=$(abspath $@) && \
+		CHECK_SPEF=$(abspath $(HANDOFF_LAYOUT)/$(TOP).spef) CHECK_OUTPUT=$(abspath $@) && \
 		$(call LAYOUT,scripts/clock_timing.tcl,$(HANDOFF_WORK)/timing/func_$*)
 
 # The report names the checkout that it was written in, so it is written on every call and replaced
@@ -315,9 +322,16 @@ $(HANDOFF_WORK)/timing/func_%.tsv: $(FLOW)/final/final.odb $(SDC_FUNC) flow/comm
 $(HANDOFF)/crossing_report.rst: $(HANDOFF_WORK)/timing/func_ss.tsv $(HANDOFF_WORK)/timing/func_ff.tsv \
 		scripts/crossing_report.py scripts/crossing_report.rst.in scripts/clock_tables.py FORCE
 	python3 scripts/crossing_report.py --template scripts/crossing_report.rst.in --constraints $(SDC_FUNC) \
-		--output $(HANDOFF_WORK)/crossing_report.rst $(filter %.tsv,$^)
+		--target $(HANDOFF_TARGET) --output $(HANDOFF_WORK)/crossing_report.rst $(filter %.tsv,$^)
 	@if cmp -s $(HANDOFF_WORK)/crossing_report.rst $@; then rm $(HANDOFF_WORK)/crossing_report.rst; \
 		else mv $(HANDOFF_WORK)/crossing_report.rst $@; fi
+
+# The documented copy in doc/ is the hand-off's report of the released layout, and only this target
+# renews it, so that a sign-off run leaves the checkout as it was.
+.PHONY: crossing-report-doc
+
+crossing-report-doc: $(HANDOFF)/crossing_report.rst
+	cp $< doc/crossing_report.rst
 
 # The check sessions. Each works in a folder of its own, given by its full path, and writes result.txt there.
 
@@ -433,8 +447,9 @@ doc/layout.png: $(FLOW)/final/$(TOP).gds flow/layout_picture.py
 # Full sign-off: every result rebuilt (synthesis through GDS and the hand-off views), the sign-off command,
 # then the own checks and measurements on the final database, its SPEF and its netlist, the congestion
 # map and the README's picture. The floorplan check keeps its placed database, since fillers fill the
-# final rows. Each step runs whatever the steps before it gave,
-# and the target fails at the end if one did.
+# final rows. Then the first ECO, from the released database and the parasitics of its sign-off run,
+# with its own hand-off, sign-off, checks and simulations. Each step runs whatever the steps before it
+# gave, and the target fails at the end if one did.
 SIGNOFF_RECORD := $(BUILD)/signoff/full_steps.txt
 final_checks := CLOCK_DATABASE=$(FLOW)/final/final.odb CLOCK_SPEF=$(FLOW)/final/$(TOP).spef \
 	CELL_DATABASE=$(FLOW)/final/final.odb
@@ -445,13 +460,16 @@ final_sims := SYNC_NETLIST=$(FLOW)/final/$(TOP).v SCAN_NETLIST=$(FLOW)/final/$(T
 SIGNOFF_OPTIONS ?=
 signoff_full = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log && \
 	tail -n 1 $(BUILD)/signoff/full.log | grep -q '^SIGNOFF PASS'
+eco1_signoff_full = signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco1_full 2>&1 | \
+	tee $(BUILD)/signoff/eco1_full.log && tail -n 1 $(BUILD)/signoff/eco1_full.log | grep -q '^SIGNOFF PASS'
 
 # Runs a step and records its verdict and time: $(1) name, $(2) command. Once the layout has failed to
 # build, the steps after it are recorded as failed without running, so that none of them judges an older
 # layout.
 define signoff_step
 echo "=== $(1)"; start=$$(date +%s); \
-if grep -q '^FAIL layout' $(SIGNOFF_RECORD); then echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
+if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout))( |:)' $(SIGNOFF_RECORD); then \
+	echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
 elif $(2); then echo "PASS $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); \
 else echo "FAIL $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); fi
 endef
@@ -471,4 +489,13 @@ signoff:
 	@$(call signoff_step,congestion-map,$(MAKE) congestion-map)
 	@$(call signoff_step,layout-picture,$(MAKE) layout-picture)
 	@$(call signoff_step,sims,$(MAKE) -k sims $(final_sims))
+	@$(call signoff_step,eco1-layout,$(MAKE) eco1-layout)
+	@$(call signoff_step,eco1-handoff,$(MAKE) eco1-handoff)
+	@$(call signoff_step,eco1-signoff,$(eco1_signoff_full))
+	@$(call signoff_step,eco1-check-floorplan,$(MAKE) check-floorplan $(eco1_checks))
+	@$(call signoff_step,eco1-measure-clocks,$(MAKE) measure-clocks $(eco1_checks))
+	@$(call signoff_step,eco1-measure-cells,$(MAKE) measure-cells $(eco1_checks))
+	@$(call signoff_step,eco1-crossing-report,$(MAKE) crossing-report $(eco1_checks))
+	@$(call signoff_step,eco1-worst-paths,$(MAKE) worst-paths $(eco1_checks))
+	@$(call signoff_step,eco1-sims,$(MAKE) -k sims eco1-stopped-access $(eco1_sims))
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

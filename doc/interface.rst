@@ -147,10 +147,13 @@ reset first and clk_q last.
        ``trig_ready`` stays 0 until software writes a static register.
    * - ``presetn`` low
      - APB registers return to their reset values, ``pready`` and
-       ``pslverr`` are 0 and no transfer is accepted. A memory access already
-       running on clk_q finishes (its write lands), but its acknowledge is
-       dropped, so the request handshake returns to idle. The converter side
-       keeps its loaded configuration, and a pulse that plays continues.
+       ``pslverr`` are 0 and no transfer is accepted, from the third pclk
+       edge after the pin falls. A memory access already running on clk_q
+       finishes (its write lands), but its acknowledge is dropped, so the
+       request handshake returns to idle. A memory access that starts after
+       ``presetn`` waits until clk_q has finished the old one, also while
+       clk_dac is stopped. The converter side keeps its loaded configuration,
+       and a pulse that plays continues.
    * - ``presetn`` released
      - The registers hold their reset values. No load is started, so the
        converter side keeps the last loaded values until software writes a
@@ -167,10 +170,10 @@ Memory accesses cut off by ``rst_n``
 
 A memory access takes effect on the clk_q edge at which its memory grants it
 (see Requests that meet), and the bridge acknowledges it to pclk after that.
-The bridge gates its requests to the memories with ``rst_n`` itself, from the
-moment the pin falls until the clk_q domain has left reset, whether clk_dac
-runs or not. An access pending when ``rst_n`` falls completes on pclk with
-``pslverr`` and reads 0, and its effect is as follows.
+``rst_n`` clears the bridge's requests to the memories at once, whether
+clk_dac runs or not, and they stay clear until the clk_q domain has left
+reset. An access that has been sent to clk_q when ``rst_n`` falls completes
+on pclk with ``pslverr`` and reads 0, and its effect is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +192,42 @@ runs or not. An access pending when ``rst_n`` falls completes on pclk with
        domains are out of reset, so it is never pending when ``rst_n`` falls.
 
 The words that an entry write stages (words 0 to 2) are kept through
-``rst_n``, as the memories are. ``rst_n`` is asynchronous, so a grant on the
-clk_q edge at which it falls may or may not take effect. Software that has to
-know whether a write landed reads the word back once the reset has ended.
+``rst_n``, as the memories are. ``rst_n`` is asynchronous to clk_q. When it
+falls within a setup time of the clk_q edge that grants a write, that write
+may land, not land, or leave the addressed word undefined, and an entry
+write may land in one of the two calibration macros only. After a write that
+``rst_n`` cut off (``pslverr``), software writes the word or the whole entry
+again once the reset has ended.
+
+An access that starts in the last pclk cycles of the previous access's
+handshake waits on pclk before it is sent to clk_q. If a short ``rst_n``
+pulse begins and ends while it waits, so that the converter side is out of
+reset again one pclk cycle after the access starts, the access is not
+refused. It waits until the converter domains have left reset and is then
+served normally.
 
 clk_dac may stop at any time, also while a memory access is pending. The
 access then waits, with ``pready`` low, until clk_dac runs again or ``rst_n``
 falls, and in the second case it completes with ``pslverr`` and no effect.
-Nothing that clk_q held when its clock stopped is carried out later: the
-bridge's gate closes as ``rst_n`` falls, and when clk_dac runs again the
-clk_q domain takes its reset on its third edge, before the gate opens. This
-holds whether ``rst_n`` is released before or after clk_dac runs again. If
-``rst_n`` is released while clk_dac is still stopped, the converter domains
-take their reset only when clk_dac runs again, so a memory access that starts
-in between waits and then completes with ``pslverr`` and no effect.
+No APB access that clk_q held when its clock stopped is carried out later.
+The requests are cleared as ``rst_n`` falls, and when clk_dac runs again the
+clk_q domain takes its reset on its third edge, before they can be set again.
+This holds whether ``rst_n`` is released before or after clk_dac runs again.
+A calibration step that the loop held when clk_dac stopped is not an APB
+access, and it can still be written back on the first clk_q edge after the
+restart.
+
+If ``rst_n`` is released while clk_dac is still stopped, the converter domains
+take their reset only when clk_dac runs again. A memory access that starts in
+between waits, but for a low-half write, which is staged at once as usual. It
+then either completes with ``pslverr`` and no effect, when it was sent to
+clk_q before the restart, or is served normally once the converter domains
+have left reset, when clk_q still held the access before it.
 
 Release 1.0 does not meet this: a request held when ``rst_n`` fell could still
-be carried out up to two clk_q edges after ``rst_n`` with clk_dac running, and
-on the first clk_q edges after a restart with it stopped. The README lists it.
+be carried out on the clk_q edges before the domain reset took hold, up to the
+third edge after ``rst_n`` with clk_dac running, and on the first clk_q edges
+after a restart with it stopped. The README lists it.
 
 Registers
 ---------
@@ -325,7 +346,8 @@ for a free cycle of its memory.
 
 Amplitudes and descriptors are 64-bit and 46-bit words. A write to a low half
 is only staged in the bridge and completes at once. A write refused for its
-``pstrb`` leaves the staged half unchanged. A write to a high half
+``pstrb`` leaves the staged half unchanged, and the staged half is kept
+through either reset until the next low-half write. A write to a high half
 writes the word ``{high, staged low}`` into the addressed word, so software
 writes the low half first. There is one staging register for both memories.
 A read of either half reads the word from the memory and returns that half.
@@ -334,7 +356,9 @@ written.
 
 A calibration entry is 128 bits in four words. Writes to words 0, 1 and 2 are
 staged, and the write to word 3 writes the whole entry into both macros in
-one clk_q cycle, so no reader ever sees half an entry. A read of any word
+one clk_q cycle, so no reader ever sees half an entry. The staged words stay
+after the commit, so a later write to word 3 alone commits them again with
+its own word 3. A read of any word
 reads the entry from the memory.
 
 Amplitudes

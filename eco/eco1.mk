@@ -111,3 +111,20 @@ $(ECO1_FINAL)/figures.txt: $(ECO1_FINAL)/figures.sha256
 
 eco1-final: $(ECO1_FINAL)/final.odb $(ECO1_FINAL)/figures.txt
 eco1-gds: $(ECO1_FINAL)/$(TOP).gds
+
+# Hand-off views of the changed layout, made and checked by the release's own hand-off rules
+ECO1_HANDOFF := $(ECO1)/handoff
+
+.PHONY: eco1-layout eco1-handoff
+
+eco1-layout: eco1-synth eco1-final eco1-gds
+
+eco1-handoff: eco1-layout
+	$(MAKE) handoff HANDOFF=$(ECO1_HANDOFF) HANDOFF_LAYOUT=$(ECO1_FINAL) HANDOFF_TARGET=eco1-handoff
+
+# The own checks and simulations on the changed layout and the patched RTL, each in folders of their own
+eco1_checks := CHECKS=$(ECO1)/checks CLOCK_DATABASE=$(ECO1_FINAL)/final.odb CLOCK_SPEF=$(ECO1_FINAL)/$(TOP).spef \
+	CELL_DATABASE=$(ECO1_FINAL)/final.odb FLOORPLAN_DATABASE=$(ECO1)/route/eco1.odb \
+	WORST_PATH_DATABASE=$(ECO1_FINAL)/final.odb WORST_PATH_SPEF=$(ECO1_FINAL)/$(TOP).spef
+eco1_sims = RTL_FILES="$(ECO1_RTL_FILES)" SIMS=$(ECO1)/sims SYNC_NETLIST=$(ECO1_FINAL)/$(TOP).v \
+	SCAN_NETLIST=$(ECO1_FINAL)/$(TOP).v SCAN_RECORD=$(ECO1)/route/scan_chains.txt

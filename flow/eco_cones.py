@@ -350,6 +350,9 @@ def main():
         f"logic cells in their cones: {len(copied)}",
         f"nets in the cones: {len(net_names)}",
         f"sources: {len(sources)}",
+        f"cells the patch needs: {len(copied) + len(added)} (cone cells and added or replaced registers)",
+        f"nets the patch needs: {len(net_names) + len(sources) + len(replaced)} (cone nets, source nets that gain "
+        f"loads, and the output nets of replaced registers)",
         "",
         "changed endpoints:",
     ]
@@ -357,7 +360,7 @@ def main():
     record += ["", "cells by master:"]
     record += [f"  {master} {count}" for master, count in sorted(by_master.items())]
     open(arguments.record, "w").write("\n".join(record) + "\n")
-    print("\n".join(record[:7]))
+    print("\n".join(record[:10]))
 
 
 if __name__ == "__main__":

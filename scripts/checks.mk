@@ -81,7 +81,7 @@ measure-cells: | $(CELL_DATABASE)
 
 crossing-report: $(CROSSING_TABLES)
 	python3 scripts/crossing_report.py --template scripts/crossing_report.rst.in --constraints $(SDC_FUNC) \
-		--output doc/crossing_report.rst $^
+		--output $(CHECKS)/crossing_report.rst $^
 
 # Worst paths of each clock and the port margins of the final layout, one session for each mode and
 # corner: setup at SS, hold at FF.

@@ -58,7 +58,7 @@ reason = "the clk_q domain reset reaches pclk only as a status bit through a two
 # bridge and static load handshakes, status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.access_ack", "u_apb_bridge.access_request", "u_apb_bridge.configured", "u_apb_bridge.load_ack", "u_apb_bridge.load_request", "clocks_ready_tree", "u_sequencer.walk_error", "u_sequencer.busy"]
+from = ["u_apb_bridge.access_ack", "u_apb_bridge.access_held", "u_apb_bridge.access_request", "u_apb_bridge.configured", "u_apb_bridge.load_ack", "u_apb_bridge.load_request", "clocks_ready_tree", "u_sequencer.walk_error", "u_sequencer.busy"]
 reason = "four-phase request and acknowledge of memory accesses and of the static load, and single status bits, each a register into a two-flop synchronizer"
 
 [[crossing]]
@@ -101,3 +101,20 @@ min = 0.010
 start = "build/flow/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "functional ECO on the released database"
+
+# The ECO's own targets. The patch's synthesized cones need 273 cells (266 cone cells, 5 added and
+# 2 replaced registers) and 451 nets (272 cone nets, 177 source nets that gain loads, 2 output nets of
+# replaced registers), as build/eco1/cones/cones.txt records; the layout may take twice that.
+[[goal]]
+figure = "cells_added"
+max = 546
+
+[[goal]]
+figure = "nets_rerouted"
+max = 902
+
+# The die of the release, unchanged
+[[goal]]
+figure = "die_area_um2"
+min = 22668.54
+max = 22668.55

@@ -1,0 +1,499 @@
+--- a/tb/awg_channel_tb.sv
++++ b/tb/awg_channel_tb.sv
+@@ -1431,7 +1431,7 @@
+   endtask
+ 
+   // ------------------------------------------------------------------
+-  // memory accesses cut off by a clk_dac stop
++  // memory accesses cut off by a clk_dac stop or by rst_n
+ 
+   // A stale access to index STOP_INDEX of any memory reaches one of these
+   localparam int STOP_INDEX = 21;
+@@ -1439,18 +1439,55 @@
+   localparam logic [45:0] STOP_DESCRIPTOR = 46'h02B1_2115_D001;
+   localparam logic [127:0] STOP_ENTRY = {32'h0000_0005, 32'h2115_E003, 32'h2115_E002, 32'h2115_E001};
+ 
++  // Amplitude word whose high half is written alone to read back the staged low half
++  localparam int STAGING_INDEX = 22;
++
++  // what the words at STOP_INDEX and the two staging registers hold
++  logic [63:0]  stop_amplitude;
++  logic [45:0]  stop_descriptor;
++  logic [127:0] stop_entry;
++  logic [95:0]  stop_staged_words;
++  logic [31:0]  stop_staged_low;
++
+   task automatic write_stop_words();
+-    write_amplitude_word(STOP_INDEX, STOP_AMPLITUDE);
+-    write_descriptor(STOP_INDEX, STOP_DESCRIPTOR);
+-    write_entry(STOP_INDEX, STOP_ENTRY);
++    stop_amplitude = STOP_AMPLITUDE;
++    stop_descriptor = STOP_DESCRIPTOR;
++    stop_entry = STOP_ENTRY;
++    stop_staged_words = STOP_ENTRY[95:0];
++    stop_staged_low = STOP_DESCRIPTOR[31:0];
++    write_amplitude_word(STOP_INDEX, stop_amplitude);
++    write_descriptor(STOP_INDEX, stop_descriptor);
++    write_entry(STOP_INDEX, stop_entry);
+   endtask
+ 
+   task automatic expect_stop_words(input string what);
+-    expect_word(amplitude_address(STOP_INDEX, 1'b0), STOP_AMPLITUDE[31:0], what);
+-    expect_word(amplitude_address(STOP_INDEX, 1'b1), STOP_AMPLITUDE[63:32], what);
+-    expect_word(descriptor_address(STOP_INDEX, 1'b0), STOP_DESCRIPTOR[31:0], what);
+-    expect_word(descriptor_address(STOP_INDEX, 1'b1), {18'h0, STOP_DESCRIPTOR[45:32]}, what);
+-    expect_entry(STOP_INDEX, STOP_ENTRY, what);
++    expect_word(amplitude_address(STOP_INDEX, 1'b0), stop_amplitude[31:0], what);
++    expect_word(amplitude_address(STOP_INDEX, 1'b1), stop_amplitude[63:32], what);
++    expect_word(descriptor_address(STOP_INDEX, 1'b0), stop_descriptor[31:0], what);
++    expect_word(descriptor_address(STOP_INDEX, 1'b1), {18'h0, stop_descriptor[45:32]}, what);
++    expect_entry(STOP_INDEX, stop_entry, what);
++  endtask
++
++  // low-half and entry word 0 to 2 writes, kept as staged
++  task automatic write_staged(input logic [15:0] address, input logic [31:0] data);
++    write_word(address, data);
++    if (address < 16'h0800)
++      stop_staged_words[32 * address[3:2] +: 32] = data;
++    else
++      stop_staged_low = data;
++  endtask
++
++  // A high half or an entry word 3 written alone shows what the staging
++  // register holds
++  task automatic expect_staged_low(input string what, input logic [31:0] data);
++    write_word(amplitude_address(STAGING_INDEX, 1'b1), data);
++    expect_word(amplitude_address(STAGING_INDEX, 1'b0), stop_staged_low, {what, ", staged low half"});
++  endtask
++
++  task automatic expect_staged_words(input string what, input logic [31:0] data);
++    write_word(entry_address(STOP_INDEX, 3), data);
++    stop_entry = {data, stop_staged_words};
++    expect_entry(STOP_INDEX, stop_entry, {what, ", staged entry words"});
+   endtask
+ 
+   // clk_dac stops 1 to 12 edges into the access phase, at every step of the
+@@ -1460,13 +1497,15 @@
+   // complete with pslverr, and no memory may change. The clk_q registers
+   // first see rst_n on the third clk_q edge after the restart, so a request
+   // left in the synchronizer is taken before that, with the address of the
+-  // ended access and the data of the refused write.
+-  task automatic access_cut_by_stop(input logic write, input logic [15:0] address, input string what);
++  // ended access and the data of the refused write. A thorough run also
++  // checks the read data and the staging registers.
++  task automatic access_cut_by_stop(input logic write, input logic [15:0] address, input string what,
++                                    input bit thorough = 1'b0);
+     string where;
+     for (int edges = 1; edges <= 12; edges++) begin
+       where = $sformatf("%s of 0x%04h, clk_dac stopped %0d edges into the access phase", what, address, edges);
+       if (write && address[2])
+-        write_word(address & ~16'h4, 32'h5600_0000 + edges);
++        write_staged(address & ~16'h4, 32'h5600_0000 + edges);
+       apb.idle(4);
+       fork
+         apb_transfer(write, address, write ? 32'h5500_0000 + edges : 32'h0, write ? 4'hF : 4'h0);
+@@ -1481,6 +1520,8 @@
+       join
+       if (!apb_error)
+         fail($sformatf("%s: the access completed without pslverr", where));
++      if (thorough && apb_data !== 32'h0)
++        fail($sformatf("%s: the access read 0x%08h, not 0", where, apb_data));
+ 
+       expect_error(1'b1, amplitude_address(STOP_INDEX, 1'b0), 32'h5700_0000 + edges, 4'hF, where);
+       if (apb_waits > 2)
+@@ -1491,19 +1532,388 @@
+       rst_n = 1'b1;
+       wait_ready(200);
+       expect_stop_words(where);
++      if (thorough && address < 16'h0800)
++        expect_staged_words(where, 32'h5800_0000 + edges);
++      else if (thorough)
++        expect_staged_low(where, 32'h5800_0000 + edges);
++    end
++  endtask
++
++  // rst_n falls and rises again while clk_dac is stopped, and a memory access
++  // starts in between. The converter domains take their reset only when
++  // clk_dac runs again, so the access waits until then and ends with pslverr.
++  // Before that, an amplitude write is cut off as above.
++  task automatic access_across_stopped_reset();
++    string what;
++    string where;
++    logic write;
++    logic [15:0] address;
++    for (int edges = 1; edges <= 12; edges++) begin
++      case (edges % 4)
++        0: begin
++          what = "amplitude high-half write";
++          write = 1'b1;
++          address = amplitude_address(STOP_INDEX, 1'b1);
++        end
++        1: begin
++          what = "descriptor high-half write";
++          write = 1'b1;
++          address = descriptor_address(STOP_INDEX, 1'b1);
++        end
++        2: begin
++          what = "entry word 3 write";
++          write = 1'b1;
++          address = entry_address(STOP_INDEX, 3);
++        end
++        default: begin
++          what = "descriptor high-half read";
++          write = 1'b0;
++          address = descriptor_address(STOP_INDEX, 1'b1);
++        end
++      endcase
++      where = $sformatf("%s of 0x%04h after rst_n rose with clk_dac stopped %0d edges into an amplitude write",
++                        what, address, edges);
++
++      write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h5900_0000 + edges);
++      apb.idle(4);
++      fork
++        apb_transfer(1'b1, amplitude_address(STOP_INDEX, 1'b1), 32'h5A00_0000 + edges, 4'hF);
++        begin
++          wait (apb.in_access);
++          @(posedge pclk);
++          repeat (edges) @(posedge clk_dac);
++          clk_dac_running = 0;
++          repeat (2) @(negedge pclk);
++          rst_n = 1'b0;
++        end
++      join
++      if (!apb_error)
++        fail($sformatf("%s: the amplitude write cut off completed without pslverr", where));
++
++      apb.idle(4);
++      rst_n = 1'b1;
++      apb.idle(4);
++      fork
++        apb_transfer(write, address, write ? 32'h5B00_0000 + edges : 32'h0, write ? 4'hF : 4'h0);
++        begin
++          repeat (20) @(negedge pclk);
++          if (!apb.in_access)
++            fail($sformatf("%s: the access completed while clk_dac was stopped", where));
++          clk_dac_running = 1;
++        end
++      join
++      if (!apb_error)
++        fail($sformatf("%s: the access completed without pslverr", where));
++      if (apb_data !== 32'h0)
++        fail($sformatf("%s: the access read 0x%08h, not 0", where, apb_data));
++
++      wait_ready(200);
++      expect_stop_words(where);
++      expect_staged_low(where, 32'h5C00_0000 + edges);
++      expect_staged_words(where, 32'h5C00_0000 + edges);
++    end
++  endtask
++
++  // clk_dac edge times, for placing rst_n against clk_q
++  realtime dac_edge_time = 0.0;
++  realtime dac_edge_period = 0.0;
++  realtime phase_zero_time = 0.0;
++
++  always @(posedge clk_dac) begin
++    dac_edge_period = $realtime - dac_edge_time;
++    dac_edge_time = $realtime;
++    if (phase_zero_edge >= 0 && phase_of(cycle + 1) == 0)
++      phase_zero_time = $realtime;
++  end
++
++  function automatic realtime clk_q_offset(input realtime at);
++    realtime period;
++    realtime offset;
++    period = 4.0 * dac_edge_period;
++    offset = at - phase_zero_time;
++    return offset - period * $floor(offset / period);
++  endfunction
++
++  // A memory access is granted on the fourth clk_q edge after the pclk edge
++  // that ends the first cycle of its access phase, or one later when a clk_q
++  // edge falls close to that pclk edge. We start a transfer only where that
++  // pclk edge, 2.5 pclk cycles after the negedge found here, is a quarter
++  // clk_q cycle or more from every clk_q edge.
++  task automatic wait_clear_start();
++    realtime period;
++    realtime offset;
++    period = 4.0 * dac_edge_period;
++    forever begin
++      @(negedge pclk);
++      offset = clk_q_offset($realtime + 25.0);
++      if (offset >= 0.25 * period && offset <= 0.75 * period)
++        break;
++    end
++  endtask
++
++  // rst_n can fall on the instant that pready rises, and then either outcome
++  // is accepted
++  localparam realtime READY_TOLERANCE_NS = 0.1;
++
++  function automatic string cut_target_name(input int target);
++    case (target)
++      0: return "amplitude high-half write";
++      1: return "descriptor high-half write";
++      default: return "entry word 3 write";
++    endcase
++  endfunction
++
++  function automatic string grant_edge_name(input int shift);
++    if (shift == 0)
++      return "G";
++    return $sformatf("G%s%0d", (shift < 0) ? "" : "+", shift);
++  endfunction
++
++  // rst_n falls half a clk_dac cycle after edge grant + shift, with clk_dac
++  // running, during a high-half amplitude write (target 0), a descriptor
++  // write (1) or an entry word 3 write (2). The write lands exactly when
++  // rst_n falls after its grant edge, and the access ends with pslverr when
++  // rst_n falls before pready rises.
++  task automatic write_cut_at_grant(input int target, input int shift, input int round,
++                                    output bit completed);
++    string where;
++    logic [15:0] address;
++    logic [31:0] data;
++    logic [63:0] amplitude;
++    logic [45:0] descriptor_word;
++    logic [127:0] entry;
++    realtime period;
++    realtime offset;
++    realtime reset_time;
++    realtime ready_time;
++    int grant;
++    int sync_edge;
++
++    data = 32'h3000_0000 + 32'(target << 24) + 32'(round);
++    case (target)
++      0: begin
++        address = amplitude_address(STOP_INDEX, 1'b1);
++        write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h4A00_0000 + 32'(round));
++        amplitude = {data, stop_staged_low};
++      end
++      1: begin
++        address = descriptor_address(STOP_INDEX, 1'b1);
++        write_staged(descriptor_address(STOP_INDEX, 1'b0), 32'h4D00_0000 + 32'(round));
++        descriptor_word = {data[13:0], stop_staged_low};
++      end
++      default: begin
++        address = entry_address(STOP_INDEX, 3);
++        for (int word = 0; word < 3; word++)
++          write_staged(entry_address(STOP_INDEX, word), 32'h4E00_0000 + 32'(word << 16) + 32'(round));
++        entry = {data, stop_staged_words};
++      end
++    endcase
++    where = $sformatf("%s of 0x%04h, rst_n half a clk_dac cycle after edge %s of grant edge G",
++                      cut_target_name(target), address, grant_edge_name(shift));
++
++    apb.idle(2);
++    wait_clear_start();
++    period = 4.0 * dac_edge_period;
++    ready_time = 0.0;
++    fork
++      apb_transfer(1'b1, address, data, 4'hF);
++      begin
++        wait (apb.in_access);
++        @(posedge pclk);
++        offset = clk_q_offset($realtime);
++        if (offset < 0.25 * period || offset > 0.75 * period)
++          fail($sformatf("%s: the bench started the access %0.3f ns from a clk_q edge", where, offset));
++        grant = next_phase_zero(cycle) + 12;
++        while (cycle < grant + shift)
++          @(negedge clk_dac);
++        rst_n = 1'b0;
++        reset_time = $realtime;
++      end
++      begin
++        wait (apb.in_access);
++        @(posedge pready);
++        ready_time = $realtime;
++      end
++    join
++    if (!apb_error && reset_time < ready_time - READY_TOLERANCE_NS)
++      fail($sformatf("%s: rst_n fell %0.3f ns before pready rose, and the access completed without pslverr",
++                     where, ready_time - reset_time));
++    completed = !apb_error;
++
++    repeat (40) @(negedge clk_dac);
++    rst_n = 1'b1;
++    wait_ready(200);
++    sync_at_phase(0, sync_edge);
++
++    if (shift >= 0) begin
++      where = {where, ", where the write has landed"};
++      case (target)
++        0: stop_amplitude = amplitude;
++        1: stop_descriptor = descriptor_word;
++        default: stop_entry = entry;
++      endcase
++    end else begin
++      where = {where, ", where the write never lands"};
++    end
++    expect_stop_words(where);
++  endtask
++
++  // rst_n from three clk_q cycles before the grant edge to past the
++  // acknowledge, which must show as a completion without pslverr
++  task automatic sweep_cut_at_grant();
++    int shifts [22];
++    int first_completed;
++    bit any_completed;
++    bit completed;
++    int round;
++    int sync_edge;
++
++    shifts = '{-12, -11, -10, -9, -8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 8, 16, 24, 32, 40};
++    sync_at_phase(0, sync_edge);
++    round = 0;
++    for (int target = 0; target < 3; target++) begin
++      any_completed = 0;
++      foreach (shifts[index]) begin
++        round++;
++        write_cut_at_grant(target, shifts[index], round, completed);
++        if (completed && !any_completed)
++          first_completed = shifts[index];
++        any_completed |= completed;
++      end
++      if (!any_completed)
++        fail($sformatf("%s: every access ended with pslverr, up to rst_n at %s", cut_target_name(target),
++                       grant_edge_name(shifts[21])));
++      $display("%s with rst_n from %s to %s: the first completion without pslverr at %s",
++               cut_target_name(target), grant_edge_name(shifts[0]), grant_edge_name(shifts[21]),
++               grant_edge_name(first_completed));
+     end
+   endtask
+ 
+-  // The same on the other memories and for a write. This run is not one of
+-  // the sign-off runs, since the present bridge fails it.
++  // An access is cut off by rst_n alone, by presetn alone and by both, and
++  // an access in the first pclk cycle after each release is served
++  // normally. Each release falls just after a pclk edge, so the setup phase
++  // of that access is sampled by the next one.
++  task automatic first_access_after_resets();
++    logic [31:0] data;
++    logic [31:0] old_high;
++    logic [31:0] expected;
++
++    // rst_n alone, with an amplitude write cut before its grant
++    write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h6100_0001);
++    apb.idle(2);
++    fork
++      apb_transfer(1'b1, amplitude_address(STOP_INDEX, 1'b1), 32'h6200_0001, 4'hF);
++      begin
++        wait (apb.in_access);
++        @(posedge pclk);
++        @(negedge clk_dac);
++        rst_n = 1'b0;
++      end
++    join
++    if (!apb_error)
++      fail("amplitude write cut off by rst_n alone completed without pslverr");
++    repeat (40) @(negedge clk_dac);
++    @(posedge pclk);
++    #1;
++    rst_n = 1'b1;
++    apb_transfer(1'b1, entry_address(STOP_INDEX, 3), 32'h6300_0001, 4'hF);
++    if (apb_error)
++      fail("entry word 3 write in the first cycle after rst_n rose gave pslverr");
++    stop_entry = {32'h6300_0001, stop_staged_words};
++    wait_ready(200);
++    expect_stop_words("first access after rst_n alone");
++
++    // presetn alone, with a descriptor write running
++    old_high = {18'h0, stop_descriptor[45:32]};
++    write_staged(descriptor_address(STOP_INDEX, 1'b0), 32'h6400_0002);
++    apb.idle(2);
++    fork
++      apb_transfer(1'b1, descriptor_address(STOP_INDEX, 1'b1), 32'h0000_2465, 4'hF);
++      begin
++        wait (apb.in_access);
++        @(negedge pclk);
++        presetn = 1'b0;
++      end
++    join
++    if (!apb.abandoned)
++      fail("descriptor write completed before presetn fell");
++    repeat (6) @(negedge pclk);
++    @(posedge pclk);
++    #1;
++    presetn = 1'b1;
++    apb_transfer(1'b0, amplitude_address(STOP_INDEX, 1'b1), 32'h0, 4'h0);
++    if (apb_error || apb_data !== stop_amplitude[63:32])
++      fail($sformatf("amplitude read in the first cycle after presetn rose: 0x%08h, error %0d, expected 0x%08h",
++                     apb_data, apb_error, stop_amplitude[63:32]));
++    wait_ready(20);
++
++    // the descriptor write that presetn met lands whole or not at all
++    read_word(descriptor_address(STOP_INDEX, 1'b1), data);
++    if (data === 32'h0000_2465) begin
++      stop_descriptor = {14'h2465, 32'h6400_0002};
++    end else if (data !== old_high) begin
++      fail($sformatf("descriptor written across presetn: high half 0x%08h, expected 0x%08h or 0x00002465",
++                     data, old_high));
++    end
++    expect_stop_words("descriptor written across presetn");
++
++    // both, after an entry write cut by rst_n before its grant. presetn
++    // falls only once the access has ended, since the pclk registers take
++    // presetn two edges late and could still answer an abandoned transfer.
++    apb.idle(2);
++    fork
++      apb_transfer(1'b1, entry_address(STOP_INDEX, 3), 32'h6600_0003, 4'hF);
++      begin
++        wait (apb.in_access);
++        @(posedge pclk);
++        @(negedge clk_dac);
++        rst_n = 1'b0;
++      end
++    join
++    if (!apb_error)
++      fail("entry write cut off by rst_n completed without pslverr");
++    @(negedge pclk);
++    presetn = 1'b0;
++    repeat (8) @(negedge pclk);
++    @(posedge pclk);
++    #1;
++    rst_n = 1'b1;
++    presetn = 1'b1;
++    apb_transfer(1'b0, entry_address(STOP_INDEX, 3), 32'h0, 4'h0);
++    expected = stop_entry[127:96] & entry_word_mask(3);
++    if (apb_error || apb_data !== expected)
++      fail($sformatf("entry word 3 read in the first cycle after rst_n and presetn rose: 0x%08h, error %0d, expected 0x%08h",
++                     apb_data, apb_error, expected));
++
++    // no load starts after both resets until a static write
++    write_static_registers(32'h0);
++    wait_ready(200);
++    expect_stop_words("after rst_n and presetn");
++  endtask
++
+   task automatic run_stopped();
+-    watchdog_ns = 200000.0;
++    watchdog_ns = 1000000.0;
+     start_converter();
+     write_stop_words();
+-    access_cut_by_stop(1'b0, amplitude_address(STOP_INDEX, 1'b1), "amplitude read");
+-    access_cut_by_stop(1'b0, descriptor_address(STOP_INDEX, 1'b1), "descriptor read");
+-    access_cut_by_stop(1'b0, entry_address(STOP_INDEX, 3), "entry word 3 read");
+-    access_cut_by_stop(1'b1, amplitude_address(STOP_INDEX, 1'b1), "amplitude write");
++
++    // clk_dac stopped, rst_n released after it runs again
++    access_cut_by_stop(1'b0, amplitude_address(STOP_INDEX, 1'b1), "amplitude read", 1'b1);
++    access_cut_by_stop(1'b1, amplitude_address(STOP_INDEX, 1'b1), "amplitude write", 1'b1);
++    access_cut_by_stop(1'b0, descriptor_address(STOP_INDEX, 1'b1), "descriptor read", 1'b1);
++    access_cut_by_stop(1'b1, descriptor_address(STOP_INDEX, 1'b1), "descriptor write", 1'b1);
++    access_cut_by_stop(1'b0, entry_address(STOP_INDEX, 0), "entry word 0 read", 1'b1);
++    access_cut_by_stop(1'b0, entry_address(STOP_INDEX, 3), "entry word 3 read", 1'b1);
++    access_cut_by_stop(1'b1, entry_address(STOP_INDEX, 0), "entry word 0 write", 1'b1);
++    access_cut_by_stop(1'b1, entry_address(STOP_INDEX, 3), "entry word 3 write", 1'b1);
++
++    // rst_n released while clk_dac is still stopped
++    access_across_stopped_reset();
++
++    // clk_dac running
++    sweep_cut_at_grant();
++
++    first_access_after_resets();
++    $display("test=stopped: %0.1f us simulated", $realtime / 1000.0);
+   endtask
+ 
+   // ------------------------------------------------------------------

@@ -48,10 +48,16 @@ ECO1_START_SPEF := $(BUILD)/signoff/full/parasitics
 ECO1_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(addsuffix .lef,$(MACRO_MASTERS)))
 
-$(ECO1)/cones/cones.tcl: $(ECO1)/synth/$(TOP).v $(FLOW)/final/$(TOP).v flow/eco_cones.py
-	@mkdir -p $(dir $@)
+# The cones, and the same edits on the released synthesis netlist: the patched netlist that the changed
+# layout implements, which the ECO's sign-off compares the layout with.
+ECO1_PATCHED := $(ECO1)/synth/$(TOP)_patched.v
+
+$(ECO1)/cones/cones.tcl $(ECO1_PATCHED) &: $(ECO1)/synth/$(TOP).v $(FLOW)/final/$(TOP).v $(FLOW)/synth/$(TOP).v \
+		flow/eco_cones.py
+	@mkdir -p $(ECO1)/cones
 	python3 flow/eco_cones.py --netlist $< --released $(FLOW)/final/$(TOP).v --lef $(ECO1_LEF) \
-		--tcl $@ --record $(dir $@)cones.txt
+		--tcl $(ECO1)/cones/cones.tcl --record $(ECO1)/cones/cones.txt --base $(FLOW)/synth/$(TOP).v \
+		--patched $(ECO1_PATCHED)
 
 $(ECO1)/route/inputs.sha256: FORCE | $(ECO1)/cones/cones.tcl $(ECO1_START)
 	@test -f $(ECO1_START_SPEF)/SS.spef -a -f $(ECO1_START_SPEF)/FF.spef || \
@@ -117,7 +123,7 @@ ECO1_HANDOFF := $(ECO1)/handoff
 
 .PHONY: eco1-layout eco1-handoff
 
-eco1-layout: eco1-synth eco1-final eco1-gds
+eco1-layout: eco1-synth $(ECO1_PATCHED) eco1-final eco1-gds
 
 eco1-handoff: eco1-layout
 	$(MAKE) handoff HANDOFF=$(ECO1_HANDOFF) HANDOFF_LAYOUT=$(ECO1_FINAL) HANDOFF_TARGET=eco1-handoff

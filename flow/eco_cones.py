@@ -104,12 +104,85 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def verilog_name(name):
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name):
+        return name
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*\[[0-9]+\]$", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_patched(path, output, instances, edits):
+    """The netlist at path with the ECO's edits: instances removed and added, pins moved to other nets,
+    and the logic left without a load swept. The text ahead of the first instance is kept as written."""
+    text = open(path).read()
+    first = re.search(r"^  [A-Za-z_][A-Za-z0-9_]* \\?\S+\s+\($", text, flags=re.M)
+    header = text[:first.start()]
+    removed, added, moved = edits
+    cells = {name: (master, dict(pins)) for name, (master, pins) in instances.items() if name not in removed}
+    for name, master, pins in added:
+        cells[name] = (master, dict(pins))
+    for name, pin, net in moved:
+        cells[name][1][pin] = net
+    return cells, header
+
+
+def sweep(cells, ports, direction, sequential):
+    """Removes, again and again, logic cells whose outputs nothing reads."""
+    swept = []
+    while True:
+        loads = defaultdict(int)
+        for name, (master, pins) in cells.items():
+            for pin, net in pins.items():
+                if direction(master, pin) != "output":
+                    loads[net] += 1
+        for port, kind in ports.items():
+            if kind == "output":
+                loads[port] += 1
+        dead = [name for name, (master, pins) in cells.items()
+                if not sequential(master)
+                and all(loads[net] == 0 for pin, net in pins.items() if direction(master, pin) == "output")]
+        if not dead:
+            return swept
+        for name in dead:
+            del cells[name]
+        swept += dead
+
+
+def emit(output, header, cells, new_nets):
+    lines = [header.rstrip("\n")]
+    for net in new_nets:
+        lines.append(f"  wire {verilog_name(net)};")
+    for name, (master, pins) in cells.items():
+        buses = defaultdict(dict)
+        plain_pins = []
+        for pin, net in pins.items():
+            match = re.match(r"^(\w+)\[(\d+)\]$", pin)
+            if match and master.startswith("fake"):
+                buses[match.group(1)][int(match.group(2))] = net
+            else:
+                plain_pins.append((pin, net))
+        connections = [f"    .{pin}({verilog_name(net).strip()} )" if verilog_name(net).startswith("\\")
+                       else f"    .{pin}({net})" for pin, net in plain_pins]
+        for bus, bits in buses.items():
+            items = ", ".join(verilog_name(bits[i]).strip() + (" " if verilog_name(bits[i]).startswith("\\") else "")
+                              for i in sorted(bits, reverse=True))
+            connections.append(f"    .{bus}({{ {items} }})")
+        lines.append(f"  {master} {verilog_name(name)} (")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+    lines.append("endmodule")
+    open(output, "w").write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--released", required=True, help="netlist of the released layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--base", help="released synthesis netlist, to which the same edits are applied")
+    parser.add_argument("--patched", help="where the patched synthesis netlist goes")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--record", required=True)
     arguments = parser.parse_args()
@@ -337,6 +410,45 @@ def main():
             target = f"source {tcl_word(net)}"
         lines.append(f"lappend eco_endpoints [list {tcl_word(name)} {tcl_word(pin)} {target}]")
     open(arguments.tcl, "w").write("\n".join(lines) + "\n")
+
+    # The same edits on the released synthesis netlist give the netlist that the changed layout implements.
+    if arguments.base:
+        base, base_ports = read_netlist(arguments.base)
+
+        def base_net(reference_entry):
+            kind, where, pin = reference_entry
+            if kind == "port":
+                return where
+            return base[where][1][pin]
+
+        def target(net):
+            gate = drivers[net][0]
+            if gate in copied or gate in new:
+                return new_net(net)
+            return base_net(reference(net))
+
+        removed_base = set(replaced.values())
+        added_base = []
+        for name in added:
+            master, pins = instances[name]
+            mapped = {}
+            for pin, net in pins.items():
+                if pin in CLOCK_PINS:
+                    mapped[pin] = base[clock_reference(name, net)][1]["CLK"]
+                elif direction(master, pin) == "output" and name in replaced:
+                    mapped[pin] = base_net(("pin", replaced[name], pin))
+                else:
+                    mapped[pin] = target(net)
+            added_base.append((name, master, mapped))
+        for number, name in enumerate(sorted(copied)):
+            master, pins = instances[name]
+            added_base.append((f"{arguments.prefix}cell{number}", master, {pin: target(net) for pin, net in pins.items()}))
+        moved_base = [(name, pin, target(instances[name][1][pin])) for name, pin in sorted(changed)
+                      if name and name not in added]
+        cells, header = write_patched(arguments.base, arguments.patched, base, (removed_base, added_base, moved_base))
+        swept = sweep(cells, base_ports, direction, lambda master: SEQUENTIAL.match(master) is not None)
+        emit(arguments.patched, header, cells, sorted(set(net_names.values()), key=lambda n: int(n[len(arguments.prefix) + 3:])))
+        print(f"patched netlist: {len(added_base)} cells added, {len(removed_base)} removed, {len(swept)} swept")
 
     by_master = defaultdict(int)
     for name in copied:

@@ -5,8 +5,11 @@ include = "signoff/awg_channel_eco1.limits.toml"
 design = "build/eco1/design.json"
 related_clocks = [["clk_dac", "clk_h", "clk_q"]]
 
+# A whole synthesis of the patched RTL builds every unit anew (the mixer's products differently), which
+# the register comparison could not decide; it is the source of the copied cones. The netlist compared
+# with the layout is the released synthesis netlist with the same cones copied in.
 [files]
-synth = "build/eco1/synth/awg_channel.v"
+synth = "build/eco1/synth/awg_channel_patched.v"
 def = "build/eco1/final/final.def"
 gds = "build/eco1/final/awg_channel.gds"
 
@@ -97,10 +100,35 @@ figure = "hold_slack_shift_FF_ns"
 min = 0.010
 
 # The ECO starts from the released layout and keeps its ports, pins, outline, clock tree and placement.
+# The exceptions are the logic that the copied cones left without a load (swept by flow/eco1.tcl), the
+# two request flops that an asynchronously cleared flop replaces, and the five new flops on the clock tree.
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO on the released database"
+except = [
+    "u_apb_bridge._2388_",
+    "u_apb_bridge._2664_",
+    "u_apb_bridge._3185_",
+    "u_apb_bridge._3186_",
+    "u_apb_bridge._3187_",
+    "u_apb_bridge._3188_",
+    "u_apb_bridge._3197_",
+    "u_apb_bridge._3198_",
+    "u_apb_bridge._3199_",
+    "u_apb_bridge._3204_",
+    "u_apb_bridge._3205_",
+    "u_apb_bridge._3221_",
+    "u_apb_bridge.bridge_request$_SDFFE_PP0P_",
+    "u_apb_bridge.cal_req$_SDFFE_PP0P_",
+    "u_apb_bridge.access_held$_SDFFE_PP0P_",
+    "u_apb_bridge.bridge_request$_DFFE_PN0P_",
+    "u_apb_bridge.cal_req$_DFFE_PN0P_",
+    "u_apb_bridge.u_held_sync.meta$_DFF_P_",
+    "u_apb_bridge.u_held_sync.q$_DFF_P_",
+    "u_apb_bridge.u_q_release.chain[0]$_DFF_PN0_",
+    "u_apb_bridge.u_q_release.chain[1]$_DFF_PN0_",
+]
+reason = "functional ECO on the released database: the bridge's request flops take an asynchronous clear from rst_n and a new access waits for clk_q to let go of the old one; the swept gates fed only the replaced flops, and the new flops join the clk_q and pclk trees"
 
 # The ECO's own targets. The patch's synthesized cones need 273 cells (266 cone cells, 5 added and
 # 2 replaced registers) and 451 nets (272 cone nets, 177 source nets that gain loads, 2 output nets of

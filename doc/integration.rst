@@ -145,12 +145,18 @@ accesses are served in the first cycle after either reset ends. Memory
 accesses wait for the converter side and complete normally; one that meets a
 converter reset completes with ``pslverr``.
 
-Do not stop ``clk_dac`` while an APB memory access is pending. The clk_q side
-sees ``rst_n`` only two clk_q edges after its clock runs again, so a request
-that was still crossing when the clock stopped is carried out then, after the
-access has already ended with ``pslverr``, and can write the data of a later
-refused write into the addressed word. The testbench run ``test=stopped``
-(``make stopped-access``) shows it and fails on the present RTL.
+From release 1.1 on, ``clk_dac`` may stop at any time, also while an APB memory
+access is pending. The access waits until the clock runs again or ``rst_n``
+falls, and an access that ``rst_n`` cuts off never lands afterwards
+(``doc/interface.rst``, Memory accesses cut off by ``rst_n``). Because
+``rst_n`` is asynchronous, a write granted on the clk_q edge at which it falls
+may be left undefined, so after a reset that ended a memory write with
+``pslverr`` software writes that word, or the whole entry, again.
+
+Release 1.0 must not have ``clk_dac`` stopped while an APB memory access is
+pending: its clk_q side sees ``rst_n`` only on the third clk_q edge after its
+clock runs again, and carries out a request that was still crossing when the
+clock stopped, after the access has already ended with ``pslverr``.
 
 APB
 ---

@@ -201,10 +201,9 @@ again once the reset has ended.
 
 An access that starts in the last pclk cycles of the previous access's
 handshake waits on pclk before it is sent to clk_q. If a short ``rst_n``
-pulse begins and ends while it waits, so that the converter side is out of
-reset again one pclk cycle after the access starts, the access is not
-refused. It waits until the converter domains have left reset and is then
-served normally.
+pulse begins and ends while it waits, the access is either refused with
+``pslverr`` and no effect, or waits until the converter domains have left
+reset and is then served normally. It is never carried out in part.
 
 clk_dac may stop at any time, also while a memory access is pending. The
 access then waits, with ``pready`` low, until clk_dac runs again or ``rst_n``

@@ -1,6 +1,25 @@
 --- a/tb/awg_channel_tb.sv
 +++ b/tb/awg_channel_tb.sv
-@@ -1431,7 +1431,7 @@
+@@ -259,12 +259,16 @@
+     @(posedge clk_dac) reset_edges >= 4 |-> dac_i == 16'h0 && dac_q == 16'h0)
+     else fail("dac_i or dac_q not zero while rst_n is low");
+ 
++  // The requester leaves a transfer as soon as presetn falls, and the
++  // completer may still answer it on the next two pclk edges, so these two
++  // hold only while presetn is high. apb_silent_in_reset takes over from
++  // the third edge.
+   pready_in_access_phase: assert property (
+-    @(posedge pclk) apb_reset_acted && pready |-> psel && penable)
++    @(posedge pclk) apb_reset_acted && presetn && pready |-> psel && penable)
+     else fail("pready outside an access phase");
+ 
+   pslverr_with_pready: assert property (
+-    @(posedge pclk) apb_reset_acted && pslverr |-> psel && penable && pready)
++    @(posedge pclk) apb_reset_acted && presetn && pslverr |-> psel && penable && pready)
+     else fail("pslverr outside the completing cycle of an access phase");
+ 
+   apb_silent_in_reset: assert property (
+@@ -1431,7 +1435,7 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -9,7 +28,7 @@
  
    // A stale access to index STOP_INDEX of any memory reaches one of these
    localparam int STOP_INDEX = 21;
-@@ -1439,18 +1439,55 @@
+@@ -1439,18 +1443,55 @@
    localparam logic [45:0] STOP_DESCRIPTOR = 46'h02B1_2115_D001;
    localparam logic [127:0] STOP_ENTRY = {32'h0000_0005, 32'h2115_E003, 32'h2115_E002, 32'h2115_E001};
  
@@ -73,7 +92,7 @@
    endtask
  
    // clk_dac stops 1 to 12 edges into the access phase, at every step of the
-@@ -1460,13 +1497,15 @@
+@@ -1460,13 +1501,15 @@
    // complete with pslverr, and no memory may change. The clk_q registers
    // first see rst_n on the third clk_q edge after the restart, so a request
    // left in the synchronizer is taken before that, with the address of the
@@ -92,7 +111,7 @@
        apb.idle(4);
        fork
          apb_transfer(write, address, write ? 32'h5500_0000 + edges : 32'h0, write ? 4'hF : 4'h0);
-@@ -1481,6 +1520,8 @@
+@@ -1481,6 +1524,8 @@
        join
        if (!apb_error)
          fail($sformatf("%s: the access completed without pslverr", where));
@@ -101,7 +120,7 @@
  
        expect_error(1'b1, amplitude_address(STOP_INDEX, 1'b0), 32'h5700_0000 + edges, 4'hF, where);
        if (apb_waits > 2)
-@@ -1491,19 +1532,388 @@
+@@ -1491,19 +1536,757 @@
        rst_n = 1'b1;
        wait_ready(200);
        expect_stop_words(where);
@@ -114,15 +133,30 @@
 +
 +  // rst_n falls and rises again while clk_dac is stopped, and a memory access
 +  // starts in between. The converter domains take their reset only when
-+  // clk_dac runs again, so the access waits until then and ends with pslverr.
-+  // Before that, an amplitude write is cut off as above.
++  // clk_dac runs again, so the access waits until then. It ends with pslverr
++  // and no effect when it reached clk_q before the restart, and is served
++  // once the domains have left reset when clk_q still held the amplitude
++  // write cut off before it. Which one applies is not seen at the pins, so
++  // either is accepted and each is checked.
++  int stopped_reset_served = 0;
++  int stopped_reset_refused = 0;
++
 +  task automatic access_across_stopped_reset();
 +    string what;
 +    string where;
++    string served_edges;
 +    logic write;
 +    logic [15:0] address;
-+    for (int edges = 1; edges <= 12; edges++) begin
-+      case (edges % 4)
++    logic [31:0] data;
++    served_edges = "";
++
++    // 12 edges is the last stop before the grant edge, so every kind is tried there
++    for (int round = 0; round < 15; round++) begin
++      int edges;
++      int kind;
++      edges = (round < 12) ? round + 1 : 12;
++      kind = round % 4;
++      case (kind)
 +        0: begin
 +          what = "amplitude high-half write";
 +          write = 1'b1;
@@ -147,10 +181,10 @@
 +      where = $sformatf("%s of 0x%04h after rst_n rose with clk_dac stopped %0d edges into an amplitude write",
 +                        what, address, edges);
 +
-+      write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h5900_0000 + edges);
++      write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h5900_0000 + 32'(round));
 +      apb.idle(4);
 +      fork
-+        apb_transfer(1'b1, amplitude_address(STOP_INDEX, 1'b1), 32'h5A00_0000 + edges, 4'hF);
++        apb_transfer(1'b1, amplitude_address(STOP_INDEX, 1'b1), 32'h5A00_0000 + 32'(round), 4'hF);
 +        begin
 +          wait (apb.in_access);
 +          @(posedge pclk);
@@ -166,8 +200,9 @@
 +      apb.idle(4);
 +      rst_n = 1'b1;
 +      apb.idle(4);
++      data = write ? 32'h5B00_0000 + 32'(round) : 32'h0;
 +      fork
-+        apb_transfer(write, address, write ? 32'h5B00_0000 + edges : 32'h0, write ? 4'hF : 4'h0);
++        apb_transfer(write, address, data, write ? 4'hF : 4'h0);
 +        begin
 +          repeat (20) @(negedge pclk);
 +          if (!apb.in_access)
@@ -175,16 +210,39 @@
 +          clk_dac_running = 1;
 +        end
 +      join
-+      if (!apb_error)
-+        fail($sformatf("%s: the access completed without pslverr", where));
-+      if (apb_data !== 32'h0)
-+        fail($sformatf("%s: the access read 0x%08h, not 0", where, apb_data));
++
++      // refused: no effect and no data
++      if (apb_error) begin
++        stopped_reset_refused++;
++        if (apb_data !== 32'h0)
++          fail($sformatf("%s: the access ended with pslverr and read 0x%08h, not 0", where, apb_data));
++        where = {where, ", refused"};
++      end
++
++      // served: the new word, and nothing else
++      else begin
++        stopped_reset_served++;
++        served_edges = $sformatf("%s, %s at %0d edges", served_edges, what, edges);
++        where = {where, ", served"};
++        case (kind)
++          0: stop_amplitude = {data, stop_staged_low};
++          1: stop_descriptor = {data[13:0], stop_staged_low};
++          2: stop_entry = {data, stop_staged_words};
++          default: begin
++            if (apb_data !== {18'h0, stop_descriptor[45:32]})
++              fail($sformatf("%s: the read returned 0x%08h, expected 0x%08h", where, apb_data,
++                             {18'h0, stop_descriptor[45:32]}));
++          end
++        endcase
++      end
 +
 +      wait_ready(200);
 +      expect_stop_words(where);
-+      expect_staged_low(where, 32'h5C00_0000 + edges);
-+      expect_staged_words(where, 32'h5C00_0000 + edges);
++      expect_staged_low(where, 32'h5C00_0000 + 32'(round));
++      expect_staged_words(where, 32'h5C00_0000 + 32'(round));
 +    end
++    $display("access after rst_n rose with clk_dac stopped: %0d refused with pslverr, %0d served%s",
++             stopped_reset_refused, stopped_reset_served, served_edges);
 +  endtask
 +
 +  // clk_dac edge times, for placing rst_n against clk_q
@@ -466,9 +524,320 @@
 +    expect_stop_words("after rst_n and presetn");
 +  endtask
 +
++  // presetn alone while clk_q holds a memory access. An amplitude high-half
++  // write is held on clk_q by a clk_dac stop or by a pulse that plays its
++  // bank, and presetn ends it on pclk. A read of another word starts in the
++  // first cycle after presetn and must wait until clk_q has finished the
++  // write, so that the old acknowledge never answers it.
++  localparam logic [4:0] PLAY_INDEX = 5'd0;
++  localparam int PLAY_SEGMENTS = 16;
++  localparam int PLAY_PULSES = 4;
++  localparam int PLAY_SAMPLES = 4 * 2 * PLAY_SEGMENTS * PLAY_PULSES;
++
++  int preset_landed = 0;
++  int preset_not_landed = 0;
++
++  // Each segment plays samples 1 and 2, which sit in words 0 and 1, so the
++  // sequencer reads bank 0 in every cycle of the pulse. Four pulses queued
++  // back to back hold the bank for 128 clk_q cycles, well inside the
++  // bridge's 256-cycle limit.
++  task automatic write_bank_pulse();
++    write_amplitude_word(0, {stored_sample(1), stored_sample(0)});
++    write_amplitude_word(1, {stored_sample(3), stored_sample(2)});
++    for (int index = 0; index < PLAY_SEGMENTS; index++)
++      write_descriptor(index, descriptor(1, 2, STOP_INDEX, 0, index == PLAY_SEGMENTS - 1));
++    stop_staged_low = 32'(descriptor(1, 2, STOP_INDEX, 0, 1'b1));
++  endtask
++
++  // edge that accepted the first of the queued triggers, or -1
++  int queue_accept = -1;
++
++  task automatic offer_triggers(input logic [4:0] index, input int count);
++    int waited;
++    queue_accept = -1;
++    @(negedge clk_dac);
++    trig_index = index;
++    trig_valid = 1'b1;
++    for (int pulse = 0; pulse < count; pulse++) begin
++      waited = 0;
++      while (!trig_ready) begin
++        @(negedge clk_dac);
++        waited++;
++        if (waited > 4000)
++          fail($sformatf("trigger %0d of %0d not accepted", pulse + 1, count));
++      end
++      if (pulse == 0)
++        queue_accept = cycle + 1;
++      @(negedge clk_dac);
++    end
++    trig_valid = 1'b0;
++  endtask
++
++  // clk_dac stops EDGES edges into the access phase of the write and presetn
++  // falls two pclk cycles later, or, while the pulses play, presetn falls
++  // half a clk_dac cycle after edge EDGES. A stopped clk_dac runs again
++  // RESTART pclk cycles after presetn is released.
++  task automatic read_across_preset(input int edges, input bit playing, input int restart);
++    string where;
++    logic [63:0] written;
++    logic [31:0] expected;
++    logic [31:0] low;
++    logic [31:0] high;
++    int first;
++
++    if (playing)
++      where = $sformatf("read of descriptor %0d high after presetn %0d edges into an amplitude write held by a pulse",
++                        STOP_INDEX, edges);
++    else
++      where = $sformatf("read of descriptor %0d high after presetn, clk_dac stopped %0d edges into an amplitude write",
++                        STOP_INDEX, edges);
++    expect_word(entry_address(STOP_INDEX, 0), stop_entry[31:0] & entry_word_mask(0), where);
++    write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h7100_0000 + 32'(edges));
++    written = {32'h7200_0000 + 32'(edges), stop_staged_low};
++    expected = {18'h0, stop_descriptor[45:32]};
++
++    fork
++      if (playing)
++        offer_triggers(PLAY_INDEX, PLAY_PULSES);
++      if (playing) begin
++        @(negedge clk_dac);
++        wait (queue_accept >= 0);
++        @(negedge clk_dac);
++        capture(queue_accept, PLAY_SAMPLES, 32, first);
++      end
++      begin
++        if (playing) begin
++          @(negedge clk_dac);
++          wait (queue_accept >= 0);
++          while (dac_word == 32'h0)
++            @(negedge clk_dac);
++        end
++        fork
++          apb_transfer(1'b1, amplitude_address(STOP_INDEX, 1'b1), written[63:32], 4'hF);
++          begin
++            wait (apb.in_access);
++            @(posedge pclk);
++            repeat (edges) @(posedge clk_dac);
++            if (playing) begin
++              @(negedge clk_dac);
++            end else begin
++              clk_dac_running = 0;
++              repeat (2) @(negedge pclk);
++            end
++            presetn = 1'b0;
++          end
++        join
++
++        repeat (6) @(negedge pclk);
++        @(posedge pclk);
++        #1;
++        presetn = 1'b1;
++        fork
++          apb_transfer(1'b0, descriptor_address(STOP_INDEX, 1'b1), 32'h0, 4'h0);
++          if (!playing) begin
++            repeat (restart) @(negedge pclk);
++            clk_dac_running = 1;
++          end
++        join
++        if (apb_error || apb_data !== expected)
++          fail($sformatf("%s gave 0x%08h error %0d (expected 0x%08h)", where, apb_data, apb_error, expected));
++      end
++    join
++
++    // The write lands whole or not at all. At 20 edges it has passed the
++    // clk_q edge that grants it when the memory is free, so it is running on
++    // clk_q and must land.
++    read_word(amplitude_address(STOP_INDEX, 1'b0), low);
++    read_word(amplitude_address(STOP_INDEX, 1'b1), high);
++    if ({high, low} === written) begin
++      preset_landed++;
++      stop_amplitude = written;
++    end else if ({high, low} === stop_amplitude) begin
++      preset_not_landed++;
++      if (edges >= 20)
++        fail($sformatf("%s: the write that clk_q held never landed", where));
++    end else begin
++      fail($sformatf("%s: the write ended by presetn left 0x%016h (0x%016h before, 0x%016h written)",
++                     where, {high, low}, stop_amplitude, written));
++    end
++    wait_ready(20);
++  endtask
++
++  task automatic reads_across_preset();
++    int playing_edges [18];
++
++    for (int edges = 1; edges <= 16; edges++)
++      read_across_preset(edges, 1'b0, 2 + edges % 8);
++    $display("presetn with clk_dac stopped: the write ended by presetn landed in %0d of 16 cases",
++             preset_landed);
++    expect_stop_words("after presetn with clk_dac stopped");
++    expect_staged_low("after presetn with clk_dac stopped", 32'h7300_0000);
++
++    write_bank_pulse();
++    phase_zero_edge = -1;
++    preset_landed = 0;
++    preset_not_landed = 0;
++    playing_edges = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 20, 24};
++    foreach (playing_edges[index])
++      read_across_preset(playing_edges[index], 1'b1, 0);
++    $display("presetn with a pulse on the bank: the write ended by presetn landed in %0d of %0d cases",
++             preset_landed, preset_landed + preset_not_landed);
++    expect_stop_words("after presetn with a pulse on the bank");
++    expect_staged_low("after presetn with a pulse on the bank", 32'h7300_0001);
++  endtask
++
++  // A short rst_n pulse while an access waits on pclk behind the handshake
++  // of an entry read that has just completed. The access is served after the
++  // reset or refused with pslverr and no effect, never anything in between.
++  // Waiting puts its grant at least one pclk cycle after the fixed latency,
++  // that is more than 35 ns after its setup phase began, so every pulse of
++  // the sweep (0 to 32 ns) begins before the grant and a refused write must
++  // not land.
++  int pulse_served = 0;
++  int pulse_refused = 0;
++
++  task automatic access_behind_handshake(input realtime width, input realtime delay, input int kind,
++                                         input int round);
++    string what;
++    string where;
++    logic write;
++    logic [15:0] address;
++    logic [31:0] data;
++    logic [31:0] expected;
++
++    case (kind)
++      0: begin
++        what = "amplitude high-half write";
++        write = 1'b1;
++        address = amplitude_address(STOP_INDEX, 1'b1);
++      end
++      1: begin
++        what = "entry word 3 write";
++        write = 1'b1;
++        address = entry_address(STOP_INDEX, 3);
++      end
++      default: begin
++        what = "descriptor high-half read";
++        write = 1'b0;
++        address = descriptor_address(STOP_INDEX, 1'b1);
++      end
++    endcase
++    where = $sformatf("%s of 0x%04h behind an entry read, rst_n low for %0.1f ns from %0.1f ns into its setup phase",
++                      what, address, width, delay);
++    if (kind == 0)
++      write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h7400_0000 + 32'(round));
++    data = write ? 32'h7500_0000 + 32'(round) : 32'h0;
++    expected = {18'h0, stop_descriptor[45:32]};
++
++    fork
++      begin
++        expect_word(entry_address(STOP_INDEX, 0), stop_entry[31:0] & entry_word_mask(0), where);
++        apb_transfer(write, address, data, write ? 4'hF : 4'h0);
++      end
++      begin
++        wait (apb.in_access);
++        wait (!apb.in_access);
++        wait (apb.in_setup);
++        #(delay);
++        rst_n = 1'b0;
++        #(width);
++        rst_n = 1'b1;
++      end
++    join
++
++    if (apb_error) begin
++      pulse_refused++;
++      if (apb_data !== 32'h0)
++        fail($sformatf("%s: the access ended with pslverr and read 0x%08h, not 0", where, apb_data));
++      where = {where, ", refused"};
++    end else begin
++      pulse_served++;
++      where = {where, ", served"};
++      case (kind)
++        0: stop_amplitude = {data, stop_staged_low};
++        1: stop_entry = {data, stop_staged_words};
++        default: begin
++          if (apb_data !== expected)
++            fail($sformatf("%s: the read returned 0x%08h, expected 0x%08h", where, apb_data, expected));
++        end
++      endcase
++    end
++
++    wait_ready(200);
++    case (kind)
++      0: begin
++        expect_word(amplitude_address(STOP_INDEX, 1'b0), stop_amplitude[31:0], where);
++        expect_word(amplitude_address(STOP_INDEX, 1'b1), stop_amplitude[63:32], where);
++      end
++      1: expect_entry(STOP_INDEX, stop_entry, where);
++      default: ;
++    endcase
++  endtask
++
++  task automatic accesses_behind_handshake();
++    realtime widths [2];
++    int round;
++    widths = '{0.5, 2.0};
++    round = 0;
++    foreach (widths[index]) begin
++      pulse_served = 0;
++      pulse_refused = 0;
++      for (int step = 0; step <= 16; step++) begin
++        access_behind_handshake(widths[index], 2.0 * step, (step + index) % 3, round);
++        round++;
++      end
++      $display("rst_n pulse of %0.1f ns behind a handshake: %0d served, %0d refused with pslverr",
++               widths[index], pulse_served, pulse_refused);
++    end
++    phase_zero_edge = -1;
++    expect_stop_words("after the short rst_n pulses");
++  endtask
++
++  // presetn falls 1 to 6 pclk cycles into the access phase of an amplitude
++  // write, so that the write's completion meets each of the first pclk edges
++  // after presetn. pready may still rise on the first two of them, and
++  // apb_silent_in_reset holds pready and pslverr at 0 from the third. The
++  // word is written again afterwards, since the write may or may not land.
++  task automatic completion_across_preset();
++    int ready_edges [3];
++
++    ready_edges = '{0, 0, 0};
++    for (int cycles = 1; cycles <= 6; cycles++) begin
++      write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h7600_0000 + 32'(cycles));
++      apb.idle(2);
++      fork
++        apb_transfer(1'b1, amplitude_address(STOP_INDEX, 1'b1), 32'h7700_0000 + 32'(cycles), 4'hF);
++        begin
++          wait (apb.in_access);
++          repeat (cycles) @(negedge pclk);
++          presetn = 1'b0;
++          for (int edge_index = 1; edge_index <= 2; edge_index++) begin
++            @(posedge pclk);
++            #1;
++            if (pready)
++              ready_edges[edge_index]++;
++          end
++        end
++      join
++      if (!apb.abandoned)
++        ready_edges[0]++;
++
++      repeat (6) @(negedge pclk);
++      presetn = 1'b1;
++      write_amplitude_word(STOP_INDEX, stop_amplitude);
++      stop_staged_low = stop_amplitude[31:0];
++    end
++    $display("presetn across a completing write: %0d completed before it, pready on its first edge %0d times, on its second %0d times",
++             ready_edges[0], ready_edges[1], ready_edges[2]);
++    wait_ready(20);
++    expect_stop_words("after presetn across completing writes");
++  endtask
++
    task automatic run_stopped();
 -    watchdog_ns = 200000.0;
-+    watchdog_ns = 1000000.0;
++    realtime started;
++    started = $realtime;
++    watchdog_ns = $realtime + 1000000.0;
      start_converter();
      write_stop_words();
 -    access_cut_by_stop(1'b0, amplitude_address(STOP_INDEX, 1'b1), "amplitude read");
@@ -493,7 +862,39 @@
 +    sweep_cut_at_grant();
 +
 +    first_access_after_resets();
-+    $display("test=stopped: %0.1f us simulated", $realtime / 1000.0);
++
++    // presetn and short rst_n pulses against a held or waiting access
++    reads_across_preset();
++    accesses_behind_handshake();
++    completion_across_preset();
++    $display("stopped accesses: %0.1f us simulated", ($realtime - started) / 1000.0);
++  endtask
++
++  // Both resets again, as at power-up, so that the stopped accesses in the
++  // resets run start from reset with clk_dac running, as in their own run
++  task automatic reset_both_domains();
++    @(negedge pclk);
++    trig_valid = 1'b0;
++    sync = 1'b0;
++    mon_data = 12'h000;
++    clk_dac_running = 1;
++    rst_n = 1'b0;
++    presetn = 1'b0;
++    phase_zero_edge = -1;
++    repeat (8) @(negedge pclk);
    endtask
  
    // ------------------------------------------------------------------
+@@ -2052,7 +2835,11 @@
+       end
+       "fullscale": run_case("fullscale", 1'b0, 1'b0);
+       "memory": run_memory();
+-      "resets": run_resets();
++      "resets": begin
++        run_resets();
++        reset_both_domains();
++        run_stopped();
++      end
+       "registers": run_registers();
+       "entry": run_entry();
+       "walk": run_walk();

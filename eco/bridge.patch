@@ -52,7 +52,25 @@
    typedef enum logic [1:0] {
      PCLK_IDLE,
      PCLK_REQUEST,
-@@ -232,7 +245,7 @@
+@@ -199,13 +212,15 @@
+   // An access that starts in reset is refused one cycle later, so that an
+   // access starting just after rst_n rose, while the chain above still shows
+   // reset, is served normally. The outcome goes straight to the completer's
+-  // response registers.
++  // response registers. It is refused while the acknowledge of the access
++  // before it is still up too, since with clk_dac stopped that acknowledge
++  // never drops.
+   logic reset_wait;
+   logic refuse_now;
+   logic abort_now;
+   logic complete_now;
+ 
+-  assign refuse_now = (access_state == PCLK_IDLE) & access_pending & ~converter_running_p & ~reset_wait;
++  assign refuse_now = (access_state != PCLK_REQUEST) & access_pending & ~converter_running_p & ~reset_wait;
+   assign stage_now = (access_state == PCLK_IDLE) & access_pending & access_staging & converter_running_p;
+   assign abort_now = (access_state == PCLK_REQUEST) & ~(converter_running_p & converter_released_p);
+   assign complete_now = (access_state == PCLK_REQUEST) & access_ack_p & ~abort_now;
+@@ -232,7 +247,7 @@
              reset_wait <= 1'b0;
              if (refuse_now || stage_now) begin
                access_pending <= 1'b0;
@@ -61,7 +79,20 @@
                access_request <= 1'b1;
                access_state <= PCLK_REQUEST;
              end
-@@ -431,8 +444,6 @@
+@@ -248,6 +263,12 @@
+         end
+ 
+         default: begin
++          if (access_pending) begin
++            reset_wait <= 1'b0;
++            if (refuse_now) begin
++              access_pending <= 1'b0;
++            end
++          end
+           if (!access_ack_p) begin
+             access_state <= PCLK_IDLE;
+           end
+@@ -431,8 +452,6 @@
      if (!rst_q_n) begin
        q_state <= ACCESS_DRAIN;
        access_ack <= 1'b0;
@@ -70,7 +101,7 @@
      end else begin
        case (q_state)
          ACCESS_DRAIN: begin
-@@ -447,13 +458,11 @@
+@@ -447,13 +466,11 @@
              q_state <= ACCESS_WAIT;
              q_target <= access_target;
              q_half <= access_word[0];
@@ -84,7 +115,7 @@
              cal_write <= access_write;
              cal_bin <= access_index[5:0];
              cal_word <= access_word;
-@@ -465,20 +474,17 @@
+@@ -465,20 +482,17 @@
            wait_count <= wait_count + 8'd1;
            if (q_target == TARGET_CALIBRATION) begin
              if (cal_ack) begin
@@ -105,7 +136,7 @@
                access_result_error <= 1'b0;
                if (bridge_write) begin
                  access_ack <= 1'b1;
-@@ -487,7 +493,6 @@
+@@ -487,7 +501,6 @@
                  q_state <= ACCESS_READ;
                end
              end else if (timeout) begin
@@ -113,7 +144,7 @@
                access_result_error <= 1'b1;
                access_ack <= 1'b1;
                q_state <= ACCESS_ACK;
-@@ -515,6 +520,63 @@
+@@ -515,6 +528,63 @@
          end
        endcase
      end

@@ -68,13 +68,3 @@
    ],
    "inc": [],
    "data": [
-@@ -81,7 +81,8 @@
-    "+test=entry",
-    "+test=walk",
-    "+test=sync",
--   "+test=abort"
-+   "+test=abort",
-+   "+test=stopped"
-   ]
-  },
-  "spec": "doc/interface.rst",

@@ -130,7 +130,8 @@ eco1-handoff: eco1-layout
 
 # The own checks and simulations on the changed layout and the patched RTL, each in folders of their own
 eco1_checks := CHECKS=$(ECO1)/checks CLOCK_DATABASE=$(ECO1_FINAL)/final.odb CLOCK_SPEF=$(ECO1_FINAL)/$(TOP).spef \
-	CELL_DATABASE=$(ECO1_FINAL)/final.odb FLOORPLAN_DATABASE=$(ECO1)/route/eco1.odb \
+	CELL_DATABASE=$(ECO1_FINAL)/final.odb FLOORPLAN_DATABASE=$(ECO1)/route/eco1.odb FLOORPLAN_LEAVE_OUT=utilization \
+	FLOORPLAN_LEAVE_OUT_REASON="the ECO keeps the released floorplan and placement, whose placed database the release checks" \
 	WORST_PATH_DATABASE=$(ECO1_FINAL)/final.odb WORST_PATH_SPEF=$(ECO1_FINAL)/$(TOP).spef
 eco1_sims = RTL_FILES="$(ECO1_RTL_FILES)" SIMS=$(ECO1)/sims SYNC_NETLIST=$(ECO1_FINAL)/$(TOP).v \
 	SCAN_NETLIST=$(ECO1_FINAL)/$(TOP).v SCAN_RECORD=$(ECO1)/route/scan_chains.txt

@@ -13,8 +13,17 @@ proc result {target passed detail} {
     puts $line
 }
 
-# Runs one target; a target that can't be read or measured fails.
+# Runs one target; a target that can't be read or measured fails. A target that the environment leaves
+# out (CHECK_LEAVE_OUT, for a database changed after placement) is not checked, and its line says why.
+set left_out [expr {[info exists ::env(CHECK_LEAVE_OUT)] ? $::env(CHECK_LEAVE_OUT) : {}}]
 proc check {target body} {
+    global results left_out
+    if {$target in $left_out} {
+        set line [format "%s %-16s %s" SKIP $target "not checked: $::env(CHECK_LEAVE_OUT_REASON)"]
+        lappend results $line
+        puts $line
+        return
+    }
     if {[catch {uplevel 1 $body} message]} {
         result $target 0 "cannot check: [lindex [split $message \n] 0]"
     }

@@ -3,6 +3,8 @@
 CHECKS := $(BUILD)/checks
 CHECK_CORNERS := ss tt ff
 FLOORPLAN_DATABASE ?= $(FLOW)/global_place/global_place.odb
+FLOORPLAN_LEAVE_OUT ?=
+FLOORPLAN_LEAVE_OUT_REASON ?=
 CLOCK_DATABASE ?= $(FLOW)/cts/cts.odb
 CLOCK_SPEF ?=
 CELL_DATABASE ?= $(CLOCK_DATABASE)
@@ -31,7 +33,8 @@ endef
 
 # floorplan and scan targets: $(1) database, $(2) layout scripts, $(3) folder
 floorplan_environment = export CHECK_DATABASE=$(abspath $(1)) CHECK_FLOW_DIR=$(abspath $(2)) \
-	CHECK_SCAN_EXCLUSIONS=$(abspath scripts/scan_exclusions.txt) CHECK_RESULT=$(abspath $(3))/result.txt
+	CHECK_SCAN_EXCLUSIONS=$(abspath scripts/scan_exclusions.txt) CHECK_RESULT=$(abspath $(3))/result.txt \
+	CHECK_LEAVE_OUT="$(FLOORPLAN_LEAVE_OUT)" CHECK_LEAVE_OUT_REASON="$(FLOORPLAN_LEAVE_OUT_REASON)"
 
 check-floorplan: $(FLOORPLAN_DATABASE)
 	@$(call floorplan_environment,$<,flow,$(CHECKS)/floorplan) && \

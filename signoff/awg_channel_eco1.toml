@@ -130,16 +130,16 @@ except = [
 ]
 reason = "functional ECO on the released database: the bridge's request flops take an asynchronous clear from rst_n and a new access waits for clk_q to let go of the old one; the swept gates fed only the replaced flops, and the new flops join the clk_q and pclk trees"
 
-# The ECO's own targets. The patch's synthesized cones need 273 cells (266 cone cells, 5 added and
-# 2 replaced registers) and 451 nets (272 cone nets, 177 source nets that gain loads, 2 output nets of
+# The ECO's own targets. The patch's synthesized cones need 257 cells (250 cone cells, 5 added and
+# 2 replaced registers) and 434 nets (256 cone nets, 176 source nets that gain loads, 2 output nets of
 # replaced registers), as build/eco1/cones/cones.txt records; the layout may take twice that.
 [[goal]]
 figure = "cells_added"
-max = 546
+max = 514
 
 [[goal]]
 figure = "nets_rerouted"
-max = 902
+max = 868
 
 # The die of the release, unchanged
 [[goal]]

@@ -45,6 +45,7 @@ eco1-synth: $(ECO1)/synth/$(TOP).v
 # flow. It starts from the released final database and the parasitics of its whole sign-off run.
 ECO1_START := $(FLOW)/final/final.odb
 ECO1_START_SPEF := $(BUILD)/signoff/full/parasitics
+ECO1_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
 ECO1_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(addsuffix .lef,$(MACRO_MASTERS)))
 
@@ -57,7 +58,7 @@ $(ECO1)/cones/cones.tcl $(ECO1_PATCHED) &: $(ECO1)/synth/$(TOP).v $(FLOW)/final/
 	@mkdir -p $(ECO1)/cones
 	python3 flow/eco_cones.py --netlist $< --released $(FLOW)/final/$(TOP).v --lef $(ECO1_LEF) \
 		--tcl $(ECO1)/cones/cones.tcl --record $(ECO1)/cones/cones.txt --base $(FLOW)/synth/$(TOP).v \
-		--patched $(ECO1_PATCHED)
+		--patched $(ECO1_PATCHED) --liberty $(ECO1_LIBERTY)
 
 $(ECO1)/route/inputs.sha256: FORCE | $(ECO1)/cones/cones.tcl $(ECO1_START)
 	@test -f $(ECO1_START_SPEF)/SS.spef -a -f $(ECO1_START_SPEF)/FF.spef || \

@@ -175,6 +175,90 @@ def emit(output, header, cells, new_nets):
     open(output, "w").write("\n".join(lines) + "\n")
 
 
+def read_functions(liberty_files):
+    """Output functions of the library's logic cells: {(cell, pin): Python expression on 64-bit words}."""
+    functions = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    text = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", r"v['\1']", text)
+                    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[(cell, pin)] = text
+    return functions
+
+
+def signatures(instances, ports, direction, boundary, key, functions, words, seed):
+    """Values of every endpoint of a netlist for the same random words at the same sources: registers by
+    their RTL name, macros and ports by name."""
+    import random
+    mask = (1 << 64) - 1
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if direction(master, pin) == "output":
+                drivers[net] = (name, pin)
+
+    def source_value(label):
+        generator = random.Random(f"{seed}:{label}")
+        return [generator.getrandbits(64) for _ in range(words)]
+
+    values = {}
+    compiled = {}
+
+    def value(net, depth=0):
+        if net in values:
+            return values[net]
+        if net in ports:
+            result = source_value(f"port:{net}")
+        elif net not in drivers:
+            result = [0] * words
+        else:
+            gate, pin = drivers[net]
+            master, pins = instances[gate]
+            if boundary(gate):
+                label = f"reg:{key(gate)}:{pin}" if not master.startswith("fake") else f"macro:{gate}:{pin}"
+                result = source_value(label)
+            else:
+                function = functions.get((master, pin))
+                if function is None:
+                    raise SystemExit(f"no function for {master}/{pin}")
+                if function not in compiled:
+                    compiled[function] = eval("lambda v: " + function)
+                inputs = {p: value(n, depth + 1) for p, n in pins.items() if direction(master, p) != "output"}
+                result = [compiled[function]({p: inputs[p][i] for p in inputs}) & mask for i in range(words)]
+        values[net] = result
+        return result
+
+    import sys as system
+    system.setrecursionlimit(100000)
+    endpoints = {}
+    for name, (master, pins) in instances.items():
+        if not boundary(name):
+            continue
+        for pin, net in pins.items():
+            if direction(master, pin) == "output" or pin in CLOCK_PINS:
+                continue
+            label = (f"reg:{key(name)}" if not master.startswith("fake") else f"macro:{name}", pin)
+            endpoints[label] = (name, tuple(value(net)))
+    for port, kind in ports.items():
+        if kind == "output":
+            endpoints[(f"port:{port}", "")] = ("", tuple(value(port)))
+    return endpoints
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the patched RTL")
@@ -183,6 +267,7 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--base", help="released synthesis netlist, to which the same edits are applied")
     parser.add_argument("--patched", help="where the patched synthesis netlist goes")
+    parser.add_argument("--liberty", nargs="+", help="libraries whose functions the comparison of the netlists runs")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--record", required=True)
     arguments = parser.parse_args()
@@ -257,6 +342,30 @@ def main():
             else:
                 master, pins = instances[name]
                 queue.extend(n for p, n in pins.items() if direction(master, p) == "output")
+
+    # Endpoints whose logic the patch changed without a new register: both synthesis netlists are run on
+    # the same random words at sources of the same name, and an endpoint whose values differ changed.
+    if arguments.base and arguments.liberty:
+        functions = read_functions([f for pattern in arguments.liberty for f in glob.glob(pattern)])
+        base, base_ports = read_netlist(arguments.base)
+        base_keys = {key(n) for n, (master, _) in base.items() if SEQUENTIAL.match(master)}
+
+        def base_boundary(name):
+            return name == "" or SEQUENTIAL.match(base[name][0]) is not None
+
+        words = 16
+        old_values = signatures(base, base_ports, direction, base_boundary, key, functions, words, 1)
+        new_values = signatures(instances, ports, direction, boundary, key, functions, words, 1)
+        simulated = 0
+        for label, (name, patched) in new_values.items():
+            if label in old_values and old_values[label][1] != patched:
+                endpoint = (name, label[1]) if name else (label[1] or label[0][5:], "")
+                if name and name not in added:
+                    changed.add((name, label[1]))
+                    simulated += 1
+                elif not name:
+                    sys.exit(f"output port {label[0][5:]} changed: not handled")
+        print(f"endpoints changed in their logic, by simulation of {64 * words} patterns: {simulated}")
 
     # fan-in cones of the changed endpoints
     copied = set()

@@ -101,12 +101,65 @@ min = 0.010
 
 # The ECO starts from the released layout and keeps its ports, pins, outline, clock tree and placement.
 # The exceptions are the logic that the copied cones left without a load (swept by flow/eco1.tcl), the
-# two request flops that an asynchronously cleared flop replaces, and the five new flops on the clock tree.
+# two request flops that an asynchronously cleared flop replaces, and the five new flops on the clock tree,
+# as flow/eco_except.py lists them from the released and the changed DEF.
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
+    "rebuffer1529",
+    "rebuffer1562",
+    "rebuffer1563",
+    "rebuffer1856",
+    "u_apb_bridge._2319_",
+    "u_apb_bridge._2320_",
+    "u_apb_bridge._2321_",
+    "u_apb_bridge._2324_",
+    "u_apb_bridge._2325_",
+    "u_apb_bridge._2326_",
+    "u_apb_bridge._2327_",
+    "u_apb_bridge._2328_",
+    "u_apb_bridge._2331_",
+    "u_apb_bridge._2336_",
+    "u_apb_bridge._2337_",
+    "u_apb_bridge._2338_",
+    "u_apb_bridge._2340_",
+    "u_apb_bridge._2341_",
+    "u_apb_bridge._2342_",
+    "u_apb_bridge._2344_",
+    "u_apb_bridge._2345_",
+    "u_apb_bridge._2346_",
+    "u_apb_bridge._2347_",
+    "u_apb_bridge._2348_",
+    "u_apb_bridge._2349_",
+    "u_apb_bridge._2350_",
+    "u_apb_bridge._2351_",
+    "u_apb_bridge._2352_",
+    "u_apb_bridge._2353_",
+    "u_apb_bridge._2354_",
+    "u_apb_bridge._2356_",
+    "u_apb_bridge._2358_",
+    "u_apb_bridge._2359_",
+    "u_apb_bridge._2361_",
+    "u_apb_bridge._2363_",
+    "u_apb_bridge._2365_",
+    "u_apb_bridge._2366_",
+    "u_apb_bridge._2368_",
+    "u_apb_bridge._2370_",
+    "u_apb_bridge._2372_",
+    "u_apb_bridge._2374_",
+    "u_apb_bridge._2376_",
+    "u_apb_bridge._2378_",
+    "u_apb_bridge._2380_",
+    "u_apb_bridge._2382_",
+    "u_apb_bridge._2384_",
+    "u_apb_bridge._2386_",
     "u_apb_bridge._2388_",
+    "u_apb_bridge._2389_",
+    "u_apb_bridge._2391_",
+    "u_apb_bridge._2393_",
+    "u_apb_bridge._2395_",
+    "u_apb_bridge._2397_",
     "u_apb_bridge._2664_",
     "u_apb_bridge._3185_",
     "u_apb_bridge._3186_",
@@ -117,9 +170,167 @@ except = [
     "u_apb_bridge._3199_",
     "u_apb_bridge._3204_",
     "u_apb_bridge._3205_",
+    "u_apb_bridge._3211_",
+    "u_apb_bridge._3212_",
+    "u_apb_bridge._3213_",
+    "u_apb_bridge._3214_",
     "u_apb_bridge._3221_",
+    "u_apb_bridge._3236_",
     "u_apb_bridge.bridge_request$_SDFFE_PP0P_",
     "u_apb_bridge.cal_req$_SDFFE_PP0P_",
+    "u_control_registers._0886_",
+    "u_control_registers._0889_",
+    "u_control_registers._0890_",
+    "u_control_registers._0893_",
+    "u_control_registers._0894_",
+    "u_control_registers._0895_",
+    "u_control_registers._0896_",
+    "u_control_registers._0897_",
+    "u_control_registers._0898_",
+    "u_control_registers._0900_",
+    "u_control_registers._0904_",
+    "u_control_registers._0905_",
+    "u_control_registers._0907_",
+    "u_control_registers._0909_",
+    "u_control_registers._0910_",
+    "u_control_registers._0912_",
+    "u_control_registers._0913_",
+    "u_control_registers._0914_",
+    "u_control_registers._0915_",
+    "u_control_registers._0916_",
+    "u_control_registers._1595_",
+    "u_control_registers._1596_",
+    "u_control_registers._1597_",
+    "u_control_registers._1598_",
+    "u_control_registers._1599_",
+    "u_control_registers._1600_",
+    "u_control_registers._1601_",
+    "u_control_registers._1603_",
+    "u_control_registers._1604_",
+    "u_control_registers._1605_",
+    "u_control_registers._1607_",
+    "u_control_registers._1608_",
+    "u_control_registers._1610_",
+    "u_control_registers._1611_",
+    "u_control_registers._1612_",
+    "u_control_registers._1613_",
+    "u_control_registers._1614_",
+    "u_control_registers._1615_",
+    "u_control_registers._1616_",
+    "u_control_registers._1617_",
+    "u_control_registers._1618_",
+    "u_control_registers._1619_",
+    "u_control_registers._1620_",
+    "u_control_registers._1621_",
+    "u_control_registers._1622_",
+    "u_control_registers._1623_",
+    "u_control_registers._1624_",
+    "u_control_registers._1625_",
+    "u_control_registers._1626_",
+    "u_control_registers._1627_",
+    "u_control_registers._1628_",
+    "u_control_registers._1629_",
+    "u_control_registers._1630_",
+    "u_control_registers._1631_",
+    "u_control_registers._1632_",
+    "u_control_registers._1633_",
+    "u_control_registers._1634_",
+    "u_control_registers._1635_",
+    "u_control_registers._1636_",
+    "u_control_registers._1637_",
+    "u_control_registers._1638_",
+    "u_control_registers._1639_",
+    "u_control_registers._1640_",
+    "u_control_registers._1641_",
+    "u_control_registers._1642_",
+    "u_control_registers._1643_",
+    "u_control_registers._1644_",
+    "u_control_registers._1645_",
+    "u_control_registers._1646_",
+    "u_control_registers._1647_",
+    "u_control_registers._1648_",
+    "u_control_registers._1649_",
+    "u_control_registers._1650_",
+    "u_control_registers._1651_",
+    "u_control_registers._1652_",
+    "u_control_registers._1653_",
+    "u_control_registers._1654_",
+    "u_control_registers._1655_",
+    "u_control_registers._1656_",
+    "u_control_registers._1657_",
+    "u_control_registers._1658_",
+    "u_control_registers._1659_",
+    "u_control_registers._1660_",
+    "u_control_registers._1661_",
+    "u_control_registers._1662_",
+    "u_control_registers._1663_",
+    "u_control_registers._1664_",
+    "u_control_registers._1665_",
+    "u_control_registers._1666_",
+    "u_control_registers._1667_",
+    "u_control_registers._1668_",
+    "u_control_registers._1669_",
+    "u_control_registers._1670_",
+    "u_control_registers._1671_",
+    "u_control_registers._1672_",
+    "u_control_registers._1673_",
+    "u_control_registers._1674_",
+    "u_control_registers._1675_",
+    "u_control_registers._1676_",
+    "u_control_registers._1677_",
+    "u_control_registers._1678_",
+    "u_control_registers._1679_",
+    "u_control_registers._1680_",
+    "u_control_registers._1681_",
+    "u_control_registers._1682_",
+    "u_control_registers._1683_",
+    "u_control_registers._1684_",
+    "u_control_registers._1685_",
+    "u_control_registers._1686_",
+    "u_control_registers._1687_",
+    "u_control_registers._1688_",
+    "u_control_registers._1689_",
+    "u_control_registers._1690_",
+    "u_control_registers._1691_",
+    "u_control_registers._1692_",
+    "u_control_registers._1693_",
+    "u_control_registers._1694_",
+    "u_control_registers._1695_",
+    "u_control_registers._1696_",
+    "u_control_registers._1697_",
+    "u_control_registers._1698_",
+    "u_control_registers._1699_",
+    "u_control_registers._1700_",
+    "u_control_registers._1701_",
+    "u_control_registers._1702_",
+    "u_control_registers._1703_",
+    "u_control_registers._1704_",
+    "u_control_registers._1705_",
+    "u_control_registers._1706_",
+    "u_control_registers._1707_",
+    "u_control_registers._1708_",
+    "u_control_registers._1709_",
+    "u_control_registers._1710_",
+    "u_control_registers._1711_",
+    "u_control_registers._1712_",
+    "u_control_registers._1713_",
+    "u_control_registers._1714_",
+    "u_control_registers._1715_",
+    "u_control_registers._1716_",
+    "u_control_registers._1717_",
+    "u_control_registers._1718_",
+    "u_control_registers._1719_",
+    "u_control_registers._1720_",
+    "u_control_registers._1721_",
+    "u_control_registers._1722_",
+    "u_control_registers._1723_",
+    "u_control_registers._1724_",
+    "u_control_registers._1759_",
+    "u_control_registers._1760_",
+    "u_control_registers._1764_",
+    "u_control_registers._1765_",
+    "u_control_registers._1766_",
+    "u_control_registers._1767_",
     "u_apb_bridge.access_held$_SDFFE_PP0P_",
     "u_apb_bridge.bridge_request$_DFFE_PN0P_",
     "u_apb_bridge.cal_req$_DFFE_PN0P_",
@@ -130,16 +341,16 @@ except = [
 ]
 reason = "functional ECO on the released database: the bridge's request flops take an asynchronous clear from rst_n and a new access waits for clk_q to let go of the old one; the swept gates fed only the replaced flops, and the new flops join the clk_q and pclk trees"
 
-# The ECO's own targets. The patch's synthesized cones need 257 cells (250 cone cells, 5 added and
-# 2 replaced registers) and 434 nets (256 cone nets, 176 source nets that gain loads, 2 output nets of
+# The ECO's own targets. The patch's synthesized cones need 701 cells (694 cone cells, 5 added and
+# 2 replaced registers) and 1,120 nets (700 cone nets, 418 source nets that gain loads, 2 output nets of
 # replaced registers), as build/eco1/cones/cones.txt records; the layout may take twice that.
 [[goal]]
 figure = "cells_added"
-max = 514
+max = 1402
 
 [[goal]]
 figure = "nets_rerouted"
-max = 868
+max = 2240
 
 # The die of the release, unchanged
 [[goal]]

@@ -198,3 +198,83 @@ figures of the release run.
        (``trig_index[4]``). The crossing from ``slot_index`` to the
        sequencer's capture register has +14.9 ps of skew at SS (limit 80).
 
+
+Review of the first ECO
+-----------------------
+
+Release 1.1 changes the APB bridge so that ``rst_n`` stops a memory request at
+once, also with ``clk_dac`` stopped (``runs/eco1.rst``). The patch and the
+Resets section of the interface were reviewed twice by reviewers who had no
+part in them, the first time in an earlier form that gated the requests
+instead of clearing their flops. Each row gives the failing case, the fix and
+the run that covers it. The stopped cases run inside ``test=resets`` of the
+ECO's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rst_n`` falls within a setup time of the clk_q edge that grants a
+       write. The clear reaches the memory enables in mid-cycle, so the
+       word can be left undefined, or an entry written into one of the two
+       calibration macros only.
+     - medium
+     - None in the RTL: any asynchronous stop has this edge. The interface
+       states it, and software writes a word that ``rst_n`` cut off again.
+     - Not simulated: a zero-delay simulation cannot show it.
+   * - E2
+     - ``presetn`` alone while clk_q still carries an access (its memory
+       busy, or ``clk_dac`` stopped). The next access took the old
+       acknowledge and returned another word (4 of 16 reads in a probe).
+     - high
+     - ``access_held`` on clk_q, synchronized to pclk, holds a new request
+       until clk_q has let go of the old one.
+     - ``test=resets``, presetn cases with ``clk_dac`` stopped and with a
+       pulse holding the bank
+   * - E3
+     - ``rst_n`` released while ``clk_dac`` is stopped: an access that starts
+       then was served after the restart, where the interface said
+       ``pslverr``.
+     - low
+     - The interface states both outcomes: ``pslverr`` and no effect, or
+       served after the converter reset.
+     - ``test=resets``, 15 rounds, both outcomes counted
+   * - E4
+     - A short ``rst_n`` pulse while an access waits behind the previous
+       handshake: the access was served after the reset.
+     - low
+     - The interface states that it is either refused or served whole.
+     - ``test=resets``, pulses of 0.5 and 2 ns at 2 ns steps
+   * - E5
+     - A calibration write-back held when ``clk_dac`` stopped is written on
+       the first clk_q edge after the restart.
+     - low
+     - The interface limits the rule to APB accesses and states this.
+     - Not tested
+   * - E6
+     - ``pready`` can still rise on the first two pclk edges after
+       ``presetn`` falls.
+     - low
+     - The interface states it; the bench's protocol assertions hold only
+       while ``presetn`` is high.
+     - ``test=resets``, ``presetn`` across a completing write
+   * - E7
+     - The acknowledge of access A is up and ``clk_dac`` stops: access B,
+       started while the converter is in reset, waited with ``pready`` low
+       until the clock ran again (300 pclk cycles and more in a probe).
+     - medium
+     - The bridge refuses a pending access in its return state too.
+     - ``test=resets``, B started before and after ``rst_n``
+   * - E8
+     - The two request flops and the new synchronizer stages were in no
+       scan chain and not listed, so the floorplan and scan check failed on
+       the ECO's database.
+     - low
+     - ``scripts/scan_exclusions.txt`` lists them with their reasons.
+     - ``make check-floorplan`` on the ECO's database

@@ -207,7 +207,8 @@ reset and is then served normally. It is never carried out in part.
 
 clk_dac may stop at any time, also while a memory access is pending. The
 access then waits, with ``pready`` low, until clk_dac runs again or ``rst_n``
-falls, and in the second case it completes with ``pslverr`` and no effect.
+falls, and in the second case it completes with ``pslverr`` and no effect by
+the third pclk edge after ``rst_n`` falls.
 No APB access that clk_q held when its clock stopped is carried out later.
 The requests are cleared as ``rst_n`` falls, and when clk_dac runs again the
 clk_q domain takes its reset on its third edge, before they can be set again.

@@ -120,7 +120,7 @@
  
        expect_error(1'b1, amplitude_address(STOP_INDEX, 1'b0), 32'h5700_0000 + edges, 4'hF, where);
        if (apb_waits > 2)
-@@ -1491,19 +1536,757 @@
+@@ -1491,19 +1536,879 @@
        rst_n = 1'b1;
        wait_ready(200);
        expect_stop_words(where);
@@ -129,6 +129,127 @@
 +      else if (thorough)
 +        expect_staged_low(where, 32'h5800_0000 + edges);
 +    end
++  endtask
++
++  // clk_dac stops as pready of an amplitude read rises. clk_q has not yet
++  // seen the request fall, so the read's handshake stays open for as long as
++  // the clock is stopped. A high-half amplitude write or a descriptor read
++  // then starts after rst_n fell, or starts first and waits until rst_n
++  // falls. Either way it must end with pslverr and read 0, and neither the
++  // memories nor the staging registers may change.
++  localparam int HELD_ACK_IN_RESET_WAITS = 2;
++
++  // No figure is given for an access that waits when rst_n falls. We hold it
++  // to the two wait states of one that starts in reset, counted from rst_n,
++  // so it must complete by the third pclk edge after rst_n falls.
++  localparam int HELD_ACK_WAITING_EDGES = 3;
++
++  int held_ack_in_reset = 0;
++  int held_ack_waiting = 0;
++  int held_ack_most_waits = 0;
++  int held_ack_most_edges = 0;
++
++  task automatic access_behind_held_acknowledge(input bit waiting, input int kind, input int round);
++    string what;
++    string where;
++    logic write;
++    logic [15:0] address;
++    logic [31:0] data;
++    int edges;
++
++    if (kind == 0) begin
++      what = "amplitude high-half write";
++      write = 1'b1;
++      address = amplitude_address(STOP_INDEX, 1'b1);
++    end else begin
++      what = "descriptor high-half read";
++      write = 1'b0;
++      address = descriptor_address(STOP_INDEX, 1'b1);
++    end
++    where = $sformatf("%s of 0x%04h %s, clk_dac stopped as pready of an amplitude read rose", what, address,
++                      waiting ? "waiting when rst_n fell" : "started after rst_n fell");
++    write_staged(amplitude_address(STOP_INDEX, 1'b0), 32'h7800_0000 + 32'(round));
++    data = write ? 32'h7900_0000 + 32'(round) : 32'h0;
++    apb.idle(4);
++
++    // read that leaves its acknowledge up
++    fork
++      apb_transfer(1'b0, amplitude_address(STOP_INDEX, 1'b1), 32'h0, 4'h0);
++      begin
++        @(posedge pready);
++        clk_dac_running = 0;
++      end
++    join
++    if (apb_error || apb_data !== stop_amplitude[63:32])
++      fail($sformatf("%s: the amplitude read gave 0x%08h error %0d, expected 0x%08h", where, apb_data, apb_error,
++                     stop_amplitude[63:32]));
++
++    // second access, in reset or waiting
++    apb.idle(2);
++    if (!waiting) begin
++      rst_n = 1'b0;
++      apb.idle(2);
++    end
++    fork
++      apb_transfer(write, address, data, write ? 4'hF : 4'h0);
++      begin
++        wait (apb.in_access);
++        if (waiting) begin
++          apb.idle(8);
++          if (!apb.in_access)
++            fail($sformatf("%s: the access completed while clk_dac was stopped and rst_n high", where));
++          rst_n = 1'b0;
++          edges = 0;
++          while (apb.in_access) begin
++            @(posedge pclk);
++            #2;
++            edges++;
++            if (apb.in_access && edges >= HELD_ACK_WAITING_EDGES)
++              fail($sformatf("%s: still waiting %0d pclk edges after rst_n fell", where, edges));
++          end
++        end else begin
++          repeat (HELD_ACK_IN_RESET_WAITS + 1) @(negedge pclk);
++          if (apb.in_access)
++            fail($sformatf("%s: still waiting after %0d wait states", where, HELD_ACK_IN_RESET_WAITS));
++        end
++      end
++    join
++
++    if (!apb_error)
++      fail($sformatf("%s: the access completed without pslverr", where));
++    if (apb_data !== 32'h0)
++      fail($sformatf("%s: the access read 0x%08h, not 0", where, apb_data));
++    if (waiting) begin
++      held_ack_waiting++;
++      held_ack_most_edges = (edges > held_ack_most_edges) ? edges : held_ack_most_edges;
++    end else begin
++      if (apb_waits > HELD_ACK_IN_RESET_WAITS)
++        fail($sformatf("%s: the access took %0d wait states", where, apb_waits));
++      held_ack_in_reset++;
++      held_ack_most_waits = (apb_waits > held_ack_most_waits) ? apb_waits : held_ack_most_waits;
++    end
++
++    // nothing changed
++    clk_dac_running = 1;
++    repeat (40) @(negedge clk_dac);
++    rst_n = 1'b1;
++    wait_ready(200);
++    expect_stop_words(where);
++    expect_staged_low(where, 32'h7A00_0000 + 32'(round));
++  endtask
++
++  task automatic accesses_behind_held_acknowledge();
++    int round;
++    round = 0;
++    for (int waiting = 0; waiting < 2; waiting++) begin
++      for (int kind = 0; kind < 2; kind++) begin
++        access_behind_held_acknowledge(waiting, kind, round);
++        round++;
++      end
++    end
++    expect_staged_words("after the accesses behind a held acknowledge", 32'h7A00_0000 + 32'(round));
++    $display("access behind a handshake held open by a stopped clk_dac: %0d started in reset (at most %0d wait states) and %0d waiting when rst_n fell (done %0d pclk edges after it), all refused with pslverr",
++             held_ack_in_reset, held_ack_most_waits, held_ack_waiting, held_ack_most_edges);
 +  endtask
 +
 +  // rst_n falls and rises again while clk_dac is stopped, and a memory access
@@ -417,11 +538,9 @@
 +      $display("%s with rst_n from %s to %s: the first completion without pslverr at %s",
 +               cut_target_name(target), grant_edge_name(shifts[0]), grant_edge_name(shifts[21]),
 +               grant_edge_name(first_completed));
-     end
-   endtask
- 
--  // The same on the other memories and for a write. This run is not one of
--  // the sign-off runs, since the present bridge fails it.
++    end
++  endtask
++
 +  // An access is cut off by rst_n alone, by presetn alone and by both, and
 +  // an access in the first pclk cycle after each release is served
 +  // normally. Each release falls just after a pclk edge, so the setup phase
@@ -826,13 +945,15 @@
 +      presetn = 1'b1;
 +      write_amplitude_word(STOP_INDEX, stop_amplitude);
 +      stop_staged_low = stop_amplitude[31:0];
-+    end
+     end
 +    $display("presetn across a completing write: %0d completed before it, pready on its first edge %0d times, on its second %0d times",
 +             ready_edges[0], ready_edges[1], ready_edges[2]);
 +    wait_ready(20);
 +    expect_stop_words("after presetn across completing writes");
-+  endtask
-+
+   endtask
+ 
+-  // The same on the other memories and for a write. This run is not one of
+-  // the sign-off runs, since the present bridge fails it.
    task automatic run_stopped();
 -    watchdog_ns = 200000.0;
 +    realtime started;
@@ -854,6 +975,7 @@
 +    access_cut_by_stop(1'b0, entry_address(STOP_INDEX, 3), "entry word 3 read", 1'b1);
 +    access_cut_by_stop(1'b1, entry_address(STOP_INDEX, 0), "entry word 0 write", 1'b1);
 +    access_cut_by_stop(1'b1, entry_address(STOP_INDEX, 3), "entry word 3 write", 1'b1);
++    accesses_behind_held_acknowledge();
 +
 +    // rst_n released while clk_dac is still stopped
 +    access_across_stopped_reset();
@@ -885,7 +1007,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -2052,7 +2835,11 @@
+@@ -2052,7 +2957,11 @@
        end
        "fullscale": run_case("fullscale", 1'b0, 1'b0);
        "memory": run_memory();

@@ -167,3 +167,46 @@ with rst_n 5 ns after the request rose, the write landed 1.4 ns after the
 ``pslverr`` edge. Whether that counts as carried out before the reset reached
 pclk is not settled by the specification. The new step was not run on a
 netlist, since the sign-off's gate-level runs were not part of this run.
+
+Release 1.1: the mutants on the patched RTL
+-------------------------------------------
+
+The first ECO (``runs/eco1.rst``) fixes the fault above: ``rst_n`` clears the
+bridge's request flops at once, so a request that clk_q holds is never carried
+out after the reset, whether ``clk_dac`` runs or is stopped. ``test=stopped``
+now passes on the patched RTL and, inside the ECO's ``test=resets``, on its
+netlists. The later correction of the 1.0 figures: with ``clk_dac`` running,
+amplitude and descriptor writes landed at every ``rst_n`` position from 12
+clk_dac edges ahead of their grant edge, which is up to the third clk_q edge
+after ``rst_n``, not the second.
+
+``make eco1-function`` (``signoff run signoff/awg_channel_eco1.toml --only
+lock,design,bench,coverage,mutants``, 880 s on a loaded machine) gave::
+
+   PASS  bench        17 of 17 items passed, 337 s
+   PASS  coverage     3 of 3 items passed, 367 s
+   PASS  mutants      2 of 2 items passed, 873 s
+         note: survivor 109 (control): .../build/eco1/rtl/apb_bridge.sv:192: u_apb_bridge.access_target[1] stuck at 0 in 'access_data <= {32'd0, mem_write_data};', ...
+
+The draw on the patched RTL caught 30 of 30 over all modules and 19 of 20 in
+control logic (one more proved equivalent in each). The survivor, numbered
+109 there, is the old survivor 110: the target bit kept by a refused low-half
+write. As expected above, nothing that the ports can do reaches it any more.
+A request is only taken by clk_q after pclk raised it for an access that
+loaded its own target, and a request that ``rst_n`` ended is cleared before
+clk_q can act on it and is followed by the domain reset.
+
+We tried to prove it with the equivalence tool, and did not succeed. The
+patched RTL and the same RTL with the mutation were lowered to gate cells and
+compared in its sequential mode (``mode: reset``, registers free, ``rst_n``
+and ``presetn`` held low for 64 ticks, ``scan_en`` and ``test_mode`` at 0),
+once on the whole block and four times on a cut with the six datapath units
+as black boxes (their outputs free, which covers more than the real units).
+Every run that reached the search ended without an answer when its budget of
+17 to 20 minutes ran out, and none found a difference at the ports. The
+reset leaves 1,774 registers of the cut unset, the clk_q side among them,
+and the search found no relation that ties the mutated bit to the request
+handshake. The runs were made on the earlier form of the patch, which gated
+the requests instead of clearing their flops; the reasoning above holds for
+both. So survivor 109 is neither caught nor proved equivalent, and stays
+open.

@@ -395,7 +395,7 @@ set chains {}
 set chains_in [open $::env(ECO_SCAN_RECORD) r]
 while {[gets $chains_in line] >= 0} {
     if {[regexp {^chain } $line]} {
-        lappend chains [list [lrange $line 0 3] {}]
+        lappend chains [list [join [lrange [split $line " "] 0 3] " "] {}]
     } elseif {[string trim $line] ne ""} {
         set flops [lindex $chains end 1]
         set flop [string trim $line]

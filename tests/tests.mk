@@ -61,12 +61,14 @@ xcheck: $(RTL_FILES) $(CELL_COPIES)
 
 # Bad input: the register file with the reset of pready removed, so pready is unknown from power-up to
 # the first transfer
+CONTROL_REGISTERS = $(filter %control_registers.sv,$(RTL_FILES))
+
 xcheck-fault: $(RTL_FILES) $(CELL_COPIES)
 	@rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)
-	@sed "0,/pready <= 1'b0;/{/pready <= 1'b0;/d}" rtl/control_registers.sv > $(XCHECK_FAULT)/control_registers.sv
-	@test "$$(diff rtl/control_registers.sv $(XCHECK_FAULT)/control_registers.sv | grep -c '^<')" = 1 || \
+	@sed "0,/pready <= 1'b0;/{/pready <= 1'b0;/d}" $(CONTROL_REGISTERS) > $(XCHECK_FAULT)/control_registers.sv
+	@test "$$(diff $(CONTROL_REGISTERS) $(XCHECK_FAULT)/control_registers.sv | grep -c '^<')" = 1 || \
 		{ echo "FAIL xcheck-fault: no reset of pready to remove"; exit 1; }
-	@$(call run_harness_fault,$(XCHECK_FAULT),xcheck_tb,$(subst rtl/control_registers.sv,$(XCHECK_FAULT)/control_registers.sv,$(XCHECK_FILES)),,,,FAIL xcheck after rst_n and presetn: pready unknown,xcheck-fault)
+	@$(call run_harness_fault,$(XCHECK_FAULT),xcheck_tb,$(patsubst $(CONTROL_REGISTERS),$(XCHECK_FAULT)/control_registers.sv,$(XCHECK_FILES)),,,,FAIL xcheck after rst_n and presetn: pready unknown,xcheck-fault)
 
 # Clock phase after sync, on the RTL and on a netlist (the synthesized one unless SYNC_NETLIST names
 # another)

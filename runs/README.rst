@@ -73,6 +73,36 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 45,380
      - 58.0
+   * - first ECO, probe against a whole resynthesis
+     - ECO at 0be1503
+     - GDS, sign-off probe (FAIL: equiv, frozen, crossings)
+     - 0 (+25.3, flow)
+     - 0
+     - +33.9 / +13.6 (flow)
+     - 0
+     - 0
+     - 45,639
+     - 58.1
+   * - first ECO, trial
+     - ECO at 965b7f9
+     - GDS, whole sign-off (FAIL: record only)
+     - 0 (+26.7)
+     - 0
+     - +33.7 / +12.3
+     - 0
+     - 0
+     - 45,862
+     - 58.2
+   * - release 1.1, clean ``make signoff``
+     - ECO at bc54821
+     - GDS, whole sign-off of both levels @verdict@
+     - 0 (+26.7)
+     - 0
+     - +33.7 / +12.3
+     - 0
+     - 0
+     - 45,862
+     - 58.2
 
 Records
 -------
@@ -86,3 +116,7 @@ Records
   of release 1.0, with the time of each step.
 * ``worst-paths.rst``: the five worst paths of each clock, the port margins
   and the routing congestion of the release layout.
+* ``eco1.rst``: the first functional ECO, its patch, cones, layout stage,
+  bench and sign-off.
+* ``release-1.1.rst``: the clean ``make signoff`` of both levels and the
+  ``--release`` run of release 1.1.

@@ -113,4 +113,105 @@ So the netlist that the ECO's sign-off compares the layout with
 copied in and the same sweep, which ``flow/eco_cones.py`` writes as
 ``build/eco1/synth/awg_channel_patched.v``.
 
-@results@
+The bench
+---------
+
+``eco/bench.patch`` adds the stopped cases to the bench, and the ECO's
+``test=resets`` runs them after its own checks, so that the ECO keeps the
+release's twelve sign-off runs; ``make eco1-stopped-access`` runs them alone
+in the simulator. They check, at the ports only:
+
+* ``clk_dac`` stopped 1 to 12 edges into the access phase, then ``rst_n``, for
+  amplitude and descriptor reads and writes and entry reads and writes of
+  words 0 and 3: ``pslverr``, read data 0, and no memory word or staging
+  register changed;
+* ``clk_dac`` running, ``rst_n`` half a clk_dac cycle after each clk_q edge
+  from 12 edges before the grant edge to 3 after it, and further out to 40:
+  a write has landed exactly when ``rst_n`` fell on or after its grant edge;
+* ``rst_n`` released while ``clk_dac`` is stopped, then a new access: either
+  ``pslverr`` and no effect, or served after the converter reset (11 and 4 of
+  15 rounds);
+* ``presetn`` alone while clk_q carries an access, with ``clk_dac`` stopped
+  and with a pulse holding the bank: the next access returns its own word;
+* short ``rst_n`` pulses behind a handshake, ``presetn`` across a completing
+  write, and an access behind an acknowledge that a stopped ``clk_dac`` holds
+  up;
+* an access in the first cycle after ``rst_n``, ``presetn`` and both end.
+
+The stopped part simulates 287 us, and the whole resets run takes about 2 s
+of Verilator. On release 1.0's RTL the groups fail with their own messages,
+for example::
+
+   BENCH FAIL amplitude high-half write of 0x40ac, rst_n half a clk_dac cycle after edge G-12 of grant edge G, where the write never lands: 0x40a8 read 0x4a000001, expected 0x2115a001
+   BENCH FAIL read of descriptor 21 high after presetn, clk_dac stopped 13 edges into an amplitude write gave 0x2115e001 error 0 (expected 0x000002b1)
+   BENCH FAIL amplitude high-half write of 0x40ac started after rst_n fell, clk_dac stopped as pready of an amplitude read rose: still waiting after 2 wait states
+
+The bench also confirmed the grant edge that the interface now gives: in all
+66 positions no write landed with ``rst_n`` one clk_q edge before it, and
+every write had landed with ``rst_n`` at it.
+
+Results
+-------
+
+The ECO stage ran in about a minute on eight threads. From its record
+(``build/eco1/route/eco1.txt``) and the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, func
+     - +26.6 ps
+     - +26.7 ps
+   * - Hold at SS / FF, func
+     - +33.2 / +12.1 ps
+     - +33.7 / +12.3 ps
+   * - Hold at FF, shift
+     - +13.3 ps
+     - +13.3 ps
+   * - Removal at FF (the flow's timer)
+     - +29.7 ps
+     - +14.6 ps
+   * - Cells at synthesis / placed
+     - 40,263 / 45,380
+     - 40,761 / 45,862
+   * - Cells added / removed / moved / resized
+     -
+     - 706 / 224 / 0 / 0
+   * - Nets rerouted
+     -
+     - 1,659
+   * - Router violations, DRC, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - IR drop, power at TT
+     - 0.53%, 20.6 mW
+     - 0.53%, 20.6 mW
+   * - Coverage, lines / branches
+     - 98.6% / 98.4%
+     - 98.9% / 98.5%
+   * - Mutants caught, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 19 of 20
+
+The hold buffers of the stage went in front of the new scan links and the
+new synchronizer's first stage, which read 5.7 ps in shift mode before its
+buffer. Removal falls to +14.6 ps because the new clear path runs from
+``u_q_release`` to the two request flops with little logic between. The 224
+removed cells are the two replaced flops and the gates and repair buffers
+that only their old cones and the old refusal logic used; ``cells_added``
+counts the 694 cone cells, 7 flops and 5 hold buffers.
+
+@signoff@
+
+What was not run
+----------------
+
+The edge at which ``rst_n`` meets a granting clk_q edge (E1) is not simulated,
+since a zero-delay simulation cannot show it. The calibration write-back held
+across a stop (E5) is not tested. The equivalence tool's proof of mutant 109
+ended without an answer. The ECO was not timed flat inside a top.
+

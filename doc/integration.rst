@@ -8,9 +8,10 @@ The ports, registers and behaviour are specified in :doc:`interface`, and the
 floorplan and clocking in :doc:`plan`. Every figure here comes from the
 release 1.0 run named in the README (the clean ``make signoff`` at commit
 1bb3551), unless the text says otherwise. Release 1.1 keeps the outline,
-pins, supplies and clock tree; its slacks differ from 1.0's by less than
-0.6 ps and its IR drop and power not at all (``runs/eco1.rst``), and its
-hand-off views come from ``make eco1-handoff``.
+pins, supplies and clock tree. Its worst functional setup and hold slacks
+differ from 1.0's by less than 0.6 ps, shift-mode setup keeps over 3.3 ns,
+and its IR drop and power are the same (``runs/eco1.rst``). Its hand-off
+views come from ``make eco1-handoff``.
 
 Placement
 ---------

@@ -134,7 +134,8 @@ scan-shift-fault: $(scan_inputs)
 	@$(call run_harness_fault,$(SCAN_FAULT),scan_shift_tb,$(SCAN_FAULT)/$(TOP).v $(SCAN_FILES),,$(SCAN_FAULT),,first flop that lost the pattern: position 426,scan-shift-fault)
 
 # The testbench's stopped run: memory accesses cut off by a clk_dac stop and rst_n, on every memory. The
-# present bridge fails it, so sims leaves it out, and the Mutants run record lists it as a miss.
+# bridge of release 1.0 fails it, so sims leaves it out; the ECO's bench runs its extended form
+# (make eco1-stopped-access, and inside the ECO's test=resets).
 STOPPED_FILES = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tb/apb_requester.sv tb/awg_channel_tb.sv
 
 stopped-access: $(RTL_FILES) $(CELL_COPIES)

@@ -1,6 +1,6 @@
-# First functional ECO on the released layout: the bridge's requests to the memories are gated by rst_n at
-# once. The patched RTL and bench are built under build/eco1 (eco/eco1.mk), and the layout is the 1.0
-# database changed by flow/eco1.tcl.
+# First functional ECO on the released layout: rst_n clears the bridge's requests to the memories at once,
+# and a new request waits while clk_q still holds an old one. The patched RTL and bench are built under
+# build/eco1 (eco/eco1.mk), and the layout is the 1.0 database changed by flow/eco1.tcl.
 include = "signoff/awg_channel_eco1.limits.toml"
 design = "build/eco1/design.json"
 related_clocks = [["clk_dac", "clk_h", "clk_q"]]

@@ -497,5 +497,5 @@ signoff:
 	@$(call signoff_step,eco1-measure-cells,$(MAKE) measure-cells $(eco1_checks))
 	@$(call signoff_step,eco1-crossing-report,$(MAKE) crossing-report $(eco1_checks))
 	@$(call signoff_step,eco1-worst-paths,$(MAKE) worst-paths $(eco1_checks))
-	@$(call signoff_step,eco1-sims,$(MAKE) -k sims eco1-stopped-access $(eco1_sims))
+	@$(call signoff_step,eco1-sims,$(MAKE) eco1-sims)
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

@@ -136,3 +136,15 @@ eco1_checks := CHECKS=$(ECO1)/checks CLOCK_DATABASE=$(ECO1_FINAL)/final.odb CLOC
 	WORST_PATH_DATABASE=$(ECO1_FINAL)/final.odb WORST_PATH_SPEF=$(ECO1_FINAL)/$(TOP).spef
 eco1_sims = RTL_FILES="$(ECO1_RTL_FILES)" SIMS=$(ECO1)/sims SYNC_NETLIST=$(ECO1_FINAL)/$(TOP).v \
 	SCAN_NETLIST=$(ECO1_FINAL)/$(TOP).v SCAN_RECORD=$(ECO1)/route/scan_chains.txt
+
+# The simulations on the patched RTL and the changed netlist. The file list comes from the patched
+# design.json, which a clean build makes only after this file was read, so they run in a make of their own.
+.PHONY: eco1-sims
+
+eco1-sims: $(ECO1_DESIGN)
+	$(MAKE) eco1-sims-run
+
+.PHONY: eco1-sims-run
+
+eco1-sims-run:
+	$(MAKE) -k sims eco1-stopped-access $(eco1_sims)

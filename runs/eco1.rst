@@ -46,6 +46,12 @@ The patch
      - An access that waits behind a held acknowledge is refused when the
        converter is in reset, as in the idle state (review finding E7).
 
+A first form of the patch gated the two requests with the release
+synchronizer at the bridge's outputs. Every register and macro pin that the
+requests feed then changed its logic, and the cones reached 1,428 endpoints
+and 4,235 cells, so we clear the request flops instead, which leaves their
+readers as they were. The first review saw that form.
+
 The patch also moves the held access's declarations ahead of their first
 reader. ``eco/design.patch`` points the ECO's ``design.json`` at the patched
 copies, and ``eco/bench.patch`` extends the bench (see below). ``make
@@ -62,8 +68,8 @@ changed is replaced. The endpoints that change are those that the new
 registers reach, the inputs of added and replaced registers, and every
 register, macro or port input whose values differ when both synthesis
 netlists run the same 1,024 random patterns from sources of the same name.
-The last step found the 39 endpoints of the return-state refusal, which
-reaching from new registers alone had missed. The cones to copy are the
+The last step found 39 endpoints, among them all of the return-state
+refusal, which reaching from new registers alone had missed. The cones to copy are the
 whole fan-in of these endpoints in the new synthesis.
 
 .. list-table::
@@ -205,7 +211,30 @@ removed cells are the two replaced flops and the gates and repair buffers
 that only their old cones and the old refusal logic used; ``cells_added``
 counts the 694 cone cells, 7 flops and 5 hold buffers.
 
-@signoff@
+The ECO's whole sign-off, ``signoff run signoff/awg_channel_eco1.toml``,
+passed in the clean ``make signoff`` (``runs/release-1.1.rst``). Some of its
+lines:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 239 s
+   PASS  frozen       7 of 7 items passed, 253 s
+   PASS  slack        48 of 48 items passed, 254 s
+   PASS  bench        17 of 17 items passed, 327 s
+   PASS  gatesim      24 of 24 items passed, 989 s
+   PASS  mutants      2 of 2 items passed, 1120 s
+   PASS  rtl          7 of 7 items passed, 1409 s
+           note: not a full proof: 1115 of 22490 compare points rest on 20000 random cycles (u_complex_mixer.i_cos_high[10], ...)
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS awg_channel_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``frozen`` held ports, pins, pin order, outline, clock tree and placement to
+release 1.0's final DEF with the 233 listed exceptions (224 removed cells,
+among them the two replaced flops, and 7 new flops) and measured 706 cells
+added, 224 removed, none moved or resized and 1,659 nets rerouted. ``rtl``
+compares the layout with the patched RTL and ``equiv`` with the patched
+synthesis netlist; ``gatesim`` ran every bench run, ``test=resets`` with the
+stopped cases among them, on both netlists from four start states.
 
 What was not run
 ----------------

@@ -14,3 +14,18 @@ awg_channel,setup_slack_ns,0.026611
 awg_channel,synth_cells,40263
 awg_channel,timed_endpoints,30595
 awg_channel,wire_length_um,274995
+awg_channel_eco1,bench_cal_latency_q_cycles,4.25
+awg_channel_eco1,bench_dac_samples_per_cycle,1
+awg_channel_eco1,cell_area_um2,6603.21
+awg_channel_eco1,core_area_um2,22017.3
+awg_channel_eco1,die_area_um2,22668.5
+awg_channel_eco1,excepted_endpoints,1958
+awg_channel_eco1,exceptions,21
+awg_channel_eco1,hold_slack_ns,0.012339
+awg_channel_eco1,max_delays_ns,13.5556
+awg_channel_eco1,period_ns,0.888889
+awg_channel_eco1,power_mw,20.6077
+awg_channel_eco1,setup_slack_ns,0.026652
+awg_channel_eco1,synth_cells,40761
+awg_channel_eco1,timed_endpoints,30611
+awg_channel_eco1,wire_length_um,281177

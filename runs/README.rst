@@ -93,9 +93,19 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 45,862
      - 58.2
-   * - release 1.1, clean ``make signoff``
+   * - release 1.1, first clean ``make signoff``
      - ECO at bc54821
-     - GDS, whole sign-off of both levels @verdict@
+     - GDS, whole sign-off of both levels (PASS), ``--release`` (PASS); own ECO simulations FAIL (no RTL listed)
+     - 0 (+26.7)
+     - 0
+     - +33.7 / +12.3
+     - 0
+     - 0
+     - 45,862
+     - 58.2
+   * - release 1.1, clean ``make signoff``
+     - ECO at f979634
+     - GDS, whole sign-off of both levels (PASS), ``--release`` (PASS)
      - 0 (+26.7)
      - 0
      - +33.7 / +12.3

@@ -212,18 +212,18 @@ that only their old cones and the old refusal logic used; ``cells_added``
 counts the 694 cone cells, 7 flops and 5 hold buffers.
 
 The ECO's whole sign-off, ``signoff run signoff/awg_channel_eco1.toml``,
-passed in the clean ``make signoff`` (``runs/release-1.1.rst``). Some of its
-lines:
+passed in the clean ``make signoff`` of f979634 (``runs/release-1.1.rst``).
+Some of its lines:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 239 s
-   PASS  frozen       7 of 7 items passed, 253 s
-   PASS  slack        48 of 48 items passed, 254 s
-   PASS  bench        17 of 17 items passed, 327 s
-   PASS  gatesim      24 of 24 items passed, 989 s
-   PASS  mutants      2 of 2 items passed, 1120 s
-   PASS  rtl          7 of 7 items passed, 1409 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  frozen       7 of 7 items passed, 273 s
+   PASS  slack        48 of 48 items passed, 274 s
+   PASS  bench        17 of 17 items passed, 330 s
+   PASS  gatesim      24 of 24 items passed, 964 s
+   PASS  mutants      2 of 2 items passed, 1179 s
+   PASS  rtl          7 of 7 items passed, 1516 s
            note: not a full proof: 1115 of 22490 compare points rest on 20000 random cycles (u_complex_mixer.i_cos_high[10], ...)
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS awg_channel_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record

@@ -77,4 +77,28 @@ their own.
 Release run
 -----------
 
-@release@
+On the same build, with the locked files beside the clone, we then ran::
+
+   signoff run signoff/awg_channel_eco1.toml --release --out build/signoff/eco1_release
+
+It ended with exit 0 after 1,584 s, and record compared the ECO's figures with
+the rows of ``runs/signoff.csv`` that the clean run had just written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 273 s
+   PASS  gatesim      24 of 24 items passed, 974 s
+   PASS  drc          3 of 3 items passed, 1056 s
+           note: the deck ran on 51 of the die's 252 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1227 s
+   PASS  ir           2 of 2 items passed, 1302 s
+   PASS  rtl          7 of 7 items passed, 1558 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS awg_channel_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of 1.0 itself was not repeated, since its layout and figures
+are byte for byte those of ``runs/release-1.0.rst``. An earlier ``--release``
+run of the ECO on the build of bc54821 had given the same verdict (30 passed,
+1,956 s).

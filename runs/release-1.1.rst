@@ -102,3 +102,14 @@ The release run of 1.0 itself was not repeated, since its layout and figures
 are byte for byte those of ``runs/release-1.0.rst``. An earlier ``--release``
 run of the ECO on the build of bc54821 had given the same verdict (30 passed,
 1,956 s).
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of 69f5821, with an empty ``HOME`` and a bare
+environment, ended with exit 0 after 1,261 s. It now runs the function checks
+with mutants twice, for release 1.0 (404 s of mutants) and for the ECO's
+patched RTL (532 s), ahead of the flow through global placement, the
+equivalence proof, the early sign-off and the own simulations. Its first ten
+minutes ran beside the end of the release run above, so the figure is a little
+high, but it is near the 20-minute aim rather than under it.

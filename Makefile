@@ -14,6 +14,14 @@ endif
 
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
+sdc_of_mode = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
+
+# A speed grade's layout settings, read by every stage after synthesis, and the floorplan DEF whose pins
+# it keeps; release 1.0 takes the defaults. STAMP_EXTRA names further files that every stage of such a
+# build depends on.
+FLOW_SETTINGS ?=
+FLOW_RELEASED_PINS ?=
+STAMP_EXTRA ?=
 MACRO_MASTERS := fakeram_256x64 fakeram_32x46 fakeregfile_64x64
 
 .PHONY: synth floorplan global_place place cts route final gds ci-flow picture FORCE
@@ -33,13 +41,15 @@ picture: $(FLOW)/cts/cts.png $(FLOW)/final/final.png
 # only when these differ.
 define content_stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(1); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
+@{ sha256sum $(1) $(STAMP_EXTRA); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # Environment of a layout stage: $(1) stage, $(2) input database, $(3) constraints
 stage_environment = FLOW_STAGE_DIR=$(abspath $(FLOW)/$(1)) FLOW_INPUT=$(abspath $(2)) \
-	FLOW_NETLIST=$(abspath $(FLOW)/synth/$(TOP).v) FLOW_SDC=$(abspath $(3))
+	FLOW_NETLIST=$(abspath $(FLOW)/synth/$(TOP).v) FLOW_SDC=$(abspath $(3)) \
+	$(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(abspath $(FLOW_SETTINGS))) \
+	$(if $(FLOW_RELEASED_PINS),FLOW_RELEASED_PINS=$(abspath $(FLOW_RELEASED_PINS)))
 
 # From the clock tree on, repair loads SS and FF and ends with hold in shift mode.
 repair_environment = FLOW_CORNERS="ss ff" FLOW_SHIFT_SDC=$(abspath $(SDC_SHIFT))
@@ -47,7 +57,7 @@ repair_environment = FLOW_CORNERS="ss ff" FLOW_SHIFT_SDC=$(abspath $(SDC_SHIFT))
 # Figures of a stage in one mode at one corner: $(1) stage, $(2) mode, $(3) corner, $(4) parasitics
 define stage_report
 @mkdir -p $(FLOW)/$(1)/$(2)_$(3)
-export $(call stage_environment,$(1)/$(2)_$(3),$(FLOW)/$(1)/$(1).odb,constraints/$(TOP)_$(2).sdc) FLOW_CORNERS=$(3) \
+export $(call stage_environment,$(1)/$(2)_$(3),$(FLOW)/$(1)/$(1).odb,$(call sdc_of_mode,$(2))) FLOW_CORNERS=$(3) \
 	FLOW_PARASITICS=$(4) FLOW_REPORT=$(abspath $(FLOW)/$(1)/$(2)_$(3)/report.txt) && \
 	$(call LAYOUT,flow/report.tcl,$(FLOW)/$(1)/$(2)_$(3))
 $(call LAYOUT_LOG_CHECK,$(FLOW)/$(1)/$(2)_$(3)/report.log)
@@ -212,6 +222,7 @@ FORCE:
 include scripts/checks.mk
 include tests/tests.mk
 include eco/eco1.mk
+include fast/fast.mk
 
 # continuous integration: function checks with coverage and mutants of the release and of its first ECO, the
 # flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off on
@@ -271,7 +282,7 @@ $(HANDOFF)/$(TOP).lef: $(handoff_inputs)
 # latency mixes corners in a session that holds several.
 $(HANDOFF)/$(TOP)_%.lib: $(handoff_inputs) $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(HANDOFF_WORK)/$*
-	export HANDOFF_STEP=timing $(handoff_layout) FLOW_SDC=$(abspath constraints/$(TOP)_$(call handoff_mode,$*).sdc) \
+	export HANDOFF_STEP=timing $(handoff_layout) FLOW_SDC=$(abspath $(call sdc_of_mode,$(call handoff_mode,$*))) \
 		FLOW_CORNERS=$(call handoff_corner,$*) HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_LIBERTY=$(abspath $@) && \
 		$(call LAYOUT,flow/handoff.tcl,$(HANDOFF_WORK)/$*)
 	$(call LAYOUT_LOG_CHECK,$(HANDOFF_WORK)/$*/handoff.log)
@@ -294,7 +305,7 @@ handoff_sdc_inputs := $(HANDOFF_LAYOUT)/final.odb flow/common.tcl flow/sdc_text.
 
 $(HANDOFF_WORK)/sdc/$(TOP)_%.sdc: $(handoff_sdc_inputs) $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(HANDOFF_WORK)/sdc/$*
-	export HANDOFF_STEP=write $(handoff_layout) FLOW_SDC=$(abspath constraints/$(TOP)_$(call handoff_mode,$*).sdc) \
+	export HANDOFF_STEP=write $(handoff_layout) FLOW_SDC=$(abspath $(call sdc_of_mode,$(call handoff_mode,$*))) \
 		FLOW_CORNERS=$(call handoff_corner,$*) HANDOFF_SDC=$(abspath $@) \
 		HANDOFF_RECORD=$(abspath $(HANDOFF_WORK)/sdc/$*/figures.txt) && \
 		$(call LAYOUT,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc/$*)

@@ -5,6 +5,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set top awg_channel
 set macro_masters {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
 
+# A speed grade's settings replace the defaults of the stages that read them.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
+
 proc read_kit {} {
     global platform macro_masters
     read_lef $platform/lef/asap7_tech_1x_201209.lef

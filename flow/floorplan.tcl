@@ -43,6 +43,13 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 set margin 1.08
+
+# A grade that keeps a released outline takes its die and lets the utilization follow.
+if {[info exists released_die_um]} {
+    lassign $released_die_um die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+}
 set core_box [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set die_box [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
 initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box

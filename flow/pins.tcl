@@ -33,6 +33,31 @@ proc spread_groups {edge low high groups} {
     }
 }
 
+# A grade that keeps a released pin plan takes every signal pin from the released floorplan, at its
+# place and size, since the pin placer's choice inside a region follows the netlist.
+if {[info exists ::env(FLOW_RELEASED_PINS)]} {
+    set def [open $::env(FLOW_RELEASED_PINS)]
+    set text [read $def]
+    close $def
+    regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pin_section
+    set copied 0
+    foreach entry [lrange [split [string map {"\n    - " \x01} $pin_section] \x01] 1 end] {
+        if {[string match "* USE POWER*" $entry] || [string match "* USE GROUND*" $entry]} continue
+        if {![regexp {^(\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)} \
+                $entry -> name layer x1 y1 x2 y2 x y]} {
+            error "released pins: cannot read the entry of [lindex $entry 0]"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+        incr copied
+    }
+    if {$copied != [llength [get_ports *]]} {
+        error "released pins: copied $copied pins for [llength [get_ports *]] ports"
+    }
+    puts "released pins: $copied pins from $::env(FLOW_RELEASED_PINS)"
+    return
+}
+
 # west, between the bank rows
 set band_low [expr {$core_bottom + $bank_height + $halo + 1.0}]
 set band_high [expr {$core_top - $bank_height - $halo - 1.0}]

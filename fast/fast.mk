@@ -1,0 +1,66 @@
+# The 1.25 GHz speed grade: release 1.1's RTL and bench laid out anew for a 0.8 ns clk_dac, in release
+# 1.0's outline and pins. Everything is built under build/fast, with the release's stage rules and the
+# grade's constraints and settings. The Makefile includes this file after eco/eco1.mk.
+
+FAST := $(BUILD)/fast
+FAST_FLOW := $(FAST)/flow
+FAST_DESIGN := $(FAST)/design.json
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+FAST_PATCHES := fast/design.patch
+FAST_SDC_FUNC := constraints/$(TOP)_fast_func.sdc
+FAST_SDC_SHIFT := constraints/$(TOP)_fast_shift.sdc
+FAST_SETTINGS := fast/settings.tcl
+FAST_RELEASED_PINS := $(BUILD)/flow/floorplan/floorplan.def
+FAST_STAMP_EXTRA := constraints/$(TOP)_fast_periods.sdc $(FAST_SETTINGS) $(FAST_RELEASED_PINS)
+
+# The grade's design.json is the ECO's with the new clock; its RTL and bench are the ECO's patched copy.
+$(FAST)/source.sha256: FORCE | $(ECO1_DESIGN)
+	$(call content_stamp,$(ECO1_DESIGN) $(FAST_PATCHES))
+
+$(FAST_DESIGN): $(FAST)/source.sha256
+	rm -f $@
+	cp $(ECO1_DESIGN) $@
+	cd $(FAST) && for patch in $(abspath $(FAST_PATCHES)); do patch -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+
+# Variables of a make of the grade. The RTL list is read from the patched design.json, which a clean
+# build makes only after this file was read, so every target below runs its work in a make of its own.
+fast_variables = FLOW=$(FAST_FLOW) SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) \
+	FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_RELEASED_PINS=$(FAST_RELEASED_PINS) STAMP_EXTRA="$(FAST_STAMP_EXTRA)" \
+	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')"
+
+.PHONY: fast-source fast-layout fast-synth fast-place fast-cts fast-route fast-handoff fast-function
+
+fast-source: $(FAST_DESIGN)
+
+# Every layout of the grade starts from release 1.0's floorplan, whose pins it keeps.
+fast-synth fast-place fast-cts fast-route fast-layout: $(FAST_RELEASED_PINS:.def=.odb)
+
+fast-synth: $(FAST_DESIGN)
+	$(MAKE) synth $(fast_variables)
+
+fast-place: $(FAST_DESIGN)
+	$(MAKE) place $(fast_variables)
+
+fast-cts: $(FAST_DESIGN)
+	$(MAKE) cts $(fast_variables)
+
+fast-route: $(FAST_DESIGN)
+	$(MAKE) route $(fast_variables)
+
+fast-layout: $(FAST_DESIGN)
+	$(MAKE) synth cts route final gds $(fast_variables)
+
+# Hand-off views of the grade, made and checked by the release's own rules
+FAST_HANDOFF := $(FAST)/handoff
+
+fast-handoff: fast-layout
+	$(MAKE) handoff HANDOFF=$(FAST_HANDOFF) HANDOFF_LAYOUT=$(FAST_FLOW)/final HANDOFF_TARGET=fast-handoff \
+		$(fast_variables)
+
+# Lock, design and bench of the grade; its RTL and mutants are release 1.1's, which CI runs already.
+fast-function: $(FAST_DESIGN)
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/fast_function
+
+# Scan checks of the grade: the bridge's request flops are on the chains behind scan muxes, so they
+# leave the exclusion list, and the scan-shift bad input also swaps the selects of one of those muxes.
+fast_variables += SCAN_EXCLUSIONS=fast/scan_exclusions.txt SCAN_MUX_FAULT=u_apb_bridge/bridge_request

@@ -16,6 +16,35 @@ foreach inst [$block getInsts] {
         lappend flops [list $inst $x $y $edge]
     }
 }
+
+# A flop behind a scan mux takes the chain at the mux's B2 and sits in the chain like a scan flop.
+set chain_pins {}
+if {[info exists scan_muxed_flops]} {
+    foreach register $scan_muxed_flops {
+        set found [lmap inst [$block getInsts] {
+            expr {[regsub {\$_.*$} [string map {\\ {}} [$inst getName]] {}] eq $register ? $inst : [continue]}
+        }]
+        if {[llength $found] != 1} {
+            error "scan stitch: [llength $found] instances of register $register"
+        }
+        set flop [lindex $found 0]
+        set mux NULL
+        foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set mux [$iterm getInst]
+            }
+        }
+        if {$mux eq "NULL" || ![regexp {^AO22x} [[$mux getMaster] getName]]} {
+            error "scan stitch: no scan mux in front of $register"
+        }
+        if {![regexp {^DFF[A-Z]*?([HL])QN} [[$flop getMaster] getName] -> edge]} {
+            error "scan stitch: no clock edge in the cell name of $register"
+        }
+        dict set chain_pins [$flop getName] [$mux findITerm B2]
+        lassign [$flop getLocation] x y
+        lappend flops [list $flop $x $y $edge]
+    }
+}
 set flops [lsort -integer -decreasing -index 2 $flops]
 
 set record [open $::env(FLOW_STAGE_DIR)/scan_chains.txt w]
@@ -31,7 +60,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [[$block findBTerm [lindex $scan_inputs $chain]] getNet]
     foreach entry $order {
         set inst [lindex $entry 0]
-        [$inst findITerm SI] connect $previous_net
+        if {[dict exists $chain_pins [$inst getName]]} {
+            [dict get $chain_pins [$inst getName]] connect $previous_net
+        } else {
+            [$inst findITerm SI] connect $previous_net
+        }
         set previous_net [[$inst findITerm QN] getNet]
     }
 

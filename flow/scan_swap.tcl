@@ -79,10 +79,55 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Scan muxes. A flop with an asynchronous clear has no scan twin in the kit, so where the settings name
+# it in scan_muxed_flops it keeps its cell and gets an AO22 in front of D. The A pair takes D under the
+# inverted scan_en and the B pair takes the chain under scan_en itself, with B2 left open until the
+# chains are stitched. Each element then shifts like an SDFH, QN being the inverse of what it took.
+set muxed {}
+if {[info exists scan_muxed_flops]} {
+    foreach register $scan_muxed_flops {
+        set found [lmap inst [$block getInsts] {
+            expr {[regsub {\$_.*$} [string map {\\ {}} [$inst getName]] {}] eq $register ? $inst : [continue]}
+        }]
+        if {[llength $found] != 1} {
+            error "scan mux: [llength $found] instances of register $register"
+        }
+        set flop [lindex $found 0]
+        set master_name [[$flop getMaster] getName]
+        if {![regexp {^DFF[A-Z]*QNx[0-9]+_ASAP7_75t_(.*)$} $master_name -> flavour] || [$flop findITerm D] eq "NULL"} {
+            error "scan mux: $register is a $master_name, not a plain flop with a D pin"
+        }
+
+        set base [regsub {\$_.*$} [$flop getName] {}]
+        set data_pin [$flop findITerm D]
+        set data_net [$data_pin getNet]
+        set select_net [odb::dbNet_create $block ${base}_scan_select_n]
+        set mux_net [odb::dbNet_create $block ${base}_scan_d]
+        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$flavour] ${base}_scan_select]
+        set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_$flavour] ${base}_scan_mux]
+
+        [$inverter findITerm A] connect $scan_enable_net
+        [$inverter findITerm Y] connect $select_net
+        [$mux findITerm A1] connect $select_net
+        [$mux findITerm A2] connect $data_net
+        [$mux findITerm B1] connect $scan_enable_net
+        [$mux findITerm Y] connect $mux_net
+        $data_pin disconnect
+        $data_pin connect $mux_net
+        lappend muxed [$flop getName]
+    }
+}
+
 set record [open $::env(FLOW_STAGE_DIR)/scan_swap.txt w]
 puts $record "swapped $swapped"
 foreach line $kept {
     puts $record "kept $line"
 }
+foreach name $muxed {
+    puts $record "muxed $name"
+}
 close $record
 puts "scan swap: $swapped flops swapped, [llength $kept] kept plain"
+if {[llength $muxed]} {
+    puts "scan swap: [llength $muxed] flops behind a scan mux"
+}

@@ -390,11 +390,69 @@ proc pin_name {object} {
     $object getName
 }
 
+# A scan mux is a cell that scan_en reaches outside an SE pin and whose output drives nothing but the D
+# pin of a flop without one, directly or through buffers that repair added. The flop behind it is the
+# chain element, entered at the mux's chain pin.
+proc flop_behind {inst} {
+    set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    while {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        set net [[lindex $outputs 0] getNet]
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            return NULL
+        }
+        set load [lindex $loads 0]
+        set cell [$load getInst]
+        if {[regexp {^(BUF|HB[0-9])} [[$cell getMaster] getName]]} {
+            set outputs [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+            continue
+        }
+        if {[[$cell getMaster] isSequential] && [pin_name $load] eq "D" && [$cell findITerm SE] eq "NULL"} {
+            return $cell
+        }
+        return NULL
+    }
+    return NULL
+}
+
+proc scan_mux_flop {object} {
+    global scan_muxes
+    if {![string match *dbITerm* $object] || ![dict exists $scan_muxes [[$object getInst] getName]]} {
+        return NULL
+    }
+    lassign [dict get $scan_muxes [[$object getInst] getName]] chain_pin flop
+    expr {[pin_name $object] eq $chain_pin ? $flop : "NULL"}
+}
+
 check scan_chains {
     set faults {}
     set tree_cells 0
     set tree_fanout 0
     set tree_depth 0
+
+    # Scan muxes: an AO22 whose one pair scan_en selects uninverted and the other inverted. The pin
+    # beside the uninverted select takes the chain.
+    set selects {}
+    foreach load [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
+        lassign $load object inversions
+        if {![string match *dbITerm* $object] || [pin_name $object] eq "SE"} continue
+        dict lappend selects [[$object getInst] getName] [list [pin_name $object] $inversions]
+    }
+    set partners {A1 A2 A2 A1 B1 B2 B2 B1}
+    set scan_muxes {}
+    dict for {name pins} $selects {
+        set mux [$block findInst $name]
+        set flop [flop_behind $mux]
+        if {$flop eq "NULL"} continue
+        set uninverted [lmap pin $pins { expr {[lindex $pin 1] % 2 ? [continue] : [lindex $pin 0]} }]
+        set inverted [lmap pin $pins { expr {[lindex $pin 1] % 2 ? [lindex $pin 0] : [continue]} }]
+        if {![regexp {^AO22x} [[$mux getMaster] getName]] || [llength $uninverted] != 1 || [llength $inverted] != 1
+                || [string index [lindex $uninverted 0] 0] eq [string index [lindex $inverted 0] 0]} {
+            lappend faults "[register_name $mux] in front of [register_name $flop] is not a scan mux on scan_en"
+            continue
+        }
+        dict set scan_muxes $name [list [dict get $partners [lindex $uninverted 0]] $flop]
+    }
 
     set exclusions {}
     set channel [open $exclusion_file]
@@ -426,7 +484,8 @@ check scan_chains {
             set next {}
             foreach load [loads_through_buffers $net] {
                 set object [lindex $load 0]
-                if {[pin_name $object] eq "SI" || [string match "scan_out*" [pin_name $object]]} {
+                if {[pin_name $object] eq "SI" || [string match "scan_out*" [pin_name $object]]
+                        || [scan_mux_flop $object] ne "NULL"} {
                     lappend next $object
                 }
             }
@@ -439,7 +498,10 @@ check scan_chains {
                 set end [pin_name $object]
                 break
             }
-            set flop [$object getInst]
+            set flop [scan_mux_flop $object]
+            if {$flop eq "NULL"} {
+                set flop [$object getInst]
+            }
             if {[dict exists $in_chain [$flop getName]]} {
                 set end "[register_name $flop] reached twice"
                 break
@@ -515,8 +577,9 @@ check scan_chains {
         }
     }
 
+    set mux_note [expr {[dict size $scan_muxes] ? " and [dict size $scan_muxes] scan muxes" : ""}]
     set detail "[llength $lengths] chains of [join $lengths { }] flops, $excluded listed flops out, scan_en to\
-        $enable_pins SE pins over $tree_cells buffers, $tree_depth levels, fanout up to $tree_fanout"
+        $enable_pins SE pins$mux_note over $tree_cells buffers, $tree_depth levels, fanout up to $tree_fanout"
     if {[llength $faults]} {
         set detail "[join [lrange $faults 0 4] {; }]"
     }

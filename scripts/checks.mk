@@ -5,6 +5,7 @@ CHECK_CORNERS := ss tt ff
 FLOORPLAN_DATABASE ?= $(FLOW)/global_place/global_place.odb
 FLOORPLAN_LEAVE_OUT ?=
 FLOORPLAN_LEAVE_OUT_REASON ?=
+SCAN_EXCLUSIONS ?= scripts/scan_exclusions.txt
 CLOCK_DATABASE ?= $(FLOW)/cts/cts.odb
 CLOCK_SPEF ?=
 CELL_DATABASE ?= $(CLOCK_DATABASE)
@@ -33,7 +34,7 @@ endef
 
 # floorplan and scan targets: $(1) database, $(2) layout scripts, $(3) folder
 floorplan_environment = export CHECK_DATABASE=$(abspath $(1)) CHECK_FLOW_DIR=$(abspath $(2)) \
-	CHECK_SCAN_EXCLUSIONS=$(abspath scripts/scan_exclusions.txt) CHECK_RESULT=$(abspath $(3))/result.txt \
+	CHECK_SCAN_EXCLUSIONS=$(abspath $(SCAN_EXCLUSIONS)) CHECK_RESULT=$(abspath $(3))/result.txt \
 	CHECK_LEAVE_OUT="$(FLOORPLAN_LEAVE_OUT)" CHECK_LEAVE_OUT_REASON="$(FLOORPLAN_LEAVE_OUT_REASON)"
 
 check-floorplan: $(FLOORPLAN_DATABASE)
@@ -103,7 +104,7 @@ worst_path_environment = export CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(ab
 
 $(WORST_PATHS)/%.tsv: FORCE | $(WORST_PATH_DATABASE) $(WORST_PATH_SPEF)
 	@rm -f $@ && mkdir -p $(WORST_PATHS)/$*
-	@$(call worst_path_environment,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc,$@) && \
+	@$(call worst_path_environment,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(call sdc_of_mode,$(firstword $(subst _, ,$*))),$@) && \
 		( $(call LAYOUT,scripts/worst_paths.tcl,$(WORST_PATHS)/$*) ) || \
 		{ echo "FAIL worst paths $*, see $(WORST_PATHS)/$*/worst_paths.log"; exit 1; }
 	@test -s $@

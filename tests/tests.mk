@@ -97,6 +97,7 @@ SCAN_NETLIST ?= $(SIMS)/scan_shift/global_place/$(TOP).v
 SCAN_FILES = $(CELL_MODELS) $(MACRO_MODELS) tests/scan_shift/scan_shift_tb.sv
 SCAN_RUN := $(SIMS)/scan_shift/run
 SCAN_FAULT := $(SIMS)/scan_shift_fault
+SCAN_MUX_FAULT ?=
 
 $(SIMS)/scan_shift/global_place/$(TOP).v: private LAYOUT_THREADS := 4
 $(SIMS)/scan_shift/global_place/$(TOP).v: $(SCAN_DATABASE) flow/write_netlist.tcl flow/common.tcl
@@ -122,7 +123,9 @@ scan-shift: $(scan_inputs)
 	simulation=$$?; [ $$trace -eq 0 ] && [ $$simulation -eq 0 ]
 
 # Bad input: a copy of the netlist with the scan input of flop 426 of chain 3 left open. The trace and
-# the simulation must both fail on it.
+# the simulation must both fail on it. Where SCAN_MUX_FAULT names the register of a flop behind a scan
+# mux, a second copy has that mux's two selects swapped, so the flop takes its functional input during
+# shift, and it must be the first flop of its chain to lose the pattern.
 scan-shift-fault: $(scan_inputs)
 	@$(call check_scan_inputs,scan-shift-fault)
 	@rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
@@ -132,6 +135,19 @@ scan-shift-fault: $(scan_inputs)
 		--output $(SCAN_FAULT)/scan_chains.svh > $(SCAN_FAULT)/trace.log; status=$$?; sed 's/^/    /' $(SCAN_FAULT)/trace.log; \
 		if [ $$status -eq 0 ]; then echo "FAIL scan-shift-fault: the trace passed the cut chain"; exit 1; fi
 	@$(call run_harness_fault,$(SCAN_FAULT),scan_shift_tb,$(SCAN_FAULT)/$(TOP).v $(SCAN_FILES),,$(SCAN_FAULT),,first flop that lost the pattern: position 426,scan-shift-fault)
+ifneq ($(SCAN_MUX_FAULT),)
+	@rm -rf $(SCAN_FAULT)/mux && mkdir -p $(SCAN_FAULT)/mux
+	@python3 tests/scan_shift/scan_chains.py invert-select --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
+		--register $(SCAN_MUX_FAULT) --output $(SCAN_FAULT)/mux/$(TOP).v
+	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_FAULT)/mux/$(TOP).v --record $(SCAN_RECORD) \
+		--output $(SCAN_FAULT)/mux/scan_chains.svh > $(SCAN_FAULT)/mux/trace.log; status=$$?; sed 's/^/    /' $(SCAN_FAULT)/mux/trace.log; \
+		if [ $$status -eq 0 ]; then echo "FAIL scan-shift-fault: the trace passed the swapped selects"; exit 1; fi
+	@$(call run_harness_fault,$(SCAN_FAULT)/mux,scan_shift_tb,$(SCAN_FAULT)/mux/$(TOP).v $(SCAN_FILES),,$(SCAN_FAULT)/mux,,first flop that lost the pattern: position,scan-shift-fault)
+	@grep -q -F ', $(SCAN_MUX_FAULT)$$_' $(SCAN_FAULT)/mux/run.log || \
+		{ echo "FAIL scan-shift-fault: $(SCAN_MUX_FAULT) is not the first flop that lost the pattern"; exit 1; }
+else
+	@echo "scan-shift-fault: SCAN_MUX_FAULT names no flop behind a scan mux, so the swapped selects are not tried"
+endif
 
 # The testbench's stopped run: memory accesses cut off by a clk_dac stop and rst_n, on every memory. The
 # bridge of release 1.0 fails it, so sims leaves it out; the ECO's bench runs its extended form
@@ -140,3 +156,4 @@ STOPPED_FILES = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tb/apb_requester.sv 
 
 stopped-access: $(RTL_FILES) $(CELL_COPIES)
 	@$(call run_harness,$(SIMS)/stopped_access,awg_channel_tb,$(STOPPED_FILES),,,+test=stopped,BENCH PASS)
+

@@ -8,6 +8,9 @@ import sys
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d+_ASAP7_75t_(R|L|SL)$")
+PLAIN_FLOP = re.compile(r"^DFF[A-Z]*?([HL])QNx\d+_ASAP7_75t_(R|L|SL)$")
+SCAN_MUX = re.compile(r"^AO22x\d+_ASAP7_75t_(R|L|SL)$")
+PARTNERS = {"A1": "A2", "A2": "A1", "B1": "B2", "B2": "B1"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 KEYWORDS = {"module", "input", "output", "inout", "wire", "endmodule", "supply0", "supply1"}
 
@@ -87,7 +90,7 @@ def trace_back(net, instances, driven, aliases):
         if net not in driven:
             return ("port", net), buffers, inversions
         name, master, pin = driven[net]
-        if SCAN_FLOP.match(master) and pin == "QN":
+        if (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)) and pin == "QN":
             return ("flop", name), buffers, inversions
         if BUFFER.match(master) or INVERTER.match(master):
             buffers += 0 if INVERTER.match(master) else 1
@@ -97,6 +100,34 @@ def trace_back(net, instances, driven, aliases):
         return ("other", f"{master} {name}/{pin}"), buffers, inversions
 
 
+def scan_mux(flop, instances, driven, aliases):
+    """The scan mux in front of a plain flop, directly or through buffers: (mux, chain pin, functional
+    select pin), or (None, reason, None). It is an AO22 whose one pair scan_en selects uninverted and
+    the other inverted; the chain enters beside the uninverted select."""
+    net = instances[flop][1].get("D", "")
+    while True:
+        net = aliases.get(net, net)
+        if net not in driven:
+            return None, "D is not driven", None
+        mux, master, _ = driven[net]
+        if not BUFFER.match(master):
+            break
+        net = instances[mux][1].get("A", "")
+    if not SCAN_MUX.match(master):
+        return None, f"D comes from {master} {mux}", None
+    selects = {}
+    for pin, select_net in instances[mux][1].items():
+        if pin in PARTNERS:
+            source, _, inversions = trace_back(select_net, instances, driven, aliases)
+            if source == ("port", "scan_en"):
+                selects[pin] = inversions % 2
+    uninverted = [pin for pin, parity in selects.items() if parity == 0]
+    inverted = [pin for pin, parity in selects.items() if parity == 1]
+    if len(uninverted) != 1 or len(inverted) != 1 or uninverted[0][0] == inverted[0][0]:
+        return None, f"{mux} is not selected by scan_en on one pair and its inverse on the other", None
+    return mux, PARTNERS[uninverted[0]], inverted[0]
+
+
 def trace(arguments):
     instances, aliases = read_netlist(arguments.netlist)
     chains = read_record(arguments.record)
@@ -104,6 +135,8 @@ def trace(arguments):
     failures = 0
 
     scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+    scan_flops |= {name for name, (master, _) in instances.items()
+                   if PLAIN_FLOP.match(master) and scan_mux(name, instances, driven, aliases)[0]}
     listed = [flop for _, _, flops in chains for flop in flops]
     missing = [flop for flop in listed if flop not in instances]
     if missing:
@@ -131,9 +164,22 @@ def trace(arguments):
         link_inverters = 0
         for position, flop in enumerate(flops):
             master, pins = instances[flop]
-            edge = SCAN_FLOP.match(master).group(1)
             expected = ("port", canonical(scan_input)) if position == 0 else ("flop", flops[position - 1])
-            source, buffers, inversions = trace_back(pins.get("SI", ""), instances, driven, aliases)
+            # A plain flop takes the chain through the scan mux in front of its D.
+            if SCAN_FLOP.match(master):
+                edge = SCAN_FLOP.match(master).group(1)
+                chain_net = pins.get("SI", "")
+            elif PLAIN_FLOP.match(master):
+                edge = PLAIN_FLOP.match(master).group(1)
+                mux, chain_pin, _ = scan_mux(flop, instances, driven, aliases)
+                chain_net = instances[mux][1].get(chain_pin, "") if mux else ""
+                if not mux:
+                    print(f"FAIL scan_chains: chain {index} link {position} into {flop}: {chain_pin}")
+            else:
+                edge = "H"
+                chain_net = ""
+                print(f"FAIL scan_chains: chain {index} link {position} into {flop}, a {master}, which takes no chain")
+            source, buffers, inversions = trace_back(chain_net, instances, driven, aliases)
             if source != expected:
                 unresolved += 1
                 if unresolved <= 3:
@@ -214,6 +260,46 @@ def cut(arguments):
     return 0
 
 
+def invert_select(arguments):
+    """Swaps the two selects of the scan mux in front of one recorded flop in a copy of the netlist, so
+    that the flop takes its functional input while scan_en is high."""
+    instances, aliases = read_netlist(arguments.netlist)
+    chains = read_record(arguments.record)
+    driven = drivers(instances)
+    found = [(index, position, flop) for index, (_, _, flops) in enumerate(chains)
+             for position, flop in enumerate(flops) if re.sub(r"\$_.*$", "", flop) == arguments.register]
+    if len(found) != 1:
+        raise SystemExit(f"FAIL scan_chains: {len(found)} recorded flops of register {arguments.register}")
+    index, position, flop = found[0]
+    mux, chain_pin, functional_select = scan_mux(flop, instances, driven, aliases)
+    if not mux:
+        raise SystemExit(f"FAIL scan_chains: no scan mux in front of {flop}: {chain_pin}")
+    chain_select = PARTNERS[chain_pin]
+
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    match = re.search(r"(?m)^\s*\w+\s+\\?" + re.escape(mux) + r"\s*\(", text)
+    if not match:
+        raise SystemExit(f"FAIL scan_chains: {mux} is not in {arguments.netlist}")
+    start = match.start()
+    end = text.index(";", start)
+    connections = dict(PIN.findall(text[start:end]))
+    if chain_select not in connections or functional_select not in connections:
+        raise SystemExit(f"FAIL scan_chains: selects of {mux} not found")
+    swap = {chain_select: connections[functional_select], functional_select: connections[chain_select]}
+
+    # The trailing space ends an escaped name.
+    def swapped(pin):
+        return f".{pin.group(1)}({swap[pin.group(1)]} )" if pin.group(1) in swap else pin.group(0)
+
+    statement = PIN.sub(swapped, text[start:end])
+    with open(arguments.output, "w") as handle:
+        handle.write(text[:start] + statement + text[end:])
+    print(f"invert-select: chain {index} link {position}, selects {chain_select} and {functional_select} "
+          f"of {mux} swapped")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -227,8 +313,14 @@ def main():
     cut_parser.add_argument("--chain", type=int, required=True)
     cut_parser.add_argument("--position", type=int, required=True)
     cut_parser.add_argument("--output", required=True)
+    invert_parser = commands.add_parser("invert-select")
+    invert_parser.add_argument("--netlist", required=True)
+    invert_parser.add_argument("--record", required=True)
+    invert_parser.add_argument("--register", required=True)
+    invert_parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
-    status = trace(arguments) if arguments.command == "trace" else cut(arguments)
+    handlers = {"trace": trace, "cut": cut, "invert-select": invert_select}
+    status = handlers[arguments.command](arguments)
     sys.exit(1 if status else 0)
 
 

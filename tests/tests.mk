@@ -157,3 +157,21 @@ STOPPED_FILES = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tb/apb_requester.sv 
 stopped-access: $(RTL_FILES) $(CELL_COPIES)
 	@$(call run_harness,$(SIMS)/stopped_access,awg_channel_tb,$(STOPPED_FILES),,,+test=stopped,BENCH PASS)
 
+# A calibration step that the loop holds across a clk_dac stop, on the ECO's RTL. Its file list comes from
+# the patched design.json, which a clean build makes only after the makefiles are read, so the simulation
+# runs in a make of its own, with the cell copies in its own folder.
+CALIBRATION_STOP := $(BUILD)/calibration_stop
+CALIBRATION_STOP_FILES = $(ECO1_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tests/calibration_stop/calibration_stop_tb.sv
+
+.PHONY: calibration-stop calibration-stop-fault calibration-stop-run calibration-stop-fault-run
+
+calibration-stop calibration-stop-fault:
+	$(MAKE) eco1-source
+	$(MAKE) $@-run SIMS=$(CALIBRATION_STOP)
+
+calibration-stop-run: $(CELL_COPIES)
+	@$(call run_harness,$(CALIBRATION_STOP)/run,calibration_stop_tb,$(CALIBRATION_STOP_FILES),,,,PASS calibration_stop:)
+
+# Bad input: the harness expects the held step one clk_q edge after the first one
+calibration-stop-fault-run: $(CELL_COPIES)
+	@$(call run_harness_fault,$(CALIBRATION_STOP)/fault,calibration_stop_tb,$(CALIBRATION_STOP_FILES),EXPECT_LATE_WRITE_BACK,,,FAIL held step without rst_n,calibration-stop-fault)

@@ -210,3 +210,79 @@ handshake. The runs were made on the earlier form of the patch, which gated
 the requests instead of clearing their flops; the reasoning above holds for
 both. So survivor 109 is neither caught nor proved equivalent, and stays
 open.
+
+Mutant 109 on the bridge alone
+------------------------------
+
+We then tried the proof on ``apb_bridge`` alone, with its synchronizers, which
+is far smaller than the block. ``make mutant-109-proof`` (rules in
+``tools/mutant_proof.mk``) makes the mutated copy from the patched bridge with
+sed, which adds ``access_target[1] <= 1'b0;`` after the staging statement and
+stops the run unless exactly one line changed (seen on a scratch bridge without
+that statement). Both bridges are synthesized to
+cells and compared in the sequential mode from reset, with registers free,
+``rst_n``, ``rst_p_n`` and ``rst_q_n`` low for 64 ticks, ``pclk`` and ``clk_q``
+as clocks, 4 threads and a budget of 20 minutes. The tool's own lines are kept
+in ``tools/mutant_109_proof.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - Patched bridge
+     - Mutant
+   * - Cells
+     - 1,881
+     - 1,846
+   * - Registers
+     - 574
+     - 574
+   * - Input and output bits
+     - 306 and 308
+     - 306 and 308
+
+The run ended after 2.7 s with exit 1, a difference at ``bridge_request`` in
+frame 148. That answer is weaker than it looks. The tool marks its trace as
+incomplete, and the difference it found is in ``access_target[1]``, which it
+could not pair between the two designs, not at a port. In a scratch replay of
+the trace's inputs on the RTL of both bridges, four-state and with either order
+of clock and data within a frame, all outputs agreed in every frame.
+
+The bridge alone does differ at its ports, though. A scratch testbench of the
+two bridges side by side, with ``cal_ack`` and ``bridge_grant`` at 0, showed it
+with this sequence:
+
+1. After the reset a calibration read of bin 21, word 0 starts, and the next
+   pclk edge raises the request.
+2. ``rst_n`` pulses low for 1 ns while ``rst_q_n`` stays high. Two clk_q edges
+   follow, which carry the request through the clk_q synchronizer and release
+   ``q_running`` again.
+3. The next pclk edge still sees the converter in reset, so the read ends with
+   an error and the request drops.
+4. On the pclk edge after that, ``mem_start`` brings a low-half descriptor
+   write. It is refused, since it starts in reset, but it loads the target,
+   and the mutant clears bit 1 of it.
+5. The third clk_q edge takes the request that the synchronizer still holds.
+   The patched bridge raises ``cal_req``, the mutant ``bridge_request``.
+
+Two of these inputs never come from the rest of the block. There ``u_reset_q``
+pulls ``rst_q_n`` low on the second clk_q edge after ``rst_n`` falls, so in
+step 5 the clk_q side is in reset and both request flops stay clear. With
+``reset_synchronizer`` driving ``rst_q_n`` from ``rst_n`` in the same
+testbench, the ports of the two bridges agreed. And the completer starts the next transfer two
+pclk edges after ``mem_done`` at the earliest, not one. By our reading of the
+RTL, that timing alone keeps ``q_running`` low at any take of a dropped request
+that follows a refused write. The mutant can then only reach the ports through
+a ``cal_ack`` or ``bridge_grant`` that comes while ``cal_req`` and
+``bridge_request`` are low, and in the block both are combinational answers to
+those requests. This part is reasoning and was not checked by a tool.
+
+So the bridge alone cannot settle survivor 109. It differs from the mutant at
+its own ports, and what keeps the mutant away from the block's ports lies in
+``u_reset_q``, the completer, the sequencer and the calibration loop. The
+equivalence tool can hold an input constant but takes no relation between
+inputs, so we ran no constrained job. Holding ``cal_ack`` and ``bridge_grant``
+at 0 would not help, since the sequence above has both at 0. Survivor 109 stays
+open. A proof would need the bridge together with those neighbours, or models
+of them, which we have not tried.

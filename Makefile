@@ -225,14 +225,18 @@ include eco/eco1.mk
 include fast/fast.mk
 include tools/mutant_proof.mk
 
-# continuous integration: function checks with coverage and mutants of the release and of its first ECO, the
-# flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off on
-# its DEF and the own simulations
+# continuous integration: function checks with coverage and mutants of the release and of its first ECO and
+# the speed grade's lock, design and bench, side by side; the flow through global placement with its checks,
+# the equivalence proof of that netlist, the early sign-off on its DEF and on the grade's global placement,
+# and the own simulations
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: ci signoff-function eco1-function signoff-early
+.PHONY: ci ci-function signoff-function eco1-function signoff-early fast-early
 
-ci: signoff-function eco1-function ci-flow check-floorplan equiv signoff-early sims
+ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early sims
+
+ci-function:
+	$(MAKE) -j3 signoff-function eco1-function fast-function
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -243,6 +247,10 @@ eco1-function: $(ECO1_DESIGN)
 
 signoff-early: $(FLOW)/global_place/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/global_place/global_place.def --out $(BUILD)/signoff/early
+
+# The grade's early run takes its global placement, where the scan chains are stitched.
+fast-early: fast-global-place
+	signoff run $(FAST_CONFIG) --early $(FAST_FLOW)/global_place/global_place.def --out $(BUILD)/signoff/fast_early
 
 # Hand-off views for the top: GDS, abstract, a timing view for each mode and corner, netlist, SPEF,
 # stand-alone constraints and the crossing report, then all of it read back and checked in fresh sessions
@@ -480,7 +488,7 @@ eco1_signoff_full = signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)
 # layout.
 define signoff_step
 echo "=== $(1)"; start=$$(date +%s); \
-if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout))( |:)' $(SIGNOFF_RECORD); then \
+if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout))( |:)' $(SIGNOFF_RECORD); then \
 	echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
 elif $(2); then echo "PASS $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); \
 else echo "FAIL $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); fi
@@ -510,4 +518,14 @@ signoff:
 	@$(call signoff_step,eco1-crossing-report,$(MAKE) crossing-report $(eco1_checks))
 	@$(call signoff_step,eco1-worst-paths,$(MAKE) worst-paths $(eco1_checks))
 	@$(call signoff_step,eco1-sims,$(MAKE) eco1-sims)
+	@$(call signoff_step,fast-layout,$(MAKE) fast-layout)
+	@$(call signoff_step,fast-handoff,$(MAKE) fast-handoff)
+	@$(call signoff_step,fast-signoff,$(fast_signoff_full))
+	@$(call signoff_step,fast-check-floorplan,$(MAKE) check-floorplan $(fast_checks))
+	@$(call signoff_step,fast-measure-clocks,$(MAKE) measure-clocks $(fast_checks))
+	@$(call signoff_step,fast-measure-cells,$(MAKE) measure-cells $(fast_checks))
+	@$(call signoff_step,fast-crossing-report,$(MAKE) crossing-report $(fast_checks))
+	@$(call signoff_step,fast-worst-paths,$(MAKE) worst-paths $(fast_checks))
+	@$(call signoff_step,fast-congestion-map,$(MAKE) congestion-map $(fast_checks))
+	@$(call signoff_step,fast-sims,$(MAKE) fast-sims)
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

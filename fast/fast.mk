@@ -28,15 +28,18 @@ fast_variables = FLOW=$(FAST_FLOW) SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SD
 	FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_RELEASED_PINS=$(FAST_RELEASED_PINS) STAMP_EXTRA="$(FAST_STAMP_EXTRA)" \
 	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')"
 
-.PHONY: fast-source fast-layout fast-synth fast-place fast-cts fast-route fast-handoff fast-function
+.PHONY: fast-source fast-layout fast-synth fast-global-place fast-place fast-cts fast-route fast-handoff fast-function
 
 fast-source: $(FAST_DESIGN)
 
 # Every layout of the grade starts from release 1.0's floorplan, whose pins it keeps.
-fast-synth fast-place fast-cts fast-route fast-layout: $(FAST_RELEASED_PINS:.def=.odb)
+fast-synth fast-global-place fast-place fast-cts fast-route fast-layout: $(FAST_RELEASED_PINS:.def=.odb)
 
 fast-synth: $(FAST_DESIGN)
 	$(MAKE) synth $(fast_variables)
+
+fast-global-place: $(FAST_DESIGN)
+	$(MAKE) global_place $(fast_variables)
 
 fast-place: $(FAST_DESIGN)
 	$(MAKE) place $(fast_variables)
@@ -64,3 +67,31 @@ fast-function: $(FAST_DESIGN)
 # Scan checks of the grade: the bridge's request flops are on the chains behind scan muxes, so they
 # leave the exclusion list, and the scan-shift bad input also swaps the selects of one of those muxes.
 fast_variables += SCAN_EXCLUSIONS=fast/scan_exclusions.txt SCAN_MUX_FAULT=u_apb_bridge/bridge_request
+
+# The grade's own checks and simulations on its layout, each in folders of its own. The outline is
+# release 1.0's, so the utilization is measured and recorded rather than held to the 56% start.
+fast_checks = CHECKS=$(FAST)/checks SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) \
+	CLOCK_DATABASE=$(FAST_FLOW)/final/final.odb CLOCK_SPEF=$(FAST_FLOW)/final/$(TOP).spef \
+	CELL_DATABASE=$(FAST_FLOW)/final/final.odb FLOORPLAN_DATABASE=$(FAST_FLOW)/global_place/global_place.odb \
+	WORST_PATH_DATABASE=$(FAST_FLOW)/final/final.odb WORST_PATH_SPEF=$(FAST_FLOW)/final/$(TOP).spef \
+	CONGESTION_DEF=$(FAST_FLOW)/cts/cts.def SCAN_EXCLUSIONS=fast/scan_exclusions.txt \
+	FLOORPLAN_UTILIZATION_MEASURED="the grade keeps release 1.0's die"
+fast_sims = RTL_FILES="$(ECO1_RTL_FILES)" SIMS=$(FAST)/sims SYNC_NETLIST=$(FAST_FLOW)/final/$(TOP).v \
+	SCAN_NETLIST=$(FAST_FLOW)/final/$(TOP).v SCAN_RECORD=$(FAST_FLOW)/global_place/scan_chains.txt \
+	SCAN_MUX_FAULT=u_apb_bridge/bridge_request
+
+.PHONY: fast-checks fast-sims fast-sims-run
+
+fast-checks:
+	$(MAKE) check-floorplan measure-clocks measure-cells crossing-report worst-paths $(fast_checks)
+
+# The simulations take the ECO's RTL, whose file list a clean build makes only after this file was read.
+fast-sims: $(ECO1_DESIGN)
+	$(MAKE) fast-sims-run
+
+fast-sims-run:
+	$(MAKE) -k sims $(fast_sims)
+
+# The whole sign-off of the grade; only its closing line SIGNOFF PASS passes.
+fast_signoff_full = signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/fast_full 2>&1 | \
+	tee $(BUILD)/signoff/fast_full.log && tail -n 1 $(BUILD)/signoff/fast_full.log | grep -q '^SIGNOFF PASS'

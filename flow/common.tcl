@@ -79,6 +79,7 @@ proc read_stage {db} {
 # estimated to extracted wires. Shift mode replaces the functional constraints for the rest of the
 # session.
 proc repair_both_modes {} {
+    set hold_margin [expr {[info exists ::hold_repair_margin] ? $::hold_repair_margin : 15}]
     set_dont_use {*_ASAP7_75t_SL}
     repair_timing -setup -setup_margin 10
     if {[worst_slack -max] < 10} {
@@ -87,9 +88,9 @@ proc repair_both_modes {} {
         repair_timing -setup -setup_margin 10
         set_dont_use {*_ASAP7_75t_SL}
     }
-    repair_timing -hold -hold_margin 15
+    repair_timing -hold -hold_margin $hold_margin
     read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-    repair_timing -hold -hold_margin 15
+    repair_timing -hold -hold_margin $hold_margin
     unset_dont_use {*_ASAP7_75t_SL}
     set_layout_dont_use
 }

@@ -105,6 +105,16 @@ check utilization {
         set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set percent [expr {100.0 * $placed_area / ($core_width * $core_height)}]
+
+    # A layout that keeps a released outline (CHECK_UTILIZATION_MEASURED) takes the utilization that its
+    # netlist gives there, so the figure is recorded and not held to the 56% start.
+    if {[info exists ::env(CHECK_UTILIZATION_MEASURED)] && $::env(CHECK_UTILIZATION_MEASURED) ne ""} {
+        set line [format "%s %-16s %.2f %% of the core, measured and not held to 56 %%: %s" SKIP utilization \
+            $percent $::env(CHECK_UTILIZATION_MEASURED)]
+        lappend results $line
+        puts $line
+        return
+    }
     set passed [expr {abs($target - 0.56) < 1e-6 && abs($percent - 56.0) <= 1.0}]
     result utilization $passed [format "%.2f %% of the core, setting %s (target 56 +- 1 %%)" $percent $target]
 }

@@ -6,6 +6,7 @@ FLOORPLAN_DATABASE ?= $(FLOW)/global_place/global_place.odb
 FLOORPLAN_LEAVE_OUT ?=
 FLOORPLAN_LEAVE_OUT_REASON ?=
 SCAN_EXCLUSIONS ?= scripts/scan_exclusions.txt
+FLOORPLAN_UTILIZATION_MEASURED ?=
 CLOCK_DATABASE ?= $(FLOW)/cts/cts.odb
 CLOCK_SPEF ?=
 CELL_DATABASE ?= $(CLOCK_DATABASE)
@@ -35,7 +36,8 @@ endef
 # floorplan and scan targets: $(1) database, $(2) layout scripts, $(3) folder
 floorplan_environment = export CHECK_DATABASE=$(abspath $(1)) CHECK_FLOW_DIR=$(abspath $(2)) \
 	CHECK_SCAN_EXCLUSIONS=$(abspath $(SCAN_EXCLUSIONS)) CHECK_RESULT=$(abspath $(3))/result.txt \
-	CHECK_LEAVE_OUT="$(FLOORPLAN_LEAVE_OUT)" CHECK_LEAVE_OUT_REASON="$(FLOORPLAN_LEAVE_OUT_REASON)"
+	CHECK_LEAVE_OUT="$(FLOORPLAN_LEAVE_OUT)" CHECK_LEAVE_OUT_REASON="$(FLOORPLAN_LEAVE_OUT_REASON)" \
+	CHECK_UTILIZATION_MEASURED="$(FLOORPLAN_UTILIZATION_MEASURED)"
 
 check-floorplan: $(FLOORPLAN_DATABASE)
 	@$(call floorplan_environment,$<,flow,$(CHECKS)/floorplan) && \

@@ -113,10 +113,10 @@ check utilization {
             $percent $::env(CHECK_UTILIZATION_MEASURED)]
         lappend results $line
         puts $line
-        return
+    } else {
+        set passed [expr {abs($target - 0.56) < 1e-6 && abs($percent - 56.0) <= 1.0}]
+        result utilization $passed [format "%.2f %% of the core, setting %s (target 56 +- 1 %%)" $percent $target]
     }
-    set passed [expr {abs($target - 0.56) < 1e-6 && abs($percent - 56.0) <= 1.0}]
-    result utilization $passed [format "%.2f %% of the core, setting %s (target 56 +- 1 %%)" $percent $target]
 }
 
 # outline

@@ -255,8 +255,11 @@ ECO's bench.
      - A calibration write-back held when ``clk_dac`` stopped is written on
        the first clk_q edge after the restart.
      - low
-     - The interface limits the rule to APB accesses and states this.
-     - Not tested
+     - The interface limits the rule to APB accesses and states when the
+       step lands, with and without ``rst_n`` during the stop.
+     - ``make calibration-stop``: 162 stops around the window's end, three
+       lengths, with and without ``rst_n`` (the second-edge cases under
+       ``rst_n`` are printed and accepted either way, not timed)
    * - E6
      - ``pready`` can still rise on the first two pclk edges after
        ``presetn`` falls.
@@ -278,3 +281,82 @@ ECO's bench.
      - low
      - ``scripts/scan_exclusions.txt`` lists them with their reasons.
      - ``make check-floorplan`` on the ECO's database
+   * - E8 (grade)
+     - In the 1.25 GHz grade the two request flops join the chains behind a
+       scan mux, so they leave the exclusion list.
+     - low
+     - ``fast/scan_exclusions.txt`` is the grade's list, without them.
+     - ``make check-floorplan`` and ``make scan-shift`` on the grade
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan's section on the 1.25 GHz grade was reviewed against the
+requirements by a reviewer who had no part in it, who recomputed its budgets
+for ports, crossings, hold at FF, the trees, the threshold-voltage share,
+utilization and IR drop. No finding stops the grade from signing off as
+planned. The figures under "Covered by" come from the grade's layout at the
+commit that records it (``runs/fast.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan cut three of the six hold buffers on ``trig_valid`` and sized
+       the cut against release 1.0's 5.5 ps register offset. With the 30 ps
+       offset that its own budget allows, setup would be +1.5 ps, under the
+       10 ps repair margin, and a fourth buffer out would take hold at FF to
+       about 11 ps.
+     - medium
+     - No hand cut. The string is left to synthesis at 800 ps and repair,
+       and the plan judges the measured register offset and the paths.
+     - ``make worst-paths`` on the grade: ``trig_valid`` +15.8 ps setup at
+       SS, west inputs +25.8 ps hold at FF; sign-off ``clocks``
+   * - G2
+     - The buffer rule checked only functional hold at FF, gave no minimum
+       input delay, and did not show ``sync`` or ``trig_index``.
+     - medium
+     - The plan states the 0 ps minimum delay from the mean arrival and
+       judges all three inputs at SS and FF in both modes.
+     - sign-off ``slack`` in both modes at SS and FF; the port table of
+       ``make worst-paths``
+   * - G3
+     - The divider flops are clocked about 120 ps or more ahead of the other
+       clk_dac leaves. The plan said insertion costs nothing within one
+       clock, which fails for paths into and out of them, and left open
+       whether skew figures count them.
+     - medium
+     - The plan names them, states that ``make measure-clocks`` lists them
+       apart and that sign-off's skew figure counts them, and that their
+       paths are timed with that skew in full.
+     - ``make measure-clocks``: 14 registers 215.5 ps ahead of the tree at
+       SS; ``sync_event`` into the trigger slot +22.4 ps at SS
+   * - G4
+     - Only the corrector had a budget. Every release 1.0 clk_dac path
+       under 98.9 ps of slack would miss at 800 ps, among them the NCO sine
+       table and the correlator products, which the trial synthesis named
+       worst.
+     - medium
+     - The plan holds every clk_dac path to one budget and relies on
+       synthesis at the new clock and repair over all endpoints, with the
+       worst-path tables as the record.
+     - ``make worst-paths``: the five worst clk_dac paths at +15.8 to
+       +22.4 ps (port, mixer to corrector, corrector, divider)
+   * - G5
+     - "At most 16% SLVT" was not a bound: release 1.0's growth from
+       synthesis to placement would take the grade to about 23.5%.
+     - low
+     - The plan gives the growth estimate against the 32% limit.
+     - ``make measure-cells``: 4.7% of 49,123 cells
+   * - G6
+     - A BUFx2 at FF was put at "about half" of its SS delay; the kit gives
+       0.55 to 0.57.
+     - low
+     - Corrected in the plan.
+     - none needed

@@ -214,8 +214,12 @@ The requests are cleared as ``rst_n`` falls, and when clk_dac runs again the
 clk_q domain takes its reset on its third edge, before they can be set again.
 This holds whether ``rst_n`` is released before or after clk_dac runs again.
 A calibration step that the loop held when clk_dac stopped is not an APB
-access, and it can still be written back on the first clk_q edge after the
-restart.
+access, and it is written back on the first clk_q edge after the restart,
+also when ``rst_n`` fell during the stop. A window whose dump left the
+correlator in the last two clk_dac cycles before the stop is stepped after the
+restart and written back on the second clk_q edge, again also under
+``rst_n``, since the clk_q domain takes its reset only on its third edge.
+No other entry is written.
 
 If ``rst_n`` is released while clk_dac is still stopped, the converter domains
 take their reset only when clk_dac runs again. A memory access that starts in

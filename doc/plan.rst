@@ -310,3 +310,281 @@ Latencies
 
 The loop latency of 17 clk_dac cycles is 4.25 clk_q cycles, against the
 specification's 6.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The 1.25 GHz grade is the same channel on an 800 ps clk_dac. It takes the RTL
+and testbench of release 1.1 and is laid out anew in the outline of release
+1.0 (171.342 x 132.300 um), with the same ports, pin shapes and pin order, so
+that the top can place either grade in the same slot. clk_h and clk_q stay at
+a half and a quarter of clk_dac (1.6 and 3.2 ns), pclk and scan_clk at 10 ns,
+and every other target is the one of release 1.x. Latencies count in cycles,
+so the latency table above holds unchanged.
+
+Figures of release 1.0 come from its clean build (``runs/worst-paths.rst``,
+``runs/release-1.0.rst`` and that build's stage reports). Figures of the
+grade come from its trial synthesis and floorplan with its own constraints
+and settings (``build/fast/flow/synth``, ``build/fast/flow/floorplan``).
+Everything else here is an estimate.
+
+Setup budgets
+~~~~~~~~~~~~~
+
+OCV is applied as derates of 1.05 late and 0.95 early on every cell and net
+delay, on data and clock paths alike (1.10 and 0.90 on the SRAM macros). A
+setup check takes the launch clock and the data late and the capture clock
+early, and the common part of the two clock paths is credited back. The time
+that a single-cycle path can spend at nominal delay is therefore the period
+less the setup uncertainty, divided by 1.05.
+
+.. csv-table::
+   :header: "Clock", "Period (ps)", "Setup uncertainty (ps)", "Left (ps)", "Data time at nominal delay (ps)", "Release 1.x (ps)"
+   :widths: 14 14 18 14 22 18
+
+   "clk_dac", "800", "25", "775", "738.1", "822.8"
+   "clk_h", "1,600", "48", "1,552", "1,478.1", "1,642.4"
+   "clk_q", "3,200", "96", "3,104", "2,956.2", "3,284.6"
+   "pclk", "10,000", "300", "9,700", "9,238.1", "9,238.1"
+
+A clk_dac stage loses 88.9 ps of period, or 84.7 ps of nominal delay. After
+90 to 120 ps of scan flop overhead and about 25 ps of derate on the uncommon
+clock path, it keeps 600 to 630 ps of logic, against 685 to 715 ps at
+888.9 ps. The trial synthesis met 800 ps by its own estimate of wires, tree
+and port buffers, with 2 ps to spare and its latest path in the correlator's
+products. The grade therefore keeps the pipeline of release 1.x, with two
+stages for each product and the 32-bit NCO accumulator as a one-cycle loop.
+Every clk_dac path is held to the same budget, not only the corrector's. In
+release 1.0 the paths of the NCO's sine table, the correlator's products and
+the trigger port lay within 60 ps of the worst, so the grade relies on
+synthesis at 800 ps and on repair over all endpoints rather than on a list of
+paths, and its worst-path tables are the record.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` in the SDC). The converter-side ports and the west sync
+and trigger ports keep 400 ps outside the block, so 800 - 400 - 25 = 375 ps
+remain inside, against 464 ps in release 1.x. From that we take the offset of
+the port register from the mean. The sign-off clock check holds port registers
+within 5% of the period or 30 ps of the mean on ASAP7. We budget 30 ps, the
+smaller of the two at 800 ps (5% is 40 ps), so the budget holds whichever
+figure the check applies. Release 1.0 measured 5.5 ps.
+
+The offset, the register's setup time and the clock derate do not depend on
+the period. On ``trig_valid`` they came to 60 ps in release 1.0 (463.9 ps
+less 378.2 ps of data and 25.6 ps of slack), so an input on clk_dac can spend
+about 375 - 60 = 315 ps from the pin to its register, port buffer and wire
+included. An offset that used the whole 30 ps would leave about 290 ps. With
+the same layout the slack of every clk_dac port drops by 88.9 ps.
+
+.. csv-table::
+   :header: "Ports", "Inside the block (ps)", "Release 1.0 setup slack at SS (ps)", "Estimate at 800 ps (ps)"
+   :widths: 34 18 24 24
+
+   "``mon_data``", "375", "252.7", "163.8"
+   "``dac_i``, ``dac_q``", "375", "293.7", "204.8"
+   "``sync``, ``trig_valid``, ``trig_index``", "375", "25.6", "-63.3"
+   "``trig_ready``", "375", "288.6", "199.7"
+   "APB inputs", "5,200", "4,277.9", "4,277.9"
+   "APB outputs", "5,200", "4,917.1", "4,917.1"
+
+The APB ports keep 10,000 - 4,500 - 300 = 5,200 ps, as before. The bounds on
+the pclk crossings, resets and functional-mode scan ports are one clk_q
+period, now 3,200 ps. Release 1.0 had 3,146.6 ps of slack on the worst of
+them at 3,555.6 ps, so about 2,790 ps remain.
+
+Crossings
+~~~~~~~~~
+
+Paths among clk_dac, clk_h and clk_q are single-cycle on the worst edge pair.
+Setup gets one period of the faster clock less the capture clock's setup
+uncertainty, and hold falls on the edges where the clocks coincide. The
+estimate moves the worst slack of each group in the crossing report of
+release 1.0 by the change in period and uncertainty.
+
+.. csv-table::
+   :header: "Crossing", "Budget (ps)", "Release 1.0 at SS (ps)", "Estimate at 800 ps (ps)"
+   :widths: 46 16 18 20
+
+   "clk_q to clk_dac, coefficient bus into the corrector", "800 - 25", "518.2", "429.3"
+   "clk_q to clk_dac, the other groups", "800 - 25", "543.4", "454.5"
+   "clk_h to clk_dac, ``halfband_h2d`` branches", "800 - 25", "459.2", "370.3"
+   "clk_dac to clk_q, correlator dump", "800 - 96", "532.5", "454.3"
+   "clk_dac to clk_q, scan links and trigger slot", "800 - 96", "527.7", "449.5"
+   "clk_dac to clk_h, scan links and reset release", "800 - 48", "615.9", "532.3"
+   "clk_q to clk_h, ``halfband_q2h`` branches", "1,600 - 48", "1,408.2", "1,235.7"
+   "clk_h to clk_q, scan links", "1,600 - 96", "1,438.4", "1,271.3"
+
+Every crossing keeps more than 370 ps of setup, so the period does not limit
+them. Skew does. Because the edges coincide, the skew between the two
+registers of a crossing counts in full on both checks, and the limit is 80 ps.
+The divided clocks start one divider flop and one clock mux after clk_dac, so
+left alone their leaves land 115 to 125 ps after those of clk_dac
+(``runs/trial-tree.rst``), and the insertion limits let them be 70 ps later
+(420 against 350 ps). A late clk_q or clk_h leaf takes setup from the
+crossings that it launches into clk_dac and hold from those that it captures
+from clk_dac. We target at most 40 ps of crossing skew at SS, half the
+limit, to leave room for the routed wires and the FF corner. Release 1.0
+reached 18 ps (``make measure-clocks``).
+
+Insertion delay and the clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets stay at 350 ps on clk_dac and 420 ps on the divided clocks, so
+that every channel of the chip has the same insertion whichever grade it is.
+``flow/cts.tcl`` builds each tree from SLVT buffers as early as it can, with
+the divider flops and SRAM clock pins taken off while it does. Buffer chains
+then set the arrivals. A chain behind the clk_dac, clk_h and pclk muxes gives
+each tree the span from mux to registers of the clk_q tree, for shift mode,
+and a second chain ahead of the clk_dac mux, on its functional input only,
+brings the clk_dac mean to the clk_q mean while keeping the latest clk_dac
+register at least 30 ps under 350 ps. The SDC is read again after the
+chains, so that the port budgets count from the new mean.
+
+Each of these steps matches arrivals or keeps an absolute limit, and the
+repair margins that follow (10 ps on setup, 15 or 20 ps on hold) are absolute too,
+so nothing in the stage depends on the period. We expect the trees of
+release 1.0: at SS, 301 ps on clk_dac and clk_h, 344 ps on clk_q (at an SRAM
+clock pin), 53 ps of skew within clk_q and 18 ps at crossing registers. The
+insertion then takes 38% of the clk_dac period instead of 34%. On a path
+within one clock that costs nothing, since the common part of the clock paths
+is credited back and the derate on the rest stays about 25 ps.
+
+The exception is the 14 divider flops. They hang on the clk_dac port buffer
+ahead of the tree, about 215 ps before its earliest register at SS, so
+``make measure-clocks`` lists them apart and sign-off's figure for clock skew
+counts them, as in release 1.x. Their paths (the sync input into the restart
+logic, the divider's own loop, and ``sync_event`` into the trigger slot) are
+timed like any other, with that skew in full.
+
+Hold at FF
+~~~~~~~~~~
+
+Every clock carries 10 ps of hold uncertainty. Above that the grade keeps
+the goal of 10 ps of hold slack at FF in both modes, because flat timing
+inside the top has read 4 to 6 ps worse than the block alone on this kit.
+Repair aims at 15 ps on estimated wires to cover the step to extracted ones
+in release 1.x, and at 20 ps in the grade (``fast/settings.tcl``), since the
+sign-off run on the grade's first trial layout read the APB inputs' hold at FF
+2.4 ps below the flow's own figure.
+Hold depends on skew and minimum delays and not on the period, so the hold
+buffers stand where release 1.0 has them. They sit at the SRAM inputs (at
+the mouths of the hard-blocked channels between paired banks), on the
+crossings (two of about 85 ps at SS on clk_dac to clk_q, one of about 20 ps
+on clk_q to clk_h) and on the west trigger inputs, where the grade keeps
+fewer. The crossings have the setup margin to carry them. At sign-off
+release 1.0 read +12.1 ps at FF in functional mode and +13.3 ps in shift.
+
+The corrector products and the trigger inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four of the five worst clk_dac paths of release 1.0 are the first stage of
+the corrector's 16 x 18 products, with 778.5 to 799.2 ps of data in 19 to 22
+cells, mostly LVT and RVT, and 25.3 to 27.2 ps of slack. At 800 ps they would
+miss by 62 to 64 ps. To keep the margin of release 1.0 they need 88.9 ps
+less data, about 11% of 790 ps, and to reach the repair margin of 10 ps,
+74 ps (9%). In the kit's SS Liberty (cell rise at 20 ps input slew and
+5.76 fF), eight common cells (FAx1, MAJx2 and XOR2x1 among them) take 0.81 to
+0.85 of their LVT delay in SLVT and 0.62 to 0.69 of their RVT delay. An LVT
+cell turned SLVT gains about 18% and an RVT cell about 35%, so with about
+680 ps of logic on such a path, half LVT and half RVT, SLVT on about half of
+its cells gives the 89 ps.
+
+``trig_valid`` reaches ``slot_index`` through the load enable of the slot (an
+AND-OR gate) and a string of six hold buffers (BUFx2, 178.3 ps at SS), with
+378.2 ps of data, 25.6 ps of setup at SS and 76.4 ps of hold at FF. Against
+the 315 ps that the grade leaves for the path, the same string leaves it
+63 ps short. The slot registers already sit within about 15 um of their
+pins, so placing them closer gains little. Repair keeps one hold margin for
+the whole block, so a smaller one for port paths would weaken every hold
+path.
+
+A cut by hand does not close it either. A BUFx2 takes about 30 ps at SS and
+0.55 to 0.57 of that at FF. Taking three of the six out returns about 89 ps at
+SS, which leaves only +1.5 ps of setup if the port register sits the full
+30 ps early of the mean, and costs 49 ps of hold at FF, for +27.6 ps. A fourth
+would take hold at FF to about 11 ps, under the repair margin. The grade
+therefore leaves the string to synthesis at 800 ps and to repair, and judges
+what they give: the port register's offset from the mean (held to 5% of the
+period or 30 ps by sign-off's clock check) and the setup at SS and hold at FF
+of ``sync``, ``trig_valid`` and ``trig_index`` in both modes. The SDC gives
+these inputs a minimum delay of 0 ps from the mean arrival, so hold on them
+is the register's offset, its hold time and 10 ps of uncertainty against the
+port buffer, string and wire.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT goes to the clock spine, trees and delay chains as in release 1.x, to
+the port buffers that repair sizes, and in the datapath to the paths that the
+period binds: the corrector's first product stage, the mixer's products and
+the NCO accumulator loop. Release 1.0 used 1,556 SLVT cells of 45,380 (3.4%),
+about 880 in the corrector, mixer, correlator and NCO and about 640 in the
+clock cells and port buffers (counted by instance name in its final netlist).
+
+Synthesis at the new clock already puts SLVT on the products. The trial
+synthesis chose 6,564 SLVT cells (15.6%), 4,144 of them in the corrector and
+1,745 in the mixer, against 3,729 (9.3%), 2,277 and 1,038 for release 1.0 at
+888.9 ps. Repair (``repair_both_modes`` in ``flow/common.tcl``) then fixes
+setup with SLVT barred, which also turns SLVT cells back to RVT or LVT
+wherever a path has room, and allows SLVT again only if the worst slack is
+still under 10 ps. Hold repair never takes SLVT. In release 1.0 that first
+pass took SLVT from 14.0% after placement to 3.5% at the clock tree, with
+clk_dac at +28.6 ps, so the SLVT pass never ran.
+
+Layout added 5,106 cells to the synthesis of release 1.0, so we expect about
+47,100 instances for the grade. In release 1.0 the SLVT share grew by a factor
+of 1.5 from synthesis to placement, which would take the grade's 15.6% to
+about 23.5% (11,000 cells) before the first repair pass. That is still under
+the 32% limit, and repair then gives SLVT back wherever paths have room, so
+the final share is expected far lower. ``make measure-cells`` holds the final
+layout to the limit.
+
+Utilization
+~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Figure", "Release 1.0", "Grade"
+   :widths: 50 25 25
+
+   "Cells at synthesis", "40,274", "42,042"
+   "Area at synthesis with macros (um2)", "11,591.7", "11,759.2"
+   "Standard cells after the scan swap (um2)", "6,086.1", "6,253.6"
+   "Macros (um2)", "6,154.2", "6,154.2"
+   "Utilization of the 169.182 x 130.140 um core at the floorplan", "55.85%", "56.61%"
+
+The grade adds 167.5 um2 of standard cells (2.8%), almost all in the
+corrector (126.7 um2) and the mixer (36.0 um2). The per-unit tables of the two
+synthesis runs measure cells from another source and count 130 um2 more
+(11,721.7 and 11,889.1 um2), with the same difference. Utilization counts the
+taps as placed, about 56 um2 in both, while the 90 um2 of taps in
+``outline.txt`` is the estimate that sizes a new outline. The grade starts
+0.76 points above release 1.0, inside the 56 +- 1% of the floorplan check.
+Release 1.0 ended at 58.0% after the tree, repair and hold buffers, and with
+more setup repair we expect about 59% (estimate).
+
+The tighter routing region of release 1.0 was the band between the bank rows,
+with 58.0% of its horizontal tracks in use and its worst gcell at 97.2%,
+against 50.1% in the east region. The band holds the sequencer, bridge,
+control registers and descriptor memory, which the grade leaves as they are,
+so its load should not change. The growth lands in the east region, about
+1.5% of its area, which keeps it below the band. The NCO hot spot near
+(105, 79) um, the tightest area that the router named in release 1.0, is the
+place to watch.
+
+Static IR drop at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit stays at 3% per rail, with the block fed at its M9 pins. Release
+1.0 read 0.53% (3.7 mV of 0.7 V) at 20.6 mW on the workload at TT, of which
+8.2 mW was logic and 12.4 mW macros (the specification's 10.9 mW added to the
+macros' own Liberty power). The grade's limits add 1.34, 0.56 and 0.34 mW per
+macro, 12.18 mW together, the specification's figures scaled by 10/9 and
+rounded up. Logic power scales with the clock too, to about 9.1 mW (leakage
+slightly over-counted), for about 23 mW in all. On a fixed grid the static
+drop is linear in the currents, so it grows at most by the largest ratio
+among the sources (0.34 / 0.3 = 1.13), to about 0.60% or 4.2 mV, and a
+little more for the added cells. That is a fifth of the 3%
+limit (21 mV), so the grid of release 1.0 serves the grade unchanged.

@@ -296,13 +296,16 @@ $(HANDOFF)/$(TOP)_%.lib: $(handoff_inputs) $(SDC_FUNC) $(SDC_SHIFT)
 		$(call LAYOUT,flow/handoff.tcl,$(HANDOFF_WORK)/$*)
 	$(call LAYOUT_LOG_CHECK,$(HANDOFF_WORK)/$*/handoff.log)
 
-# The functional view at SS once more, from the constraints without set_driving_cell
+# The functional view at SS once more, from the constraints without set_driving_cell, with the files that
+# they source beside them
 handoff_undriven := $(HANDOFF_WORK)/driver/$(TOP)_func_ss.lib
 
 $(handoff_undriven): $(handoff_inputs) $(SDC_FUNC)
 	@mkdir -p $(dir $@)
 	grep -q '^\s*set_driving_cell' $(SDC_FUNC)
 	grep -v '^\s*set_driving_cell' $(SDC_FUNC) > $(dir $@)$(notdir $(SDC_FUNC))
+	for name in $$(sed -n 's/^\s*source \[file join \[file dirname \[info script\]\] \(\S*\)\]\s*$$/\1/p' $(SDC_FUNC)); do \
+		cp $(dir $(SDC_FUNC))$$name $(dir $@) || exit 1; done
 	export HANDOFF_STEP=timing $(handoff_layout) FLOW_SDC=$(abspath $(dir $@)$(notdir $(SDC_FUNC))) FLOW_CORNERS=ss \
 		HANDOFF_LIBRARY=$(TOP)_func_ss HANDOFF_LIBERTY=$(abspath $@) && \
 		$(call LAYOUT,flow/handoff.tcl,$(dir $@))

@@ -24,8 +24,11 @@ $(FAST_DESIGN): $(FAST)/source.sha256
 
 # Variables of a make of the grade. The RTL list is read from the patched design.json, which a clean
 # build makes only after this file was read, so every target below runs its work in a make of its own.
+# Make puts these into the environment of every step, which may run in another folder, so the files
+# that the steps read are named by their full paths.
 fast_variables = FLOW=$(FAST_FLOW) SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) \
-	FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_RELEASED_PINS=$(FAST_RELEASED_PINS) STAMP_EXTRA="$(FAST_STAMP_EXTRA)" \
+	FLOW_SETTINGS=$(abspath $(FAST_SETTINGS)) FLOW_RELEASED_PINS=$(abspath $(FAST_RELEASED_PINS)) \
+	STAMP_EXTRA="$(FAST_STAMP_EXTRA)" \
 	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')"
 
 .PHONY: fast-source fast-layout fast-synth fast-global-place fast-place fast-cts fast-route fast-handoff fast-function

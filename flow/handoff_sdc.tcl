@@ -71,6 +71,16 @@ if {$step eq "write"} {
         return $command
     }
 
+    # A number that the constraints derive, as in [expr {0.03 * $half_period}], is written as its value
+    # once its variables are expanded.
+    proc evaluate {command} {
+        while {[regexp -indices {\[expr \{([^{}\[\]$]*)\}\]} $command whole expression]} {
+            set value [expr [string range $command {*}$expression]]
+            set command [string replace $command {*}$whole $value]
+        }
+        return $command
+    }
+
     proc write_items {items} {
         global words references
         set lines {}
@@ -95,6 +105,8 @@ if {$step eq "write"} {
                     lappend words $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
                 } elseif {[regexp {^\[(\S+)\M.*\]$} $value -> query] && $query in $::sdc_queries} {
                     lappend words $name [expand $value]
+                } elseif {[regexp {^-?[0-9.]+$} [set number [evaluate [expand $value]]]]} {
+                    lappend words $name $number
                 } else {
                     error "cannot write out: $text"
                 }
@@ -113,12 +125,14 @@ if {$step eq "write"} {
                 continue
             }
             if {$command eq "source"} {
-                if {![regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $text]} {
+                if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $text -> name]} {
+                    lappend lines {*}[write_items [read_commands [file join [file dirname $::env(FLOW_SDC)] $name]]]
+                } elseif {![regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $text]} {
                     error "a sourced file other than the sign-off helper cannot be written out: $text"
                 }
                 continue
             }
-            set written [expand $text]
+            set written [evaluate [expand $text]]
             set faults [plain_sdc_faults $written]
             if {[llength $faults]} {
                 error "cannot write out ([join $faults {, }]): $written"

@@ -421,9 +421,10 @@ $(HANDOFF)/check.txt: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/$(TOP)
 	cat $@.new; [ $$status -eq 0 ] && ! grep -q '^FAIL' $@.new && mv $@.new $@
 
 # Each check must fail on a bad input: the functional constraints as they stand, which source the
-# sign-off helper, and a hand-off file with one port misspelt (sdc); a hand-off file with one budget
-# changed (slack); a flat timing table with one arrival 5 ps later (arcs, ports); and the TT view in
-# place of the one written without driving cells (driving_cell). Every case must fail on its own line.
+# sign-off helper (the grade's also its periods file), and a hand-off file with one port misspelt (sdc);
+# a hand-off file with one budget changed (slack); a flat timing table with one arrival 5 ps later (arcs,
+# ports); and the TT view in place of the one written without driving cells (driving_cell). Every case
+# must fail on its own line.
 handoff_fault := $(abspath $(HANDOFF_WORK))/fault
 
 handoff-fault: private LAYOUT_THREADS := 4
@@ -446,7 +447,7 @@ handoff-fault: $(HANDOFF)/check.txt
 	$(call handoff_check_step,$(call handoff_driver,$(abspath $(HANDOFF))/$(TOP)_func_ss.lib,$(abspath $(HANDOFF))/$(TOP)_func_tt.lib,$(handoff_fault)/other),$(handoff_fault)/other,other,handoff_arcs.log); \
 	true
 	@cd $(handoff_fault) && \
-		grep -q "^FAIL sdc_ss .*source is refused in a hand-off SDC: /opt/signoff/sdc.tcl.*names the paths /opt/signoff/sdc.tcl" copied/result.txt && \
+		grep -q "^FAIL sdc_ss .*source is refused in a hand-off SDC: .*names the paths /opt/signoff/sdc.tcl" copied/result.txt && \
 		grep -q "^FAIL sdc_ss .*port 'trig_redy' not found" misspelt/result.txt && \
 		grep -q "^FAIL slack_ss .*differences: .*mon_data" changed/result.txt && \
 		grep -q "^FAIL arcs_ss " shifted/result.txt && grep -q "^FAIL ports_ss .*dac_i\[0\] late" shifted/result.txt && \

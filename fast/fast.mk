@@ -63,6 +63,12 @@ fast-handoff: fast-layout
 	$(MAKE) handoff HANDOFF=$(FAST_HANDOFF) HANDOFF_LAYOUT=$(FAST_FLOW)/final HANDOFF_TARGET=fast-handoff \
 		$(fast_variables)
 
+.PHONY: fast-handoff-fault
+
+fast-handoff-fault: fast-handoff
+	$(MAKE) handoff-fault HANDOFF=$(FAST_HANDOFF) HANDOFF_LAYOUT=$(FAST_FLOW)/final HANDOFF_TARGET=fast-handoff \
+		$(fast_variables)
+
 # Lock, design and bench of the grade; its RTL and mutants are release 1.1's, which CI runs already.
 fast-function: $(FAST_DESIGN)
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/fast_function

@@ -294,3 +294,111 @@ What was not checked
   command samples a block of this size, with no violation in them.
 * One set of extraction rules serves every corner, so RC does not vary with
   the corner.
+
+The 1.25 GHz grade
+------------------
+
+The grade (``awg_channel_fast`` in the sign-off configuration) is release
+1.1's design laid out anew for a 1.25 GHz ``clk_dac``. To the top it is the
+same block as release 1.x in every respect but timing: the same module name,
+ports, registers and behaviour, the same 171.342 x 132.300 um outline, the
+same pin shapes and pin order (sign-off holds them to release 1.0's final
+DEF), and the same supply bars. Either grade drops into the same place, and
+the rules above on placement, orientation, supplies, sync, resets and APB
+hold for it unchanged. Its figures come from the run that the README names
+for the grade, and its views from ``make fast-handoff`` in
+``build/fast/handoff``.
+
+What differs:
+
+* ``clk_dac`` runs at 1.25 GHz, so clk_h and clk_q run at 625 and
+  312.5 MHz. The converter-side and west clk_dac ports keep 400 ps of
+  external delay, which leaves the top the same 400 ps as before out of a
+  shorter period. ``pclk`` and ``scan_clk`` are unchanged.
+* Insertion delay from the ``clk_dac`` pin is a little longer on the divided
+  clocks than in release 1.x. The top balances against these figures
+  (mean / latest register, ps, from the grade's final stage report and
+  ``make measure-clocks``):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 20 20 20 24
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+       - Notes
+     * - clk_dac
+       - 274.1 / 280.5
+       - 210.9 / 215.4
+       - 176.8 / 180.8
+       - From the ``clk_dac`` pin
+     * - clk_h
+       - 316.9 / 317.7
+       - 240.9 / 241.7
+       - 199.2 / 200.1
+       - Counted from the ``clk_dac`` pin
+     * - clk_q
+       - 313.4 / 357.5
+       - 236.4 / 271.1
+       - 194.7 / 225.0
+       - The latest sink is an SRAM clock pin
+     * - pclk
+       - 217.1 / 218.8
+       - 165.9 / 167.5
+       - 138.2 / 139.9
+       - From the ``pclk`` pin
+
+* The timing views, stand-alone SDC, SPEF and netlist are the grade's own
+  and must not be mixed with release 1.x's. The SDC's clock periods come from
+  ``constraints/awg_channel_fast_periods.sdc`` and are written out as numbers
+  in the hand-off files.
+* Power on the workload at TT rises with the clock, and the macros' power
+  with it by 10/9; the static drop inside the block stays far under the
+  3% limit (figures in the README).
+* The two request flops of the APB bridge are on the scan chains, behind a
+  scan mux. Their asynchronous clear comes from ``rst_n`` through a clk_q
+  release synchronizer, which ``test_mode`` does not override, so the test
+  program must hold ``rst_n`` high in test mode from at least two
+  ``scan_clk`` rises before the first shift. A pulse of ``rst_n`` during
+  capture clears both flops, and their two captured bits are then lost.
+
+Port margins of the grade, from ``make worst-paths`` on its layout, setup at
+SS and hold at FF (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Group
+     - Setup at SS
+     - Hold at FF
+   * - East inputs (``mon_data``)
+     - +166.1
+     - +19.4
+   * - East outputs (``dac_i``, ``dac_q``)
+     - +198.8
+     - +40.2
+   * - West inputs (``sync``, ``trig_valid``, ``trig_index``)
+     - +15.8
+     - +25.8
+   * - West outputs (``trig_ready``)
+     - +231.7
+     - +37.5
+   * - APB inputs
+     - +4,288.7
+     - +13.6
+   * - APB outputs
+     - +4,917.4
+     - +78.9
+   * - Scan inputs (shift)
+     - +6,485.5
+     - +20.8
+   * - Scan outputs (shift)
+     - +6,395.9
+     - +41.7
+
+The west inputs again have the least setup margin. As for release 1.x, these
+are the layout tool's figures with the flow's parasitics, and flat timing of
+the block inside the top has read 4 to 6 ps worse than the block alone.

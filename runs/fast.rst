@@ -1,0 +1,184 @@
+The 1.25 GHz grade: first layouts
+==================================
+
+The grade is release 1.1's RTL synthesized and laid out anew for an 800 ps
+clk_dac (``make fast-layout``, into ``build/fast``), with the release's stage
+scripts and the settings in ``fast/settings.tcl``. Three layouts decided the
+settings that the grade keeps. Each ran the whole flow from synthesis to GDS
+in about five minutes on eight threads. Slack below is in ps, from the flow's
+own reports at the final stage unless a line says sign-off.
+
+Trial 1: the outline alone
+--------------------------
+
+The first layout took release 1.0's die (``released_die_um``) and let
+``flow/pins.tcl`` spread the pins by interface as it does for the release.
+Synthesis at 800 ps met its own estimate with 2 ps to spare (42,042 cells,
+15.6% SLVT), and the layout routed with no overflow and no router violation,
+at +8.1 ps of setup at SS and +11.3 ps of hold at FF in the flow's figures.
+The whole sign-off run (``build/signoff/fast_trial1``) failed three checks::
+
+   FAIL  frozen  fail pins: 85 changes: dac_i[0] (was M4 171.258 100.176 171.342 100.2,
+                 is M4 171.258 79.344 171.342 79.368), ...
+   FAIL  goals   fail hold_slack_func_FF_ns: 0.009376 (at least 0.01)
+   ERROR record  runs/signoff.csv has no row for awg_channel_fast
+
+The pin placer chooses each group's place within its region from the
+netlist, so the same constraints put the east groups 20.8 um lower. The
+grade now copies every signal pin from release 1.0's floorplan DEF at its
+place and size (``FLOW_RELEASED_PINS``), and the floorplan fails if a port is
+left without one.
+
+Sign-off read setup at +18.3 ps, 10 ps better than the flow, but hold at FF
+2.4 ps worse. Its worst hold paths were APB inputs into the bridge
+(``pwdata[30]`` to ``access_data[62]`` at 9.4 ps, ``paddr[4]`` and
+``paddr[2]`` at 10.0 and 10.1 ps), which have more than 4 ns of setup slack.
+Everything else passed, the RTL comparison (1,111 of 22,490 compare points on
+random cycles, as in release 1.x), gate-level simulation, DRC, LVS, IR drop
+and power (22.9 mW) among them.
+
+Trial 2: release 1.0's pins
+---------------------------
+
+With the pins copied, the layout came out within a few ps of trial 1:
++6.6 ps of setup at SS (``u_nco/table_phase[3]`` into the sine table) and
++11.3 ps of hold at FF (``pclk``), 0 overflow, 0 router violations.
+
+The grade layout
+----------------
+
+For the layout that the grade keeps, hold repair aims 20 ps above each check
+(``hold_repair_margin``), 5 ps more than the release, to cover the step
+between the flow's hold figure and sign-off's. The APB inputs have the setup
+to carry it. The two bridge request flops also joined the scan chains behind
+scan muxes (``scan_muxed_flops``), which adds two AO22 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Trial 1
+     - Trial 2
+     - Grade layout
+   * - Setup at SS, flow (clk_dac)
+     - +8.1
+     - +6.6
+     - +15.8
+   * - Hold at FF, flow (worst clock)
+     - +11.3
+     - +11.3
+     - +13.6
+   * - Setup / hold at FF, sign-off
+     - +18.3 / +9.4
+     - not run
+     - +16.2 / +14.0
+   * - Cells, final
+     - 47,651
+     - 47,549
+     - 49,123
+   * - SLVT share, final
+     - 5.4%
+     - 4.6%
+     - 4.7%
+   * - Utilization, final (global placement)
+     - 59.0% (57.5%)
+     - 59.0% (57.3%)
+     - 59.6% (57.3%)
+   * - Overflow / router violations
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+Its five worst clk_dac paths at SS (``make worst-paths`` with the grade's
+checks, ``build/fast/checks``) are a port path and the datapath's deepest
+stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 40 9 9
+
+   * - Slack
+     - Start
+     - End
+     - Data
+     - Cells
+   * - 15.8
+     - ``trig_valid``
+     - ``u_trigger_slot/slot_index[4]``
+     - 298.3
+     - 9
+   * - 18.0
+     - ``u_complex_mixer/out_i[11]``
+     - ``u_iq_corrector/b_i_high[0][17]``
+     - 730.7
+     - 18
+   * - 19.9
+     - ``u_iq_corrector/a_i_low[2][23]``
+     - ``u_iq_corrector/tap_i[2][34]``
+     - 704.0
+     - 14
+   * - 19.9
+     - ``u_iq_corrector/a_i_low[2][23]``
+     - ``u_iq_corrector/tap_i[2][33]``
+     - 704.0
+     - 14
+   * - 22.4
+     - ``u_clock_divider/sync_event[3]``
+     - ``u_trigger_slot/release_capture``
+     - 718.1
+     - 16
+
+The string of six hold buffers that release 1.0 had on ``trig_valid`` is
+gone: synthesis at 800 ps built the slot's enable differently, and the path
+now has 298 ps of data in nine cells. The west inputs keep +25.8 ps of hold
+at FF. SLVT ends at 4.7%, since repair's first pass, with SLVT barred, turns
+the synthesis SLVT cells back wherever paths have room and its second pass
+was not needed.
+
+The grade's own checks on this layout (``make fast-checks``) passed: the
+floorplan and scan check with the utilization recorded (57.32% at global
+placement), insertion delay at SS of 280.5 ps on clk_dac, 317.7 ps on clk_h
+and 357.5 ps on clk_q (an SRAM clock pin), skew within a domain of at most
+51.2 ps (clk_q with the SRAM pins) and at crossing registers of at most
+47.1 ps, against 80.
+
+The whole sign-off run on this layout (``build/signoff/fast_full``, at commit
+4390459's flow) passed every check but ``record``, which needs the grade's row
+in ``runs/signoff.csv`` and is renewed by the clean run
+(``runs/release-1.2.rst``)::
+
+   PASS  slack        48 of 48 items passed, 364 s
+   PASS  frozen       4 of 4 items passed, 379 s
+   PASS  rtl          7 of 7 items passed, 1607 s
+         note: not a full proof: 1113 of 22490 compare points rest on 20000 random cycles
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=22.876 period_ns=0.8 setup_slack_ns=0.016241 hold_slack_ns=0.014049 ...
+   SIGNOFF FAIL awg_channel_fast (not signed off): 29 passed; failed: record
+
+Sign-off read hold at FF as +14.0 ps in functional mode and +15.0 ps in shift,
+against the flow's +13.6 and +16.8, so the higher repair margin gave the goal
+of 10 ps about 4 ps of room.
+
+The crossing skew of 47.1 ps at SS (``u_halfband_h2d/u_phase/toggle``, clk_h
+into clk_dac) is within the 80 ps limit but over the 40 ps that the plan
+aimed at. At the clock tree the chain ahead of the clk_dac mux stopped at a
+clk_dac mean of 305.5 ps against a clk_q mean of 315.8 ps, as the stage read
+them with both corners loaded and before repair. The stage's report after
+repair, with SS alone, gives 306.3 ps for clk_dac and 347.5 ps for clk_q, so
+the chain fell about 40 ps short. We did not find whether repair or the
+two-corner reading moved clk_q's mean. Release 1.0's trees, built by the same
+script, came out within 12 ps of each other. We left it, since every limit
+holds with 33 ps to spare, and the README lists it.
+
+Global routing of the grade's clock-tree DEF (``make congestion-map`` with the
+grade's files) used 58.8% of the horizontal tracks in the band between the
+bank rows (release 1.0: 58.0%) and 50.3% in the east region, with no gcell
+over 100%. The own simulations on the grade's final netlist (``make
+fast-sims``) passed: no unknown control output after any reset, clk_q in phase
+after each of 24 syncs on the RTL and the netlist, and every chain shifting
+through all 7,116 flops, with each bad input failing.
+
+What was not run on these layouts: no scripted ECO stage was needed, since
+the flow closed every check; the hand-off and the simulations ran only on the
+grade layout.

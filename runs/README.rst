@@ -114,6 +114,37 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 45,862
      - 58.2
 
+   * - 1.25 GHz grade, trial 1 (derived pins)
+     - ECO at 1f1e721
+     - GDS, whole sign-off (FAIL: frozen pins, hold goal, record)
+     - 0 (+8.1; sign-off +18.3)
+     - 0
+     - +29.7 / +11.3 (sign-off FF +9.4)
+     - 0
+     - 0
+     - 47,651
+     - 59.0
+   * - 1.25 GHz grade, trial 2 (release 1.0's pins)
+     - ECO at 1f1e721
+     - GDS
+     - 0 (+6.6)
+     - 0
+     - +32.2 / +11.3
+     - 0
+     - 0
+     - 47,549
+     - 59.0
+   * - 1.25 GHz grade, hold repair at 20 ps
+     - ECO at 4390459
+     - GDS, whole sign-off (FAIL: record only), hand-off
+     - 0 (+15.8; sign-off +16.2)
+     - 0
+     - +35.9 / +14.0 (sign-off)
+     - 0
+     - 0
+     - 49,123
+     - 59.6
+
 Records
 -------
 
@@ -130,3 +161,5 @@ Records
   bench and sign-off.
 * ``release-1.1.rst``: the clean ``make signoff`` of both levels and the
   ``--release`` run of release 1.1.
+* ``fast.rst``: the first layouts of the 1.25 GHz grade, the pins, the hold
+  margin and the sign-off of the grade layout.

@@ -63,6 +63,13 @@ fast-handoff: fast-layout
 	$(MAKE) handoff HANDOFF=$(FAST_HANDOFF) HANDOFF_LAYOUT=$(FAST_FLOW)/final HANDOFF_TARGET=fast-handoff \
 		$(fast_variables)
 
+# The documented copy of the grade's crossing report is its hand-off report, renewed only here.
+.PHONY: fast-crossing-report-doc
+
+fast-crossing-report-doc:
+	test -s $(FAST_HANDOFF)/crossing_report.rst || { echo "run make fast-handoff first"; exit 1; }
+	cp $(FAST_HANDOFF)/crossing_report.rst doc/crossing_report_fast.rst
+
 .PHONY: fast-handoff-fault
 
 fast-handoff-fault: fast-handoff

@@ -162,14 +162,20 @@ of 10 ps about 4 ps of room.
 
 The crossing skew of 47.1 ps at SS (``u_halfband_h2d/u_phase/toggle``, clk_h
 into clk_dac) is within the 80 ps limit but over the 40 ps that the plan
-aimed at. At the clock tree the chain ahead of the clk_dac mux stopped at a
-clk_dac mean of 305.5 ps against a clk_q mean of 315.8 ps, as the stage read
-them with both corners loaded and before repair. The stage's report after
-repair, with SS alone, gives 306.3 ps for clk_dac and 347.5 ps for clk_q, so
-the chain fell about 40 ps short. We did not find whether repair or the
-two-corner reading moved clk_q's mean. Release 1.0's trees, built by the same
-script, came out within 12 ps of each other. We left it, since every limit
-holds with 33 ps to spare, and the README lists it.
+aimed at. A probe that reran the clock-tree stage from the grade's placed
+database with the arrivals printed between its steps found the cause. The
+chain ahead of the clk_dac mux stops where the latest clk_dac register would
+come within 30 ps of the 350 ps limit, 320 ps on the stage's estimated wires,
+which put the clk_dac mean at 305.5 ps. The clk_q tree came out later than in
+release 1.0, its mux output at 191.9 ps and its span to the registers
+155.6 ps, against about 170 and 140.8 ps, so its mean stood at 347.4 ps from
+the moment the tree was built. Legalization, reading the constraints again
+and repair moved neither mean by more than 1 ps, and one or two corners
+loaded gave the same figures. Routing then brought both down by 32 to 34 ps,
+and the gap stayed. We did not find why the clk_q tree is slower, and left
+it, since every limit holds with 33 ps to spare. Two fixes are open: a faster
+clk_q tree, or a ceiling taken from routed wires (the routed clk_dac tree
+ends at 280.5 ps, 70 ps under its limit).
 
 Global routing of the grade's clock-tree DEF (``make congestion-map`` with the
 grade's files) used 58.8% of the horizontal tracks in the band between the

@@ -29,3 +29,18 @@ awg_channel_eco1,setup_slack_ns,0.026652
 awg_channel_eco1,synth_cells,40761
 awg_channel_eco1,timed_endpoints,30611
 awg_channel_eco1,wire_length_um,281177
+awg_channel_fast,bench_cal_latency_q_cycles,4.25
+awg_channel_fast,bench_dac_samples_per_cycle,1
+awg_channel_fast,cell_area_um2,6921.23
+awg_channel_fast,core_area_um2,22017.3
+awg_channel_fast,die_area_um2,22668.5
+awg_channel_fast,excepted_endpoints,1992
+awg_channel_fast,exceptions,21
+awg_channel_fast,hold_slack_ns,0.014049
+awg_channel_fast,max_delays_ns,13.2
+awg_channel_fast,period_ns,0.8
+awg_channel_fast,power_mw,22.8758
+awg_channel_fast,setup_slack_ns,0.016241
+awg_channel_fast,synth_cells,42031
+awg_channel_fast,timed_endpoints,30611
+awg_channel_fast,wire_length_um,284371

@@ -144,6 +144,17 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 49,123
      - 59.6
+   * - release 1.2, clean ``make signoff``
+     - ECO at 4390459
+     - GDS, whole sign-off of all three levels (PASS), ``--release`` of the
+       grade (PASS)
+     - 0 (+16.2)
+     - 0
+     - +35.9 / +14.0
+     - 0
+     - 0
+     - 49,123
+     - 59.6
 
 Records
 -------
@@ -163,3 +174,5 @@ Records
   ``--release`` run of release 1.1.
 * ``fast.rst``: the first layouts of the 1.25 GHz grade, the pins, the hold
   margin and the sign-off of the grade layout.
+* ``release-1.2.rst``: the clean ``make signoff`` of all three levels and the
+  ``--release`` run of the grade.

@@ -126,8 +126,10 @@ and its early sign-off (5 checks passed), and the own simulations. The whole
 run went beside the first hour of the clean run above, so the time is high.
 A second dry run, of fd23b4f (the same CI with the grade's crossing report
 added to doc/), went beside the release run and ended with exit 0 after
-1,545 s. Neither ran alone, so we have no figure for CI on an idle machine;
-both are over the 20-minute aim.
+1,545 s. A third, of 3df6c32 (this record's first form), ran alone on the
+idle machine and ended with exit 0 after 1,105 s, under the 20-minute aim:
+the function checks took about 11 minutes side by side (the mutants of 1.0
+in 643 s, of the ECO in 559 s), the rest about 7.
 The grade's coverage and mutants are left out, since its RTL and bench are
 release 1.1's, whose run has them.
 

@@ -135,4 +135,5 @@ release 1.1's, whose run has them.
 
 What was not run: the grade's equivalence proof with the equivalence tool
 (``make equiv`` covers release 1.0's placed netlist only), and ``make
-calibration-stop`` and ``make mutant-109-proof``, which are run by hand.
+mutant-109-proof``, which is run by hand. ``make calibration-stop`` was run
+by hand for this release and joined CI after it.

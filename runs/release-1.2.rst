@@ -130,6 +130,11 @@ added to doc/), went beside the release run and ended with exit 0 after
 idle machine and ended with exit 0 after 1,105 s, under the 20-minute aim:
 the function checks took about 11 minutes side by side (the mutants of 1.0
 in 643 s, of the ECO in 559 s), the rest about 7.
+A fourth, of 10e272b (this CI with ``make calibration-stop`` added), ran in a
+fresh clone with empty ``build/`` and ``HOME`` on a newly started, idle
+machine, and ended with exit 0 after 1,184 s: the equivalence proof
+EQUIVALENT, every early sign-off PASS on what it ran, 51 PASS lines, and the
+calibration stop PASS with 162 cases.
 The grade's coverage and mutants are left out, since its RTL and bench are
 release 1.1's, whose run has them.
 

@@ -228,12 +228,12 @@ include tools/mutant_proof.mk
 # continuous integration: function checks with coverage and mutants of the release and of its first ECO and
 # the speed grade's lock, design and bench, side by side; the flow through global placement with its checks,
 # the equivalence proof of that netlist, the early sign-off on its DEF and on the grade's global placement,
-# and the own simulations, the calibration stop on the ECO's RTL among them
+# the equivalence proof of the grade's placed netlist, and the own simulations, the calibration stop on the ECO's RTL among them
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: ci ci-function signoff-function eco1-function signoff-early fast-early
 
-ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early sims calibration-stop
+ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv sims calibration-stop
 
 ci-function:
 	$(MAKE) -j3 signoff-function eco1-function fast-function

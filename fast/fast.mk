@@ -111,3 +111,11 @@ fast-sims-run:
 # The whole sign-off of the grade; only its closing line SIGNOFF PASS passes.
 fast_signoff_full = signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/fast_full 2>&1 | \
 	tee $(BUILD)/signoff/fast_full.log && tail -n 1 $(BUILD)/signoff/fast_full.log | grep -q '^SIGNOFF PASS'
+
+# The own equivalence proof of the grade's placed netlist, chains stitched and scan held off, against
+# the RTL that the grade takes (release 1.1's), and the same on a copy with one gate changed, which must
+# end in a difference. Both work under build/fast/equiv.
+.PHONY: fast-equiv fast-equiv-fault
+
+fast-equiv fast-equiv-fault: fast-global-place
+	$(MAKE) $(@:fast-%=%) EQUIV=$(FAST)/equiv $(fast_variables)

@@ -138,7 +138,29 @@ calibration stop PASS with 162 cases.
 The grade's coverage and mutants are left out, since its RTL and bench are
 release 1.1's, whose run has them.
 
-What was not run: the grade's equivalence proof with the equivalence tool
-(``make equiv`` covers release 1.0's placed netlist only), and ``make
+What was not run for the release: the grade's own equivalence proof (``make
+equiv`` covered release 1.0's placed netlist only), and ``make
 mutant-109-proof``, which is run by hand. ``make calibration-stop`` was run
 by hand for this release and joined CI after it.
+
+The grade's own equivalence proof
+---------------------------------
+
+After the release, ``make fast-equiv`` runs the project's equivalence proof
+on the grade's placed netlist (global placement, chains stitched, scan held
+off) against release 1.1's RTL, the rule that ``make equiv`` applies to
+release 1.0. We ran it in the build of the dry run of 10e272b above, with the
+new rule's two make files copied in. Its first run rebuilt the grade's
+floorplan and global placement, since the inputs' stamps had changed, then
+ended::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+   mode replace, with registers free (not paired one to one), assuming inputs
+   held at constants: scan_en=0
+
+in 60 s. ``make fast-equiv-fault`` then changed one gate of the sequencer
+(``u_sequencer/_4066_``, XOR2x2 to XNOR2x2) in a copy of the netlist, and the
+same job ended ``Verdict: NOT-EQUIVALENT (exit 1)`` at
+``u_amplitude_0.u_macro.ce_in``, as it must. ``make fast-equiv`` joined CI
+after this run. It proves the netlist before the tree and repair; the final
+netlist still rests on the sign-off command's ``equiv`` and ``rtl`` checks.

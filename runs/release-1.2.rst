@@ -164,3 +164,8 @@ same job ended ``Verdict: NOT-EQUIVALENT (exit 1)`` at
 ``u_amplitude_0.u_macro.ce_in``, as it must. ``make fast-equiv`` joined CI
 after this run. It proves the netlist before the tree and repair; the final
 netlist still rests on the sign-off command's ``equiv`` and ``rtl`` checks.
+
+A dry run of CI at 184fcef, which adds ``make fast-equiv``, in a fresh clone
+with empty ``build/`` and ``HOME`` on the idle machine, ended with exit 0
+after 1,214 s: both equivalence proofs EQUIVALENT, 51 PASS lines, the
+calibration stop PASS with 162 cases.

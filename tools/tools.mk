@@ -4,13 +4,14 @@
 SYNTH_THREADS := 8
 LAYOUT_THREADS := 8
 SYNTH_EFFORT ?= medium
+SYNTH_CLOCK_GATING ?=
 
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
 
 # $(1) output folder, $(2) RTL files, $(3) top parameters, $(4) constraints
 define SYNTHESIZE
 cd $(1) && SYNTH_TOP=$(TOP) SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_RTL="$(abspath $(2))" SYNTH_PARAMETERS="$(3)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING="$(SYNTH_CLOCK_GATING)" SYNTH_RTL="$(abspath $(2))" SYNTH_PARAMETERS="$(3)" \
 	SYNTH_SDC=$(abspath $(4)) gatesyn $(abspath tools/synth.tcl) > synth.log 2>&1
 endef
 

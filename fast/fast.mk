@@ -70,6 +70,15 @@ fast-crossing-report-doc:
 	test -s $(FAST_HANDOFF)/crossing_report.rst || { echo "run make fast-handoff first"; exit 1; }
 	cp $(FAST_HANDOFF)/crossing_report.rst doc/crossing_report_fast.rst
 
+# Picture of the grade's final layout, drawn as release 1.0's is, from the GDS of make fast-layout
+.PHONY: fast-layout-picture
+
+fast-layout-picture: runs/fast-layout.png
+
+runs/fast-layout.png: $(FAST_FLOW)/final/$(TOP).gds flow/layout_picture.py
+	$(call LAYOUT_PICTURE,$<,$@,$(MACRO_MASTERS),$(FAST)/layout_picture.log)
+	@cat $(FAST)/layout_picture.log
+
 .PHONY: fast-handoff-fault
 
 fast-handoff-fault: fast-handoff

@@ -90,6 +90,17 @@ scan muxes (``scan_muxed_flops``), which adds two AO22 cells.
      - 0 / 0
      - 0 / 0
 
+.. image:: fast-layout.png
+   :width: 420
+
+The picture is the grade layout drawn from its GDS
+(``build/fast/flow/final/awg_channel.gds``) by ``make fast-layout-picture``,
+in the same way and colours as release 1.0's in ``doc/layout.png``. The
+outline, the macros and the pins are release 1.0's, and the wiring spreads
+much as it does there, with horizontal M6 (violet) filling the band between
+the bank rows and the long vertical M7 runs (yellow) over the west bank
+channels and along the east edge.
+
 Its five worst clk_dac paths at SS (``make worst-paths`` with the grade's
 checks, ``build/fast/checks``) are a port path and the datapath's deepest
 stages:
@@ -188,3 +199,105 @@ through all 7,116 flops, with each bad input failing.
 What was not run on these layouts: no scripted ECO stage was needed, since
 the flow closed every check; the hand-off and the simulations ran only on the
 grade layout.
+
+The slower clk_q tree
+---------------------
+
+We went back to the clk_q tree with a one-off probe script, kept outside the
+repository, on the two clock-tree databases: ``build/flow/cts/cts.odb``
+(release 1.0, 1.125 GHz) and ``build/fast/flow/cts/cts.odb`` (the grade,
+800 ps). The probe reads each database as the stages do, at SS alone
+(``FLOW_CORNERS=ss``) with estimated placement parasitics, with
+``constraints/awg_channel_func.sdc`` for release 1.0 and
+``constraints/awg_channel_fast_func.sdc`` and ``fast/settings.tcl`` for the
+grade. It walks each tree from its mux (``u_clock_divider/u_mux_q/u_cell``
+for clk_q) to the registers and prints the cells and wire of each level and
+the late arrivals, derate included. Arrivals are in ps, and the staged ones
+are means over the registers four buffers below the mux. The wire of a level
+is the half-perimeter of the nets that feed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clk_q
+     - Release 1.0
+     - Grade
+   * - Mux input / output arrival
+     - 157.3 / 189.4
+     - 157.0 / 191.9
+   * - Delay-chain buffers at the mux
+     - none
+     - none
+   * - Cell levels to the registers (registers)
+     - 4 (3,696), 5 with a clock gate (110)
+     - 4 (3,699), 5 or 6 with a clock gate (63, 47)
+   * - Root buffer, wire from the mux
+     - BUFx12f, 21.1 um
+     - BUFx12f, 27.7 um
+   * - Level 2
+     - 2 BUFx12f, 96.5 um
+     - 2 BUFx12f, 118.5 um
+   * - Level 3
+     - 10 BUFx12f, 1 BUFx6f, 1 clock gate, 193.8 um
+     - 7 BUFx12f, 3 BUFx6f, 184.9 um
+   * - Level 4
+     - 213 BUFx4, 4 larger buffers, 5 clock gates, 607.9 um
+     - 176 BUFx4, 2 BUFx8, 6 clock gates, 651.2 um
+   * - Leaf nets, mean loads, wire
+     - 222, 16.7, 2,064 um
+     - 184, 20.2, 2,021 um
+   * - Leaf buffers, tree wire (tree builder)
+     - 227, 5,062 um
+     - 191, 5,328 um
+   * - Register clock pins, y extent
+     - 16.3 to 104.4 um
+     - 8.8 to 113.5 um
+   * - Arrival at the outputs of levels 1 to 4
+     - 215.6, 249.4, 285.7, 329.7
+     - 219.3, 256.8, 295.7, 346.9
+   * - Register mean, span from the mux
+     - 330.2, 140.8
+     - 347.5, 155.6
+   * - clk_dac chain ahead / behind (BUFx4), mux output, mean
+     - 3 / 1, 169.6, 320.6
+     - 2 / 1, 147.5, 306.3
+   * - clk_h chain behind (BUFx4), mux output, mean
+     - 3, 178.9, 321.9
+     - 4, 178.5, 341.3
+
+The figures do not bear out the 37 ps that the crossing-skew paragraph above
+implies (a clk_q mean of 347.4 ps against about 311 ps). Release 1.0's clk_q
+mux output is at 189.4 ps and its mean at 330.2 ps, not about 170 and 311 ps.
+The 310.9 ps that release 1.0's clk_dac chain printed as its target was that
+chain's ceiling (320 ps less the 9 ps from the clk_dac mean to its latest
+register), not the clk_q mean. The grade's clk_q tree is 17.3 ps slower on
+estimated wires, 15.4 ps in the routed mean (298.0 against 313.4 ps in each
+final stage's figures) and 13.3 ps at the latest SRAM clock pin that ``make
+measure-clocks`` reads (344.2 against 357.5 ps).
+
+Nothing ahead of the tree differs. The divider flops, their inverters and the
+muxes stand at the same places on the clock spine, the mux input arrives at
+157 ps in both, no delay chain sits at the clk_q mux, which the others are
+balanced to, and both trees have a BUFx12f root and four buffer levels to
+nearly every register. The 17 ps is in the tree that the builder grew on the
+grade's placement. The grade's clk_q registers spread over a taller area, so
+the root stands farther from the mux and the first split drives 22 um more
+wire, and the grade is 7.4 ps later by the output of level 2 (2.5 ps of it at
+the mux, which drives the longer wire to the root). With the same clustering
+settings the builder then made 191 leaf buffers instead of 227, its leaf nets
+carry 20.2 pins on average against 16.7, and the leaf stage (its input wire
+and the BUFx4) takes 51.2 ps against 44.0 ps. The probe does not show why the
+builder filled its clusters further on this placement.
+
+The slower tree is only part of what separates clk_q from clk_dac in the
+grade. The clk_dac chain ahead of the mux moves in steps of about 22 ps. In
+release 1.0 its third buffer took the clk_dac mean 8.8 ps past the ceiling
+(319.7 ps against 310.9 ps in the stage's log), while in the grade it stopped
+10.3 ps under it with two (305.5 ps against 315.8 ps). In the databases the
+gap between the clk_q and clk_dac means is 9.6 ps in release 1.0 and 41.2 ps
+in the grade. Of the 31.6 ps by which it grew, 17.3 ps is the clk_q tree and
+14.3 ps the lower clk_dac mean, which is one chain buffer fewer (22.1 ps at
+the mux output) less a clk_dac span 7.8 ps longer. A smaller cluster size
+for the grade's clk_q tree, or a finer last step in the clk_dac chain, would
+be the next trials. Neither was run, since every limit holds.

@@ -47,11 +47,12 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Clock gates on register enables, where the build asks for them: the gate cell and the fewest register
-# bits that share one enable. The gates' test enables are tied low here and go to scan_en in the layout.
-if {[info exists ::env(SYNTH_CLOCK_GATING)] && [llength $::env(SYNTH_CLOCK_GATING)] == 2} {
-    lassign $::env(SYNTH_CLOCK_GATING) gate_cell least_bits
-    set_clock_gating -cells $gate_cell -min_bits $least_bits
+# Clock gates on register enables, where the build asks for them: the gate cell, the fewest register
+# bits that share one enable, and the units whose registers may be gated (all if none is named). The
+# gates' test enables are tied low here and go to scan_en in the layout.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && [llength $::env(SYNTH_CLOCK_GATING)] >= 2} {
+    set gated_units [lassign $::env(SYNTH_CLOCK_GATING) gate_cell least_bits]
+    set_clock_gating -cells $gate_cell -min_bits $least_bits {*}$gated_units
 }
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages

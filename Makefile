@@ -76,7 +76,7 @@ endef
 
 # synthesis
 $(FLOW)/synth/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(CONJUGATE_TAPS) $(SYNTH_EFFORT))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(CONJUGATE_TAPS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth/inputs.sha256
 	$(call SYNTHESIZE,$(FLOW)/synth,$(RTL_FILES),CONJUGATE_TAPS=$(CONJUGATE_TAPS),$(SDC_FUNC))

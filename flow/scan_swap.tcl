@@ -118,6 +118,30 @@ if {[info exists scan_muxed_flops]} {
     }
 }
 
+# Clock gates that synthesis put on register enables come with their test enable tied low. It goes to
+# scan_en, as on the gates of the RTL, so that shift clocks every flop behind them, and a tie cell left
+# without a load goes with its net.
+set opened {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_enable_net} continue
+    if {$net ne "NULL"} {
+        dict set tie_nets [$net getName] $net
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable_net
+    lappend opened [$inst getName]
+}
+dict for {name net} $tie_nets {
+    set pins [$net getITerms]
+    if {[llength $pins] != 1 || ![string match TIE* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    odb::dbInst_destroy [[lindex $pins 0] getInst]
+    odb::dbNet_destroy $net
+}
+
 set record [open $::env(FLOW_STAGE_DIR)/scan_swap.txt w]
 puts $record "swapped $swapped"
 foreach line $kept {
@@ -126,8 +150,14 @@ foreach line $kept {
 foreach name $muxed {
     puts $record "muxed $name"
 }
+foreach name $opened {
+    puts $record "gate $name"
+}
 close $record
 puts "scan swap: $swapped flops swapped, [llength $kept] kept plain"
 if {[llength $muxed]} {
     puts "scan swap: [llength $muxed] flops behind a scan mux"
+}
+if {[llength $opened]} {
+    puts "scan swap: [llength $opened] clock gates take scan_en as test enable"
 }

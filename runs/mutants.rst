@@ -286,3 +286,88 @@ inputs, so we ran no constrained job. Holding ``cal_ack`` and ``bridge_grant``
 at 0 would not help, since the sequence above has both at 0. Survivor 109 stays
 open. A proof would need the bridge together with those neighbours, or models
 of them, which we have not tried.
+
+Mutant 109 with the clk_q reset and the completer
+-------------------------------------------------
+
+Next we gave the bridge the neighbour that ties ``rst_q_n`` to ``rst_n``.
+``make mutant-109-proof-reset`` compares the two bridges inside a wrapper,
+``tools/apb_bridge_with_reset.sv``, that adds ``u_reset_q`` as ``awg_channel``
+wires it. Its reset input is ``rst_n`` gated by the clocks-ready flag, and its
+output drives the bridge's ``rst_q_n``. The flag's clk_dac retiming flop is
+left out, so the flag is a free input. The job is the one above, except that
+only ``rst_n`` and ``rst_p_n`` are held low for the 64 ticks and ``test_mode``
+is held at 0.
+
+The APB rule could not be added as an assumption. The equivalence tool can
+hold an input constant but takes no other restriction of its inputs, so the
+spacing of ``mem_start`` cannot be stated. To apply the rule anyway,
+``make mutant-109-proof-completer`` also puts ``u_control_registers`` in front
+of the bridge (``tools/apb_bridge_with_completer.sv``). Outside its own reset,
+its busy flag starts a memory access two pclk edges after ``mem_done`` at the
+earliest, whatever its APB inputs do, so the rule holds by construction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 12 42
+
+   * - Run
+     - Cells (patched, mutant)
+     - Registers
+     - Result
+   * - ``mutant-109-proof``, repeated
+     - 1,881 and 1,846
+     - 574
+     - exit 1 after 4.1 s, trace incomplete, difference in frame 140
+   * - ``mutant-109-proof-reset``
+     - 1,857 and 1,853
+     - 579
+     - exit 1 after 18.3 s, no port difference in its 3,966 frames
+   * - ``mutant-109-proof-completer``
+     - 2,616 and 2,601
+     - 762
+     - exit 1 after 23.1 s, no port difference in its 150 frames
+
+Neither new run is a proof. In both the tool pairs ``access_target[1]`` of the
+two designs, finds its data different in a state reached from reset, and ends
+with exit 1 while noting that no port showed the difference in its runs. We
+replayed the inputs of both traces on the RTL of both wrappers in the
+simulator (a scratch testbench, four-state, with the data applied before and
+after the clock edges of each frame). All ports agreed in every frame, and in
+the last frames ``access_target`` held 2 (calibration) in the patched bridge
+and 0 in the mutant. The tool's lines and the replay are kept in
+``tools/mutant_109_proof.txt``.
+
+The trace of the first run ends like this:
+
+1. A calibration read has raised its request, and ``rst_n`` is low for one
+   pclk edge.
+2. On that edge the read ends with an error, and a low-half amplitude write
+   starts on the same edge. It is refused since it starts in reset, and the
+   mutant clears bit 1 of the target.
+3. The next clk_q edge takes the request that the synchronizer still holds,
+   with ``q_running`` low, so both request flops stay clear.
+4. The same edge brings ``rst_q_n`` low through ``u_reset_q``, so the next
+   clk_q edge returns the clk_q side to its drain state.
+
+So ``u_reset_q`` alone is not enough for the tool. Its trace still starts an
+access on the edge that ends the one before, and holds ``mem_start`` high
+while an access is outstanding, which the completer never does. The second run
+shows that the rule is not enough either. With the completer in front, the
+trace keeps that spacing. It ends with a calibration access followed by a
+low-half descriptor write that starts while ``rst_n`` is low. The write never
+raises a request, but it loads the target, and from then on the mutant's
+target is 0 and the patched bridge's is 2. The block reaches the same state
+with a calibration access followed by a low-half write refused in reset. By
+our reading of the RTL, clk_q reads the target only on a take, every access
+that raises a request loads the whole target first, and a dropped request that
+clk_q takes late finds ``q_running`` low or ``rst_q_n`` asserted, so neither
+request flop is set. Both runs ended on the differing register instead of
+following it to the ports. Since legal traffic reaches that state, we expect
+the same answer from any wrapper of the bridge, with or without an assumption
+on ``mem_start``. Note that the earlier runs on the whole block ended without
+an answer instead. We tried no other settings of the tool.
+
+The wrappers leave ``rst_p_n``, ``cal_ack`` and ``bridge_grant`` free, and the
+replay ran on the RTL, not on the two netlists. Survivor 109 stays open,
+neither caught nor proved equivalent.

@@ -147,3 +147,24 @@ congestion-map: | $(CONGESTION_DEF)
 	@test -s $(CONGESTION)/congestion.png && test -s $(CONGESTION)/regions.txt
 	@cat $(CONGESTION)/regions.txt
 	@ls -l $(CONGESTION)/congestion.png
+
+# Power of a sign-off run by class, unit and clock domain, with the register groups that are clocked
+# while they hold: POWER_RUN is the run's folder (with power/, activity/, layout/final.def and
+# report.json), POWER_TABLES the result file.
+POWER_RUN ?= $(BUILD)/signoff/full
+POWER_TABLES ?= $(POWER_RUN)/power_tables.txt
+
+.PHONY: power-tables
+
+power-tables: private LAYOUT_THREADS := 4
+power-tables:
+	@test -s $(POWER_RUN)/power/instances.tsv -a -s $(POWER_RUN)/layout/final.def || \
+		{ echo "FAIL power-tables: no power report or layout in $(POWER_RUN)"; exit 1; }
+	@mkdir -p $(POWER_RUN)/domains
+	@export CHECK_FLOW_DIR=$(abspath flow) CHECK_DATABASE=$(abspath $(POWER_RUN))/layout/final.def \
+		CHECK_SDC=$(abspath $(SDC_FUNC)) CHECK_OUTPUT=$(abspath $(POWER_RUN))/domains/domains.tsv && \
+		( $(call LAYOUT,scripts/power_domains.tcl,$(POWER_RUN)/domains) )
+	python3 scripts/power_tables.py --instances $(POWER_RUN)/power/instances.tsv \
+		--domains $(POWER_RUN)/domains/domains.tsv --report $(POWER_RUN)/report.json \
+		--activity $(POWER_RUN)/activity/activity.tcl > $(POWER_TABLES)
+	@cat $(POWER_TABLES)

@@ -44,8 +44,13 @@ foreach entry $macro_pins {
 }
 
 # Trees of SLVT buffers, each as early as it can be; the balance between the trees is set below.
+# A layout's settings may give other buffers (clock_tree_buffers) and cluster size (clock_cluster_size).
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $tree_buffers -sink_clustering_size 24 \
+if {[info exists clock_tree_buffers]} {
+    set tree_buffers $clock_tree_buffers
+}
+set cluster_size [expr {[info exists clock_cluster_size] ? $clock_cluster_size : 24}]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $tree_buffers -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter 40 -no_tree_balance
 
 foreach iterm $divider_pins {
@@ -109,9 +114,11 @@ foreach clock {clk_dac clk_h pclk} {
 }
 
 # The clk_dac chain stops short of the clk_q mean where that would take the latest clk_dac register
-# within 30 ps of the 350 ps limit, which the routed wires can still move.
+# within 30 ps of the 350 ps limit, which the routed wires can still move. A layout's settings may set
+# another ceiling for that register (clk_dac_ceiling_ps).
 set dac_arrivals [register_arrivals clk_dac $divider_names]
-set dac_ceiling [expr {320.0 - ([tcl::mathfunc::max {*}[dict values $dac_arrivals]] - [mean_of $dac_arrivals])}]
+set dac_latest_ceiling [expr {[info exists clk_dac_ceiling_ps] ? $clk_dac_ceiling_ps : 320.0}]
+set dac_ceiling [expr {$dac_latest_ceiling - ([tcl::mathfunc::max {*}[dict values $dac_arrivals]] - [mean_of $dac_arrivals])}]
 set dac_target [expr {min([tree_mean clk_q [dict get $muxes clk_q]], $dac_ceiling)}]
 delay_chain clk_dac [dict get $muxes clk_dac] input tree_mean $dac_target
 detailed_placement

@@ -223,6 +223,7 @@ include scripts/checks.mk
 include tests/tests.mk
 include eco/eco1.mk
 include fast/fast.mk
+include lp/lp.mk
 include tools/mutant_proof.mk
 
 # continuous integration: function checks with coverage and mutants of the release and of its first ECO and

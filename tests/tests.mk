@@ -175,3 +175,59 @@ calibration-stop-run: $(CELL_COPIES)
 # Bad input: the harness expects the held step one clk_q edge after the first one
 calibration-stop-fault-run: $(CELL_COPIES)
 	@$(call run_harness_fault,$(CALIBRATION_STOP)/fault,calibration_stop_tb,$(CALIBRATION_STOP_FILES),EXPECT_LATE_WRITE_BACK,,,FAIL held step without rst_n,calibration-stop-fault)
+
+# Release 1.1's mixer and corrector in lockstep with the low-power layout's copies, whose datapath stages
+# load only for valid samples. The two copies share module names, so release 1.1's are simulated as
+# renamed copies under the build folder. Both file lists come from patched design.json files, so the
+# simulation runs in a make of its own, as calibration-stop does.
+DATAPATH_ENABLE := $(BUILD)/datapath_enable
+DATAPATH_ENABLE_MODULES := complex_mixer iq_corrector
+DATAPATH_ENABLE_RELEASED := $(foreach module,$(DATAPATH_ENABLE_MODULES),$(DATAPATH_ENABLE)/released/$(module)_released.sv)
+DATAPATH_ENABLE_SHARED = $(filter %/awg_pkg.sv %/clock_gate.sv %/clock_phase.sv,$(LP_RTL_FILES))
+DATAPATH_ENABLE_PATCHED = $(filter $(addprefix %/,$(addsuffix .sv,$(DATAPATH_ENABLE_MODULES))),$(LP_RTL_FILES))
+DATAPATH_ENABLE_SOURCES = $(filter $(addprefix %/,$(addsuffix .sv,$(DATAPATH_ENABLE_MODULES))),$(ECO1_RTL_FILES))
+DATAPATH_ENABLE_FILES = $(DATAPATH_ENABLE_SHARED) $(DATAPATH_ENABLE_PATCHED) $(DATAPATH_ENABLE_RELEASED) $(CELL_MODELS) \
+	tests/datapath_enable/datapath_enable_tb.sv
+DATAPATH_ENABLE_FAULT := $(DATAPATH_ENABLE)/fault
+
+.PHONY: datapath-enable datapath-enable-fault datapath-enable-run datapath-enable-fault-run
+
+datapath-enable datapath-enable-fault:
+	$(MAKE) eco1-source
+	$(MAKE) lp-source
+	$(MAKE) $@-run SIMS=$(DATAPATH_ENABLE)
+
+# Release 1.1's copies of the two modules, renamed. The submodules are taken once, from the layout's
+# RTL, so they must be the same in both.
+define datapath_enable_released
+rm -rf $(DATAPATH_ENABLE)/released && mkdir -p $(DATAPATH_ENABLE)/released; \
+test "$(words $(DATAPATH_ENABLE_SOURCES))" = 2 && test "$(words $(DATAPATH_ENABLE_SHARED) $(DATAPATH_ENABLE_PATCHED))" = 5 || \
+	{ echo "FAIL $(1): a module of the comparison is missing from a design.json"; exit 1; }; \
+for source in $(DATAPATH_ENABLE_SOURCES); do \
+	module=$$(basename $$source .sv); copy=$(DATAPATH_ENABLE)/released/$${module}_released.sv; \
+	sed -E "s/^module $$module\b/module $${module}_released/" $$source > $$copy; \
+	test "$$(diff $$source $$copy | grep -c '^<')" = 1 || { echo "FAIL $(1): no module line to rename in $$source"; exit 1; }; \
+done; \
+for shared in $(DATAPATH_ENABLE_SHARED); do \
+	cmp -s $$shared $(ECO1)/rtl/$$(basename $$shared) || { echo "FAIL $(1): $$shared differs from release 1.1's"; exit 1; }; \
+done
+endef
+
+datapath-enable-run: $(CELL_COPIES)
+	@$(call datapath_enable_released,datapath-enable)
+	@$(call run_harness,$(DATAPATH_ENABLE)/run,datapath_enable_tb,$(DATAPATH_ENABLE_FILES),,,,PASS datapath_enable:)
+
+# Bad input: the layout's corrector with the tap sums loaded on valid[1] instead of valid[0], one cycle
+# after their products. The mixers are not touched, so they must still agree.
+DATAPATH_ENABLE_CORRECTOR = $(filter %/iq_corrector.sv,$(LP_RTL_FILES))
+
+datapath-enable-fault-run: $(CELL_COPIES)
+	@$(call datapath_enable_released,datapath-enable-fault)
+	@rm -rf $(DATAPATH_ENABLE_FAULT) && mkdir -p $(DATAPATH_ENABLE_FAULT)
+	@sed '/: g_taps/,/valid\[0\]/s/if (valid\[0\])/if (valid[1])/' $(DATAPATH_ENABLE_CORRECTOR) \
+		> $(DATAPATH_ENABLE_FAULT)/iq_corrector.sv
+	@test "$$(diff $(DATAPATH_ENABLE_CORRECTOR) $(DATAPATH_ENABLE_FAULT)/iq_corrector.sv | grep -c '^<')" = 1 || \
+		{ echo "FAIL datapath-enable-fault: no tap sum enable on valid[0] to change"; exit 1; }
+	@$(call run_harness_fault,$(DATAPATH_ENABLE_FAULT),datapath_enable_tb,$(patsubst $(DATAPATH_ENABLE_CORRECTOR),$(DATAPATH_ENABLE_FAULT)/iq_corrector.sv,$(DATAPATH_ENABLE_FILES)),,,,FAIL datapath_enable iq_corrector,datapath-enable-fault)
+	@! grep -q -F 'FAIL datapath_enable complex_mixer' $(DATAPATH_ENABLE_FAULT)/run.log || \
+		{ echo "FAIL datapath-enable-fault: the mixers differ too, so the run failed on more than the bad input"; exit 1; }

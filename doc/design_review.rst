@@ -360,3 +360,86 @@ commit that records it (``runs/fast.rst``).
      - low
      - Corrected in the plan.
      - none needed
+
+Review of the low-power layout
+------------------------------
+
+The plan's section on the low-power layout was reviewed against the
+requirements by a reviewer who had no part in it, with the RTL patch, the
+flow's gate handling and the testbench. The reviewer worked the patch through
+pulse starts and ends, back-to-back pulses, resets and coefficient changes in
+mid-pulse, the conjugate taps' history and unknowns at power-up, and
+recomputed the gate delays, the gate power and the power sums. The figures
+under "Covered by" come from the kept layout (``runs/lp.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The build's gating setting was not the plan's. ``lp/lp.mk`` asked for
+       gates on every enable of 8 bits or more in every unit, which is the
+       plan's rejected case with 83 ps of crossing skew, and put gates in
+       front of the bridge's ``cfg_*`` registers, which capture the pclk
+       load.
+     - high
+     - The setting names the cell, 32 bits and the two units, and
+       ``make lp-gate-units`` fails on an inferred gate outside them (seen
+       failing on a list with a sequencer gate added, and on the all-units
+       trial).
+     - ``make lp-gate-units``: 44 gates, all in the corrector and mixer
+   * - L2
+     - A mutant that holds a new enable at 1, or widens it, changes no
+       output, so no output-based test catches it, and the plan gave no
+       check that the patch keeps release 1.1's outputs.
+     - high
+     - Sign-off's mutant check proves such a mutant equivalent and replaces
+       it, as it does a power-saving enable. The lockstep harness
+       ``make datapath-enable`` compares release 1.1's mixer and corrector
+       with the patched ones in every cycle, and fails with the tap sums
+       moved to ``valid[1]``.
+     - ``make lp-function`` (mutant 97, ``in_valid`` held at 1 in the mixer:
+       equivalent; mutant 111, ``valid[0]`` held at 0: caught);
+       ``make datapath-enable``
+   * - L3
+     - The gate cell ``ICGx1_ASAP7_75t_R`` is 14 to 20 ps slower at SS than
+       the SLVT cell whose delay the plan assumed, and repair may not resize
+       gates, so each gated branch lands that much later and the clk_dac
+       chain stops at its ceiling.
+     - medium
+     - The inferred gates use ``ICGx1_ASAP7_75t_SL``.
+     - trial layouts 4 and 6 in ``runs/lp.rst`` (crossing skew 32 ps with
+       the RVT gate, 16 ps with the SLVT gate)
+   * - L4
+     - The plan did not give the crossing skew of the chosen setting, and the
+       345 ps ceiling leaves 5 ps to the limit on estimated wires, resting on
+       the routed arrivals coming in under the estimate.
+     - medium
+     - The trial figures are recorded, and the kept layout's insertion and
+       skew are measured on the routed database at SS, TT and FF.
+     - ``make measure-clocks`` on the kept layout
+   * - L5
+     - The 32-channel saving holds only for a channel idle most of the
+       time: the workload plays pulses for 32 us of its 221 us, and a
+       channel playing back to back saves nothing.
+     - low
+     - The plan says so, and the README gives the figure as the workload's.
+     - none needed
+   * - L6
+     - The corrector's first stage loses a few ps of setup to the derate on
+       the clock path that the new gate leaves unshared.
+     - low
+     - The plan counts it.
+     - sign-off ``slack`` at SS
+   * - L7
+     - Gated registers can sit on scan links that cross between clock
+       domains, so "no crossing" holds for data paths only.
+     - low
+     - The plan says so. The skew measurement counts every register at a
+       crossing.
+     - ``make measure-clocks``

@@ -588,3 +588,236 @@ drop is linear in the currents, so it grows at most by the largest ratio
 among the sources (0.34 / 0.3 = 1.13), to about 0.60% or 4.2 mV, and a
 little more for the added cells. That is a fifth of the 3%
 limit (21 mV), so the grid of release 1.0 serves the grade unchanged.
+
+Low-power layout at 1.125 GHz
+-----------------------------
+
+Release 1.3 is release 1.1's design laid out anew at the release clock, with
+the same margins, port delays and targets, in release 1.0's outline with its
+ports, pin shapes and pin order. Its one new target is power: at most
+19.6 mW on the workload at TT (``test=workload`` of the testbench), against
+20.6 mW for release 1.x, or 627 mW instead of 659 mW for the chip's 32
+channels.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's power check on release 1.1's final layout
+(``signoff run signoff/awg_channel_eco1.toml --only power``), split by
+``scripts/power_domains.tcl`` and ``scripts/power_tables.py``
+(``make lp-power-tables``). The workload runs 221 us with clk_dac at
+1.125 GHz. The macros' 10.9 mW is the specification's fixed figure, and their
+Liberty power (1.50 mW, 1.42 mW of it leakage) comes on top. Neither moves
+with the layout, so the cells' 8.20 mW is what can be saved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Class
+     - mW
+   * - Macros, specification's figure
+     - 10.900
+   * - Macros, Liberty
+     - 1.503
+   * - Sequential cells
+     - 4.798
+   * - Clock tree and clock gates
+     - 2.239
+   * - Combinational cells
+     - 1.167
+   * - Total
+     - 20.608
+
+By clock domain, the registers and the tree cells above them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Clock
+     - Free registers
+     - mW
+     - Gated registers
+     - mW
+     - Tree and gates, mW
+   * - clk_dac
+     - 2,108
+     - 3.178
+     - 536
+     - 0.153
+     - 1.565
+   * - clk_h
+     - 226
+     - 0.162
+     - 0
+     - 0
+     - 0.083
+   * - clk_q
+     - 3,699
+     - 1.248
+     - 110
+     - 0.000
+     - 0.564
+   * - pclk
+     - 477
+     - 0.057
+     - 0
+     - 0
+     - 0.027
+
+A free clk_dac register takes 1.51 uW whether it loads new data or not, and
+one behind a clock gate 0.29 uW. By unit, the corrector takes 2.34 mW, the
+clock tree 2.24 mW, the correlator 0.96 mW, the mixer 0.80 mW and the
+calibration loop 0.51 mW. Everything else is under 0.25 mW a unit.
+
+Registers that are clocked while they hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The activity that sign-off writes gives each register's data input toggles
+per cycle. The converter outputs toggle in about 7% of clk_dac cycles, and
+the mixer's and corrector's ``valid`` is high in 14.3% of them, so most of
+the datapath is clocked between pulses with nothing to do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 14 32
+
+   * - Register group
+     - Bits
+     - mW
+     - Toggles per cycle
+     - Enable in the RTL
+   * - corrector products, tap sums, half sums, ``base``
+     - 1,010
+     - 1.491
+     - 0.05 to 0.07
+     - none, every stage loads in every cycle
+   * - mixer operands, products, ``mixed``
+     - 322
+     - 0.491
+     - 0.04 to 0.07
+     - none
+   * - calibration ``history`` (clk_q)
+     - 840
+     - 0.283
+     - 0.0002
+     - row writes
+   * - correlator ``line_phase`` (clk_q)
+     - 240
+     - 0.082
+     - 0.0000
+     - load on a window start
+   * - sequencer ``queue`` (clk_q)
+     - 188
+     - 0.063
+     - 0.0000
+     - queue writes
+
+Synthesis can gate a register only where the RTL gives it an enable, and
+the two datapath groups, by far the largest, have none. They are the case
+for an RTL enable.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Measure
+     - Saving, mW (estimate)
+     - Cost
+   * - Load enables on the corrector's and mixer's pipeline stages
+       (``lp/datapath_enable.patch``), with the clock gates that synthesis
+       builds on them, 32 bits or more a gate, in SLVT
+     - 1.7
+     - 44 gates, one gate delay more on 1,332 clk_dac registers
+   * - Clock gates on every other enable of 8 bits or more
+     - 0.4
+     - clk_q tree about 50 ps deeper, crossing skew 59 to 83 ps
+   * - Clock tree for power (fewer leaf buffers)
+     - 0.1 to 0.2
+     - slew and skew margin
+   * - Downsizing where paths have room
+     - under 0.1
+     - setup margin at SS
+
+The enables follow each sample's ``valid`` down the pipeline. In the mixer
+the operand registers load when ``in_valid`` is high, the products when
+``valid[0]`` is, and ``mixed`` when ``valid[1]`` is. In the corrector the
+products and ``base[0]`` load on ``in_valid``, the tap sums and ``base[1]`` on
+``valid[0]`` and the half sums on ``valid[1]``. Both units already zero their
+output register when ``valid[2]`` is low, so what a stage holds outside a valid
+sample is never read, and every output bit and every latency stays as it was.
+The sample history of the corrector and the output registers keep loading in
+every cycle, since the conjugate taps read the samples before a pulse and the
+outputs must return to zero after it. ``make datapath-enable`` runs release
+1.1's two units and the patched ones side by side on random bursts, gaps,
+coefficient changes and resets, and compares every output in every cycle.
+
+The 1,332 registers take 1.98 mW in release 1.1. Loading in 14.3% of cycles,
+they should take about 0.28 mW, and the leaf buffers below their gates run as
+seldom. The saving belongs to the workload, whose pulses fill 32 us of its
+221 us while the rest is register setup over APB. A channel that plays back
+to back at the sustained rate keeps every gate open and saves nothing, and
+its gates and their buffers then cost a little more than release 1.1.
+
+Synthesis turns the enables into clock gates. A gate on clk_dac costs about
+1.1 uW in every cycle (its clock pin alone takes 2.2 fF), so the gate count
+matters. At 8 bits a gate synthesis builds 168 gates for these registers,
+0.15 mW of gate power in the trial layout, and at 32 bits 44 gates with about
+30 registers each, 0.05 mW, which the tree builder then buffers below each
+gate. We take 32. The gate cell is ``ICGx1_ASAP7_75t_SL``, as for the RTL's
+own gates, since the RVT cell is 14 to 20 ps slower at SS and the gated
+branches would land that much later than the free ones.
+
+The clk_q groups above have enables of their own, and synthesis gates them
+once it may gate every unit (1,222 bits in 156 gates at 8 bits). That saves
+about 0.4 mW, but the gated branches make the whole clk_q tree deeper, since
+the chains balance the other trees to the clk_q mean, and the chain that
+brings clk_dac there stops at the clk_dac insertion ceiling. The crossing
+skew then rises from 17 ps in release 1.x to 59 ps, and to 83 ps with the
+datapath gates too, over the 80 ps limit. So only the corrector and the mixer
+get gates, and ``make lp-gate-units`` fails on an inferred gate anywhere else.
+
+The instantiated gates stay as they are. The eleven SRAM gates already stand
+at the macros' clock pins, and the others drive small register groups near
+their units, so neither moving nor splitting one removes a tree buffer.
+
+Costs
+~~~~~
+
+Timing. Each gate's enable is a single register output (``in_valid`` is the
+mixer's ``out_valid``), so the gate's setup check has most of a cycle at SS.
+Hold at the gate is checked like any other, at SS and FF in both modes. The
+corrector's first stage, which had 25 ps of setup slack in release 1.0, now
+ends at gated registers whose clock path parts from the launch's one gate
+earlier, so the 5% derate on the unshared part costs it a few ps.
+
+Skew, insertion and crossings. A gated register's clock passes one gate more
+than a free one. The clk_dac span from mux to registers grows, and the chain
+ahead of the clk_dac mux has less room under its ceiling. Routed clk_dac
+arrivals came 30 to 33 ps under the tree stage's estimate in release 1.0 and
+the first trial layouts, so the low-power layout lets the latest clk_dac
+register be estimated at up to 345 ps instead of 320 ps
+(``clk_dac_ceiling_ps`` in ``lp/settings.tcl``), which still leaves about
+30 ps to the 350 ps limit when routed. The gated stages take their data from
+clk_dac registers (the sample history and the working tap set) and from each
+other, so they launch and capture no crossing on a data path. Scan links do
+cross between domains, as in release 1.x, and the skew measurement counts
+every register at a crossing, gated or not.
+
+Area. 44 gates and the buffers below them, about 1% of the cells.
+
+Scan. Synthesis ties each new gate's test enable low, and the floorplan
+stage connects it to ``scan_en``, as the RTL's gates are. In shift mode every
+gate is held open and every flop shifts. In capture the gates follow their
+enables, which come from scan flops, so the enable logic is tested too.
+
+Equivalence and mutants. The own proof of the placed netlist against the
+patched RTL (``make lp-equiv``) takes synthesis's hints for the gates, and
+sign-off's comparisons prove gates as enables. A mutant that holds a new
+enable at 1 changes no output, and sign-off's mutant check proves it
+equivalent and replaces it. One that holds it at 0 or moves it by a stage
+changes the outputs of a valid sample, which the testbench compares.

@@ -229,15 +229,27 @@ include tools/mutant_proof.mk
 # continuous integration: function checks with coverage and mutants of the release and of its first ECO and
 # the speed grade's lock, design and bench, side by side; the flow through global placement with its checks,
 # the equivalence proof of that netlist, the early sign-off on its DEF and on the grade's global placement,
-# the equivalence proof of the grade's placed netlist, and the own simulations, the calibration stop on the ECO's RTL among them
+# the equivalence proof of the grade's placed netlist, the low-power layout's function checks and flow
+# through global placement with its checks, and the own simulations, the calibration stop on the ECO's RTL
+# among them
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: ci ci-function signoff-function eco1-function signoff-early fast-early
 
-ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv sims calibration-stop
+ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv lp-ci sims calibration-stop
 
 ci-function:
-	$(MAKE) -j3 signoff-function eco1-function fast-function
+	$(MAKE) -j4 signoff-function eco1-function fast-function lp-function
+
+# The low-power layout's flow through global placement: its gates, floorplan and scan check, early
+# sign-off and equivalence proof, and the lockstep comparison of its patched datapath
+.PHONY: lp-ci
+
+lp-ci: lp-global-place
+	$(MAKE) lp-gate-units lp-gate-units-fault
+	$(MAKE) check-floorplan $(lp_checks)
+	$(MAKE) lp-early lp-equiv
+	$(MAKE) datapath-enable datapath-enable-fault
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -473,8 +485,9 @@ doc/layout.png: $(FLOW)/final/$(TOP).gds flow/layout_picture.py
 # then the own checks and measurements on the final database, its SPEF and its netlist, the congestion
 # map and the README's picture. The floorplan check keeps its placed database, since fillers fill the
 # final rows. Then the first ECO, from the released database and the parasitics of its sign-off run,
-# with its own hand-off, sign-off, checks and simulations. Each step runs whatever the steps before it
-# gave, and the target fails at the end if one did.
+# with its own hand-off, sign-off, checks and simulations, then the 1.25 GHz grade and the low-power
+# layout, each with the same, and the power tables of the ECO and the low-power layout. Each step runs
+# whatever the steps before it gave, and the target fails at the end if one did.
 SIGNOFF_RECORD := $(BUILD)/signoff/full_steps.txt
 final_checks := CLOCK_DATABASE=$(FLOW)/final/final.odb CLOCK_SPEF=$(FLOW)/final/$(TOP).spef \
 	CELL_DATABASE=$(FLOW)/final/final.odb
@@ -493,7 +506,7 @@ eco1_signoff_full = signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)
 # layout.
 define signoff_step
 echo "=== $(1)"; start=$$(date +%s); \
-if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout))( |:)' $(SIGNOFF_RECORD); then \
+if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout)$(if $(filter lp-%,$(1)),|lp-layout))( |:)' $(SIGNOFF_RECORD); then \
 	echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
 elif $(2); then echo "PASS $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); \
 else echo "FAIL $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); fi
@@ -517,6 +530,7 @@ signoff:
 	@$(call signoff_step,eco1-layout,$(MAKE) eco1-layout)
 	@$(call signoff_step,eco1-handoff,$(MAKE) eco1-handoff)
 	@$(call signoff_step,eco1-signoff,$(eco1_signoff_full))
+	@$(call signoff_step,eco1-power-tables,$(MAKE) power-tables POWER_RUN=$(BUILD)/signoff/eco1_full)
 	@$(call signoff_step,eco1-check-floorplan,$(MAKE) check-floorplan $(eco1_checks))
 	@$(call signoff_step,eco1-measure-clocks,$(MAKE) measure-clocks $(eco1_checks))
 	@$(call signoff_step,eco1-measure-cells,$(MAKE) measure-cells $(eco1_checks))
@@ -533,4 +547,18 @@ signoff:
 	@$(call signoff_step,fast-worst-paths,$(MAKE) worst-paths $(fast_checks))
 	@$(call signoff_step,fast-congestion-map,$(MAKE) congestion-map $(fast_checks))
 	@$(call signoff_step,fast-sims,$(MAKE) fast-sims)
+	@$(call signoff_step,lp-layout,$(MAKE) lp-layout)
+	@$(call signoff_step,lp-handoff,$(MAKE) lp-handoff)
+	@$(call signoff_step,lp-signoff,$(lp_signoff_full))
+	@$(call signoff_step,lp-power-tables,$(MAKE) power-tables POWER_RUN=$(BUILD)/signoff/lp_full)
+	@$(call signoff_step,lp-gate-units,$(MAKE) lp-gate-units)
+	@$(call signoff_step,lp-check-floorplan,$(MAKE) check-floorplan $(lp_checks))
+	@$(call signoff_step,lp-measure-clocks,$(MAKE) measure-clocks $(lp_checks))
+	@$(call signoff_step,lp-measure-cells,$(MAKE) measure-cells $(lp_checks))
+	@$(call signoff_step,lp-crossing-report,$(MAKE) crossing-report $(lp_checks))
+	@$(call signoff_step,lp-worst-paths,$(MAKE) worst-paths $(lp_checks))
+	@$(call signoff_step,lp-congestion-map,$(MAKE) congestion-map $(lp_checks))
+	@$(call signoff_step,lp-equiv,$(MAKE) lp-equiv)
+	@$(call signoff_step,lp-sims,$(MAKE) lp-sims)
+	@$(call signoff_step,lp-datapath-enable,$(MAKE) datapath-enable)
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

@@ -402,3 +402,99 @@ SS and hold at FF (ps):
 The west inputs again have the least setup margin. As for release 1.x, these
 are the layout tool's figures with the flow's parasitics, and flat timing of
 the block inside the top has read 4 to 6 ps worse than the block alone.
+
+The low-power layout
+--------------------
+
+The low-power layout (``awg_channel_lp`` in the sign-off configuration,
+release 1.3) is release 1.1's design at 1.125 GHz, laid out anew with clock
+gates on the mixer's and corrector's pipeline stages, which load only for
+valid samples. To the top it is release 1.x: the same module name, ports,
+registers and behaviour (every output bit and latency as in release 1.1),
+the same outline, pin shapes and pin order (sign-off holds them to release
+1.0's final DEF), the same supply bars, and the same clocks, periods and port
+budgets. The rules above hold for it unchanged. Its figures come from the run
+that the README names for it, and its views from ``make lp-handoff`` in
+``build/lp/handoff``.
+
+What differs:
+
+* Power on the workload at TT is 18.7 mW against 20.6 mW. The saving comes
+  from the time between pulses. A channel that plays back to back keeps its
+  gates open and takes about release 1.x's power, so the chip's budget
+  should use release 1.x's figure for channels that run continuously.
+* Insertion delay from the clock pins (mean / latest register, ps, from the
+  layout's final stage report and ``make measure-clocks``):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 20 20 20 24
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+       - Notes
+     * - clk_dac
+       - 295.0 / 303.9
+       - 226.4 / 233.7
+       - 189.4 / 196.1
+       - From the ``clk_dac`` pin
+     * - clk_h
+       - 298.7 / 300.4
+       - 226.9 / 228.2
+       - 187.4 / 188.6
+       - Counted from the ``clk_dac`` pin
+     * - clk_q
+       - 299.6 / 342.4
+       - 225.1 / 259.9
+       - 184.6 / 215.5
+       - The latest sink is an SRAM clock pin
+     * - pclk
+       - 213.0 / 214.7
+       - 162.5 / 164.0
+       - 135.3 / 136.7
+       - From the ``pclk`` pin
+
+* The timing views, stand-alone SDC, SPEF and netlist are the layout's own
+  and must not be mixed with release 1.x's. The constraints are release
+  1.x's.
+* The 44 clock gates that synthesis added take ``scan_en`` as their test
+  enable, as the RTL's gates do, so the scan rules are release 1.x's. The
+  bridge's two request flops are on the chains behind a scan mux, as in the
+  grade, with the same rule on ``rst_n`` in test mode.
+
+Port margins of the low-power layout, from ``make worst-paths`` on its
+layout, setup at SS and hold at FF (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Group
+     - Setup at SS
+     - Hold at FF
+   * - East inputs (``mon_data``)
+     - +248.3
+     - +22.3
+   * - East outputs (``dac_i``, ``dac_q``)
+     - +300.3
+     - +36.4
+   * - West inputs (``sync``, ``trig_valid``, ``trig_index``)
+     - +35.0
+     - +30.4
+   * - West outputs (``trig_ready``)
+     - +295.9
+     - +39.7
+   * - APB inputs
+     - +4,394.6
+     - +15.0
+   * - APB outputs
+     - +4,904.4
+     - +78.8
+   * - Scan inputs (shift)
+     - +6,448.1
+     - +21.0
+   * - Scan outputs (shift)
+     - +6,417.1
+     - +43.6

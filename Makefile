@@ -134,12 +134,25 @@ $(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha256
 		$(call LAYOUT,flow/route.tcl,$(FLOW)/route)
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/route/route.log)
 
+# Electrical repair on the routed database, for a layout that sets ROUTE_ECO; the final stage then
+# starts from its database.
+ROUTE_ECO ?=
+FINAL_FROM := $(if $(ROUTE_ECO),$(FLOW)/eco/eco.odb,$(FLOW)/route/route.odb)
+
+$(FLOW)/eco/inputs.sha256: FORCE | $(FLOW)/route/route.odb
+	$(call content_stamp,$(FLOW)/route/route.odb $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl eco_repair.tcl))
+
+$(FLOW)/eco/eco.odb: $(FLOW)/eco/inputs.sha256
+	export $(call stage_environment,eco,$(FLOW)/route/route.odb,$(SDC_FUNC)) FLOW_CORNERS=ss && \
+		$(call LAYOUT,flow/eco_repair.tcl,$(FLOW)/eco)
+	$(call LAYOUT_LOG_CHECK,$(FLOW)/eco/eco_repair.log)
+
 # The final database, DEF, netlist and SPEF
-$(FLOW)/final/inputs.sha256: FORCE | $(FLOW)/route/route.odb
-	$(call content_stamp,$(FLOW)/route/route.odb $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl final.tcl))
+$(FLOW)/final/inputs.sha256: FORCE | $(FINAL_FROM)
+	$(call content_stamp,$(FINAL_FROM) $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl final.tcl))
 
 $(FLOW)/final/final.odb: $(FLOW)/final/inputs.sha256
-	export $(call stage_environment,final,$(FLOW)/route/route.odb,$(SDC_FUNC)) && \
+	export $(call stage_environment,final,$(FINAL_FROM),$(SDC_FUNC)) && \
 		$(call LAYOUT,flow/final.tcl,$(FLOW)/final)
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/final/final.log)
 

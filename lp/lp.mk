@@ -1,7 +1,8 @@
 # The low-power layout: release 1.1's RTL and bench laid out anew at 1.125 GHz in release 1.0's outline
-# and pins, with clock gates on register enables and a clock tree built for power. Everything is built
-# under build/lp, with the release's stage rules and constraints and the settings in lp/settings.tcl.
-# The Makefile includes this file after fast/fast.mk.
+# and pins, with clock gates on the datapath's register enables. Everything is built under build/lp, with
+# the release's stage rules and constraints, the settings in lp/settings.tcl, and an electrical repair
+# stage on the routed database (flow/eco_repair.tcl) ahead of the final stage. The Makefile includes
+# this file after fast/fast.mk.
 
 LP := $(BUILD)/lp
 LP_FLOW := $(LP)/flow
@@ -33,7 +34,7 @@ LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 # makes only after this file was read, so every target below runs its work in a make of its own. Make
 # puts these into the environment of every step, which may run in another folder, so the files that the
 # steps read are named by their full paths.
-lp_variables = FLOW=$(LP_FLOW) FLOW_SETTINGS=$(abspath $(LP_SETTINGS)) FLOW_RELEASED_PINS=$(abspath $(LP_RELEASED_PINS)) \
+lp_variables = FLOW=$(LP_FLOW) ROUTE_ECO=1 FLOW_SETTINGS=$(abspath $(LP_SETTINGS)) FLOW_RELEASED_PINS=$(abspath $(LP_RELEASED_PINS)) \
 	STAMP_EXTRA="$(LP_STAMP_EXTRA)" SYNTH_CLOCK_GATING="$(LP_CLOCK_GATING)" \
 	SCAN_EXCLUSIONS=fast/scan_exclusions.txt SCAN_MUX_FAULT=u_apb_bridge/bridge_request \
 	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')"

@@ -436,7 +436,7 @@ What differs:
        - FF
        - Notes
      * - clk_dac
-       - 295.0 / 303.9
+       - 294.9 / 304.0
        - 226.4 / 233.7
        - 189.4 / 196.1
        - From the ``clk_dac`` pin
@@ -446,9 +446,9 @@ What differs:
        - 187.4 / 188.6
        - Counted from the ``clk_dac`` pin
      * - clk_q
-       - 299.6 / 342.4
-       - 225.1 / 259.9
-       - 184.6 / 215.5
+       - 299.5 / 342.2
+       - 225.0 / 259.8
+       - 184.6 / 215.4
        - The latest sink is an SRAM clock pin
      * - pclk
        - 213.0 / 214.7
@@ -475,25 +475,25 @@ layout, setup at SS and hold at FF (ps):
      - Setup at SS
      - Hold at FF
    * - East inputs (``mon_data``)
-     - +248.3
+     - +248.4
      - +22.3
    * - East outputs (``dac_i``, ``dac_q``)
      - +300.3
-     - +36.4
+     - +36.3
    * - West inputs (``sync``, ``trig_valid``, ``trig_index``)
-     - +35.0
+     - +35.1
      - +30.4
    * - West outputs (``trig_ready``)
      - +295.9
      - +39.7
    * - APB inputs
-     - +4,394.6
+     - +4,394.8
      - +15.0
    * - APB outputs
      - +4,904.4
      - +78.8
    * - Scan inputs (shift)
-     - +6,448.1
+     - +6,447.3
      - +21.0
    * - Scan outputs (shift)
      - +6,417.1

@@ -205,3 +205,58 @@ Trial 6 and the kept layout
 By unit, the corrector fell from 2.340 to 1.196 mW, the mixer from 0.796 to
 0.395 mW and the clock tree from 2.239 to 1.883 mW. Everything else stayed
 within 0.02 mW.
+
+The picture is the kept layout drawn from its GDS by
+``make lp-layout-picture``. Outline, macros and pins are release 1.0's.
+
+.. image:: lp-layout.png
+   :width: 420
+
+Sign-off of trial 6 and the repair stage
+----------------------------------------
+
+The whole sign-off of trial 6's layout (``signoff run
+signoff/awg_channel_lp.toml --record``) passed 28 checks and failed one,
+electrical, on the slew limit at SS::
+
+   FAIL  electrical   11 of 13 items passed, 397 s
+   rebuffer173/Y      0.320000    0.334296   -0.014296 (VIOLATED)
+
+Power read 18.728 mW with the goal met, setup +39.8 ps, hold at FF +14.2 ps,
+and the RTL comparison, equivalence, gate-level simulation, DRC, LVS, IR
+drop and mutants all passed. ``rebuffer173`` is an ``INVx1`` in the buffer
+tree of ``scan_en`` that drives ten inverters. Both modes hold ``scan_en``
+constant, so the flow's timer gave that tree no slew and its repair never saw
+the net. With the case analysis lifted, the flow's own extraction reads
+205 ps there and sign-off's SS parasitics 336 ps, as the tree's nets are long.
+
+The fix is a scripted repair stage on the routed database,
+``flow/eco_repair.tcl``, which the low-power layout runs between routing and
+the final stage (``ROUTE_ECO``). It lifts the case analysis on ``scan_en`` and
+``test_mode``, repairs their buffer trees alone with a 45% slew margin, which
+covers the ratio above, and then every net with 10%, with every untouched
+cell locked. Only the nets on changed cells are routed again. On trial 6 it
+resized 26 cells and added 18 buffers, 44 cells in all, on 55 nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Trial 6
+     - Trial 6 repaired
+   * - Electrical items
+     - 11 of 13
+     - 13 of 13
+   * - Setup at SS
+     - +39.8 ps
+     - +39.8 ps
+   * - Hold at FF
+     - +14.2 ps
+     - +14.3 ps
+   * - Final DEF md5
+     - 8a7888ce
+     - 6d114656
+
+The repaired layout was checked with ``--only electrical,slack,routing``
+before the whole sign-off ran again on it.

@@ -44,3 +44,18 @@ awg_channel_fast,setup_slack_ns,0.016241
 awg_channel_fast,synth_cells,42031
 awg_channel_fast,timed_endpoints,30611
 awg_channel_fast,wire_length_um,284371
+awg_channel_lp,bench_cal_latency_q_cycles,4.25
+awg_channel_lp,bench_dac_samples_per_cycle,1
+awg_channel_lp,cell_area_um2,6696.67
+awg_channel_lp,core_area_um2,22017.3
+awg_channel_lp,die_area_um2,22668.5
+awg_channel_lp,excepted_endpoints,1932
+awg_channel_lp,exceptions,21
+awg_channel_lp,hold_slack_ns,0.014333
+awg_channel_lp,max_delays_ns,13.5556
+awg_channel_lp,period_ns,0.888889
+awg_channel_lp,power_mw,18.7276
+awg_channel_lp,setup_slack_ns,0.039794
+awg_channel_lp,synth_cells,39710
+awg_channel_lp,timed_endpoints,30699
+awg_channel_lp,wire_length_um,281736

@@ -422,7 +422,8 @@ under "Covered by" come from the kept layout (``runs/lp.rst``).
      - medium
      - The trial figures are recorded, and the kept layout's insertion and
        skew are measured on the routed database at SS, TT and FF.
-     - ``make measure-clocks`` on the kept layout
+     - ``make measure-clocks`` on the kept layout: latest clk_dac register
+       304.0 ps at SS, crossing skew 14.7 ps
    * - L5
      - The 32-channel saving holds only for a channel idle most of the
        time: the workload plays pulses for 32 us of its 221 us, and a
@@ -435,11 +436,13 @@ under "Covered by" come from the kept layout (``runs/lp.rst``).
        the clock path that the new gate leaves unshared.
      - low
      - The plan counts it.
-     - sign-off ``slack`` at SS
+     - sign-off ``slack``: +39.8 ps at SS
    * - L7
      - Gated registers can sit on scan links that cross between clock
        domains, so "no crossing" holds for data paths only.
      - low
      - The plan says so. The skew measurement counts every register at a
        crossing.
-     - ``make measure-clocks``
+     - ``make measure-clocks``: 488 scan links across converter clocks,
+       skew up to 15.8 ps at SS; the crossing report names gated registers
+       only at SI pins

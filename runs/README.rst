@@ -156,6 +156,87 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 49,123
      - 59.6
 
+   * - low power, trial 1 (gates on every enable, no RTL change)
+     - ECO (release 1.1)
+     - GDS, power check
+     - 0 (+22.8)
+     - 0
+     - +38.6 / +17.3
+     - not kept
+     - not kept
+     - 46,016
+     - 58.3
+   * - low power, trial 2 (datapath patch, gates everywhere)
+     - ECO and lp patch (b61cf04)
+     - GDS, power check
+     - 0 (+30.7)
+     - 0
+     - +38.5 / +14.5
+     - not kept
+     - not kept
+     - 46,097
+     - 58.6
+   * - low power, trial 3 (gates in corrector and mixer, 8 bits)
+     - ECO and lp patch (b61cf04)
+     - GDS, power check
+     - 0 (+24.0)
+     - 0
+     - +38.7 / +14.9
+     - 0
+     - 0
+     - 46,725
+     - 58.8
+   * - low power, trial 4 (32 bits, ceiling 345 ps)
+     - ECO and lp patch (b61cf04)
+     - GDS, power check
+     - 0 (+17.8)
+     - 0
+     - +39.4 / +16.2
+     - 0
+     - 0
+     - 47,379
+     - 58.7
+   * - low power, trial 5 (4 with clusters of 32)
+     - ECO and lp patch (b61cf04)
+     - GDS, power check
+     - 0 (+21.8)
+     - 0
+     - +38.5 / +14.3
+     - 0
+     - 0
+     - 46,846
+     - 58.5
+   * - low power, trial 6 (SLVT gate)
+     - ECO and lp patch (b61cf04)
+     - GDS, power check, whole sign-off (FAIL: electrical)
+     - 0 (+29.1; sign-off +39.8)
+     - 0
+     - +36.9 / +15.0 (sign-off FF +14.2)
+     - 0
+     - 0
+     - 46,931
+     - 58.6
+   * - low power, trial 7 (6 with clusters of 32)
+     - ECO and lp patch (b61cf04)
+     - GDS, power check
+     - 0 (+25.8)
+     - 0
+     - +38.4 / +14.8
+     - 0
+     - 0
+     - 46,395
+     - 58.4
+   * - release 1.3, trial 6 with the repair stage
+     - ECO and lp patch, at b5400d0
+     - GDS, whole sign-off (PASS), hand-off
+     - 0 (+29.2; sign-off +39.8)
+     - 0
+     - +34.9 / +14.3 (sign-off)
+     - 0
+     - 0
+     - 46,949
+     - 58.6
+
 Records
 -------
 
@@ -176,3 +257,7 @@ Records
   margin and the sign-off of the grade layout.
 * ``release-1.2.rst``: the clean ``make signoff`` of all three levels and the
   ``--release`` run of the grade.
+* ``lp.rst``: the trial layouts of the low-power layout, judged by the power
+  check, the sign-off of the kept one and its repair stage.
+* ``release-1.3.rst``: the sign-off, hand-off and ``--release`` runs of the
+  low-power layout, and the clean ``make signoff`` of all four levels.

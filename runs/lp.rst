@@ -260,3 +260,10 @@ resized 26 cells and added 18 buffers, 44 cells in all, on 55 nets:
 
 The repaired layout was checked with ``--only electrical,slack,routing``
 before the whole sign-off ran again on it.
+
+The enable checks of the clock gates were read in both modes on the kept
+layout, at SS with its SPEF, in a one-off probe of the layout tool: every one
+of the 71 gates (the 27 of the RTL and the 44 inferred) has a timed setup and
+hold check on its enable. The worst in functional mode are +425.0 ps of
+setup (``u_iq_corrector/clockgate$_2``) and +138.0 ps of hold, so the gates'
+enables are far from binding.

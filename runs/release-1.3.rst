@@ -62,3 +62,38 @@ layout's checks) all passed:
 for each mode and corner (each written in a session with one corner
 loaded), the netlist, the SPEF and the crossing report, and read them back:
 35 PASS lines in ``build/lp/handoff/check.txt``.
+
+Release run
+-----------
+
+``signoff run signoff/awg_channel_lp.toml --release`` on the same build ended
+with exit 0 after 3,106 s, beside a CI dry run and the first half hour of a
+clean ``make signoff``::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 426 s
+   PASS  electrical   13 of 13 items passed, 586 s
+   PASS  slack        48 of 48 items passed, 625 s
+   PASS  power        5 of 5 items passed, 2454 s
+   PASS  rtl          7 of 7 items passed, 3072 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS awg_channel_lp: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+CI
+--
+
+A dry run of CI at df1d79c (the CI that lands) in a fresh clone with empty
+``build/`` and ``HOME`` ended with exit 0 after 3,060 s. It ran beside the
+release run above and the start of the clean ``make signoff``, with the load
+average between 20 and 48, so the time is far above what an idle machine
+takes. The low-power layout's function checks (lock, design, bench, coverage
+and mutants) ran side by side with the other three levels', its global
+placement passed the gate-unit check and its bad input, the floorplan and
+scan check, the early sign-off (4 checks passed) and the equivalence proof
+(EQUIVALENT), and the lockstep comparison passed with its bad input failing.
+The earlier CI took 1,214 s on an idle machine (``runs/release-1.2.rst``);
+this one adds one function run beside the others and about five minutes of
+serial steps, so we expect about 25 minutes on an idle machine, over the
+20-minute aim. That was not measured.

@@ -113,6 +113,71 @@ Trials
      - 46,395
      - 44
 
+By unit, in mW (``make power-tables`` on each trial's power run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Trial
+     - Corrector
+     - Mixer
+     - Clock tree and gates
+     - Sequencer
+     - Bridge
+   * - 1.1
+     - 2.340
+     - 0.796
+     - 2.239
+     - 0.183
+     - 0.146
+   * - 1
+     - 2.322
+     - 0.759
+     - 2.202
+     - 0.074
+     - 0.129
+   * - 2
+     - 1.215
+     - 0.395
+     - 2.307
+     - 0.074
+     - 0.129
+   * - 3
+     - 1.215
+     - 0.398
+     - 2.374
+     - 0.183
+     - 0.147
+   * - 4
+     - 1.184
+     - 0.389
+     - 1.854
+     - 0.183
+     - 0.147
+   * - 5
+     - 1.201
+     - 0.397
+     - 1.815
+     - 0.183
+     - 0.146
+   * - 6
+     - 1.196
+     - 0.395
+     - 1.883
+     - 0.183
+     - 0.147
+   * - 7
+     - 1.194
+     - 0.394
+     - 1.783
+     - 0.183
+     - 0.147
+
+The other units stayed within 0.02 mW of release 1.1 in every trial, but for
+the calibration loop in trials 1 and 2 (0.456 against 0.511 mW), whose
+history rows got gates there.
+
 Setup, crossing skew (the larger of clk_q to clk_dac and back, over the
 registers at crossings) and cells are the flow's figures at the final stage;
 release 1.1's are release 1.0's, whose layout the ECO keeps. The smallest

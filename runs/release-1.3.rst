@@ -97,3 +97,42 @@ The earlier CI took 1,214 s on an idle machine (``runs/release-1.2.rst``);
 this one adds one function run beside the others and about five minutes of
 serial steps, so we expect about 25 minutes on an idle machine, over the
 20-minute aim. That was not measured.
+
+Clean rebuild
+-------------
+
+A clean ``make signoff SIGNOFF_OPTIONS=--record`` was started in a fresh
+clone of a76eb7f (b5400d0's code with later records), and a second fresh
+clone of 7a8e450 (the same code) built release 1.0's layout and then the
+low-power layout's steps of ``make signoff`` by hand. Both were cut off once
+in mid-run: a first clean run ran out of memory beside two other sign-off
+runs, and later both builds' processes were ended together while the ECO's
+and the low-power layout's sign-off ran. The steps after the last finished
+one were then resumed in the same builds, the main one with the rest of the
+Makefile's ``signoff`` recipe (from ``eco1-signoff`` on) and the other with
+the low-power steps. Every layout came out byte for byte as before: final
+DEF md5 2e7c2095 (release 1.0), 41bf0931 (release 1.1) and 6d114656 (the
+low-power layout, the same as the working build's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Level
+     - Clean build
+   * - Release 1.0
+     - layout, hand-off, SIGNOFF PASS (2,448 s), every own check and
+       simulation PASS
+   * - Release 1.1 (ECO)
+     - layout, hand-off, SIGNOFF PASS (28 checks, 2,268 s), power tables,
+       every own check and simulation PASS
+   * - 1.25 GHz grade
+     - layout byte for byte as released (final DEF md5 478b34d2) and
+       hand-off PASS; its sign-off, checks and simulations were not run in
+       this build, since its sign-off would have run beside the low-power
+       one and two sign-off runs had exhausted the memory
+   * - Low-power layout
+     - layout, hand-off (35 PASS lines), gate units, own checks, congestion
+       map, equivalence proof (EQUIVALENT), simulations and lockstep
+       comparison PASS; SIGNOFF PASS (28 checks, 2,013 s; lock and record not
+       applicable in a clone), 18.728 mW

@@ -38,10 +38,16 @@ gds: $(FLOW)/final/$(TOP).gds
 picture: $(FLOW)/cts/cts.png $(FLOW)/final/final.png
 
 # A stage reruns when the content of its inputs changes: its stamp holds their hashes and is rewritten
-# only when these differ.
+# only when these differ. Synthesis reads none of the layout settings, so its stamp leaves STAMP_EXTRA out.
 define content_stamp
 @mkdir -p $(dir $@)
 @{ sha256sum $(1) $(STAMP_EXTRA); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define synthesis_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -76,7 +82,7 @@ endef
 
 # synthesis
 $(FLOW)/synth/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(CONJUGATE_TAPS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
+	$(call synthesis_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(CONJUGATE_TAPS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth/inputs.sha256
 	$(call SYNTHESIZE,$(FLOW)/synth,$(RTL_FILES),CONJUGATE_TAPS=$(CONJUGATE_TAPS),$(SDC_FUNC))
@@ -237,6 +243,7 @@ include tests/tests.mk
 include eco/eco1.mk
 include fast/fast.mk
 include lp/lp.mk
+include compact/compact.mk
 include tools/mutant_proof.mk
 
 # continuous integration: function checks with coverage and mutants of the release and of its first ECO and

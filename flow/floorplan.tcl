@@ -44,9 +44,10 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 set margin 1.08
 
-# A grade that keeps a released outline takes its die and lets the utilization follow.
-if {[info exists released_die_um]} {
-    lassign $released_die_um die_width die_height
+# A grade that keeps a released outline takes its die and lets the utilization follow, and so does a
+# layout with an outline of its own (outline_die_um).
+if {[info exists released_die_um] || [info exists outline_die_um]} {
+    lassign [expr {[info exists outline_die_um] ? $outline_die_um : $released_die_um}] die_width die_height
     set core_width [expr {$die_width - 2 * $margin}]
     set core_height [expr {$die_height - 2 * $margin}]
 }
@@ -64,7 +65,7 @@ puts $outline [format "core_um %.3f %.3f" $core_width $core_height]
 puts $outline [format "die_um %.3f %.3f" [lindex $die_box 2] [lindex $die_box 3]]
 close $outline
 
-source $flow_dir/macros.tcl
+source [expr {[info exists macro_placement_script] ? $macro_placement_script : "$flow_dir/macros.tcl"}]
 
 # Taps; rows stop 2 um short of every macro, and a row piece under 14 um would get no tap, so it goes.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_stage $::env(FLOW_INPUT)
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density [expr {[info exists global_place_density] ? $global_place_density : 0.60}]
 source $flow_dir/scan_stitch.tcl
 
 # The chains' enable passes its port buffer from the first placed database on; placement builds the

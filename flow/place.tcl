@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage $::env(FLOW_INPUT)
+
+# spare cells of a layout that asks for them, ahead of legalization
+if {[info exists spare_cell_script]} {
+    source $spare_cell_script
+}
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs

@@ -20,3 +20,7 @@ set scan_muxed_flops {u_apb_bridge/bridge_request u_apb_bridge/cal_req}
 # clock tree and repair, as in the low-power layout
 set hold_repair_margin 20
 set clk_dac_ceiling_ps 345
+
+# repair stage on the routed database: the extracted wires reach the timer through a SPEF, so the scan
+# trees are repaired with the ordinary margin (runs/scan-tree-slew.rst)
+set scan_tree_repair cause

@@ -10,7 +10,13 @@ switch $::env(FLOW_PARASITICS) {
     none -
     placement { estimate_parasitics -placement }
     global_route { estimate_parasitics -global_routing }
-    extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing }
+    extracted {
+        # The extraction reaches the timer through a SPEF.
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $::env(FLOW_STAGE_DIR)/extracted.spef
+        read_spef $::env(FLOW_STAGE_DIR)/extracted.spef
+        file delete $::env(FLOW_STAGE_DIR)/extracted.spef
+    }
 }
 
 set report [open $::env(FLOW_REPORT) w]

@@ -80,12 +80,16 @@ $(call stage_report,$(1),shift,ff,$(2))
 	> $(FLOW)/$(1)/figures.txt
 endef
 
-# synthesis
+# synthesis, or a copy of another build's netlist and its stages (SYNTH_FROM) for a layout of the same
+# RTL and setting
+SYNTH_FROM ?=
+
 $(FLOW)/synth/inputs.sha256: FORCE
-	$(call synthesis_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(CONJUGATE_TAPS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
+	$(call synthesis_stamp,$(if $(SYNTH_FROM),$(SYNTH_FROM)/$(TOP).v,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk),$(CONJUGATE_TAPS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth/inputs.sha256
-	$(call SYNTHESIZE,$(FLOW)/synth,$(RTL_FILES),CONJUGATE_TAPS=$(CONJUGATE_TAPS),$(SDC_FUNC))
+	$(if $(SYNTH_FROM),rm -rf $(FLOW)/synth/stages && cp -r $(SYNTH_FROM)/stages $(SYNTH_FROM)/$(TOP).v $(FLOW)/synth/,\
+		$(call SYNTHESIZE,$(FLOW)/synth,$(RTL_FILES),CONJUGATE_TAPS=$(CONJUGATE_TAPS),$(SDC_FUNC)))
 
 $(FLOW)/synth/report.sha256: FORCE | $(FLOW)/synth/$(TOP).v
 	$(call content_stamp,$(FLOW)/synth/$(TOP).v flow/common.tcl flow/synth_report.tcl tools/tools.mk)
@@ -239,6 +243,7 @@ equiv-fault: equiv
 FORCE:
 
 include scripts/checks.mk
+include scripts/spares.mk
 include tests/tests.mk
 include eco/eco1.mk
 include fast/fast.mk
@@ -250,16 +255,17 @@ include tools/mutant_proof.mk
 # the speed grade's lock, design and bench, side by side; the flow through global placement with its checks,
 # the equivalence proof of that netlist, the early sign-off on its DEF and on the grade's global placement,
 # the equivalence proof of the grade's placed netlist, the low-power layout's function checks and flow
-# through global placement with its checks, and the own simulations, the calibration stop on the ECO's RTL
-# among them
+# through global placement with its checks, the compact layout's lock, design and bench and its flow
+# through global placement with its checks, and the own simulations, the calibration stop on the ECO's
+# RTL among them
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: ci ci-function signoff-function eco1-function signoff-early fast-early
 
-ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv lp-ci sims calibration-stop
+ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv lp-ci compact-ci sims calibration-stop
 
 ci-function:
-	$(MAKE) -j4 signoff-function eco1-function fast-function lp-function
+	$(MAKE) -j5 signoff-function eco1-function fast-function lp-function compact-function
 
 # The low-power layout's flow through global placement: its gates, floorplan and scan check, early
 # sign-off and equivalence proof, and the lockstep comparison of its patched datapath
@@ -526,7 +532,7 @@ eco1_signoff_full = signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)
 # layout.
 define signoff_step
 echo "=== $(1)"; start=$$(date +%s); \
-if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout)$(if $(filter lp-%,$(1)),|lp-layout))( |:)' $(SIGNOFF_RECORD); then \
+if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout)$(if $(filter lp-%,$(1)),|lp-layout)$(if $(filter compact-%,$(1)),|compact-layout))( |:)' $(SIGNOFF_RECORD); then \
 	echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
 elif $(2); then echo "PASS $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); \
 else echo "FAIL $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); fi
@@ -557,6 +563,7 @@ signoff:
 	@$(call signoff_step,eco1-crossing-report,$(MAKE) crossing-report $(eco1_checks))
 	@$(call signoff_step,eco1-worst-paths,$(MAKE) worst-paths $(eco1_checks))
 	@$(call signoff_step,eco1-sims,$(MAKE) eco1-sims)
+	@$(call signoff_step,eco1-layout-picture,$(MAKE) eco1-layout-picture)
 	@$(call signoff_step,fast-layout,$(MAKE) fast-layout)
 	@$(call signoff_step,fast-handoff,$(MAKE) fast-handoff)
 	@$(call signoff_step,fast-signoff,$(fast_signoff_full))
@@ -567,6 +574,7 @@ signoff:
 	@$(call signoff_step,fast-worst-paths,$(MAKE) worst-paths $(fast_checks))
 	@$(call signoff_step,fast-congestion-map,$(MAKE) congestion-map $(fast_checks))
 	@$(call signoff_step,fast-sims,$(MAKE) fast-sims)
+	@$(call signoff_step,fast-layout-picture,$(MAKE) fast-layout-picture)
 	@$(call signoff_step,lp-layout,$(MAKE) lp-layout)
 	@$(call signoff_step,lp-handoff,$(MAKE) lp-handoff)
 	@$(call signoff_step,lp-signoff,$(lp_signoff_full))
@@ -581,4 +589,22 @@ signoff:
 	@$(call signoff_step,lp-equiv,$(MAKE) lp-equiv)
 	@$(call signoff_step,lp-sims,$(MAKE) lp-sims)
 	@$(call signoff_step,lp-datapath-enable,$(MAKE) datapath-enable)
+	@$(call signoff_step,lp-layout-picture,$(MAKE) lp-layout-picture)
+	@$(call signoff_step,compact-layout,$(MAKE) compact-layout)
+	@$(call signoff_step,compact-handoff,$(MAKE) compact-handoff)
+	@$(call signoff_step,compact-signoff,$(compact_signoff_full))
+	@$(call signoff_step,compact-power-tables,$(MAKE) power-tables POWER_RUN=$(BUILD)/signoff/compact_full)
+	@$(call signoff_step,compact-gate-units,$(MAKE) compact-gate-units)
+	@$(call signoff_step,compact-spares,$(MAKE) compact-spares)
+	@$(call signoff_step,compact-spares-fault,$(MAKE) compact-spares-fault)
+	@$(call signoff_step,compact-check-floorplan,$(MAKE) check-floorplan $(compact_checks))
+	@$(call signoff_step,compact-measure-clocks,$(MAKE) measure-clocks $(compact_checks))
+	@$(call signoff_step,compact-measure-cells,$(MAKE) measure-cells $(compact_checks))
+	@$(call signoff_step,compact-crossing-report,$(MAKE) crossing-report $(compact_checks))
+	@$(call signoff_step,compact-worst-paths,$(MAKE) worst-paths $(compact_checks))
+	@$(call signoff_step,compact-congestion-map,$(MAKE) congestion-map $(compact_checks))
+	@$(call signoff_step,compact-equiv,$(MAKE) compact-equiv)
+	@$(call signoff_step,compact-sims,$(MAKE) compact-sims)
+	@$(call signoff_step,compact-datapath-enable,$(MAKE) datapath-enable)
+	@$(call signoff_step,compact-layout-picture,$(MAKE) compact-layout-picture)
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

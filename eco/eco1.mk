@@ -129,6 +129,15 @@ eco1-layout: eco1-synth $(ECO1_PATCHED) eco1-final eco1-gds
 eco1-handoff: eco1-layout
 	$(MAKE) handoff HANDOFF=$(ECO1_HANDOFF) HANDOFF_LAYOUT=$(ECO1_FINAL) HANDOFF_TARGET=eco1-handoff
 
+# Picture of the changed layout, drawn as release 1.0's is
+.PHONY: eco1-layout-picture
+
+eco1-layout-picture: runs/eco1-layout.png
+
+runs/eco1-layout.png: $(ECO1_FINAL)/$(TOP).gds flow/layout_picture.py
+	$(call LAYOUT_PICTURE,$<,$@,$(MACRO_MASTERS),$(ECO1)/layout_picture.log)
+	@cat $(ECO1)/layout_picture.log
+
 # The own checks and simulations on the changed layout and the patched RTL, each in folders of their own
 eco1_checks := CHECKS=$(ECO1)/checks CLOCK_DATABASE=$(ECO1_FINAL)/final.odb CLOCK_SPEF=$(ECO1_FINAL)/$(TOP).spef \
 	CELL_DATABASE=$(ECO1_FINAL)/final.odb FLOORPLAN_DATABASE=$(ECO1)/route/eco1.odb FLOORPLAN_LEAVE_OUT=utilization \

@@ -106,7 +106,7 @@ for {set row 0} {$row < $rows} {incr row} {
                 [$inst findITerm L] connect $low_net
             }
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                     [$inst findITerm [$mterm getName]] connect $low_net
                 }
             }

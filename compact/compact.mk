@@ -92,10 +92,11 @@ compact-equiv compact-equiv-fault: compact-global-place
 	$(MAKE) $(@:compact-%=%) EQUIV=$(COMPACT)/equiv $(compact_variables)
 
 # The layout's own checks and simulations, each in folders of its own. The outline is the compact one,
-# whose utilization is measured and recorded rather than held to the 56% start.
+# whose utilization is measured and recorded rather than held to the 56% start. The floorplan and scan
+# check reads the final database, where the spare cells stand; CI runs it on the global placement.
 compact_checks = CHECKS=$(COMPACT)/checks CLOCK_DATABASE=$(COMPACT_FLOW)/final/final.odb \
 	CLOCK_SPEF=$(COMPACT_FLOW)/final/$(TOP).spef CELL_DATABASE=$(COMPACT_FLOW)/final/final.odb \
-	FLOORPLAN_DATABASE=$(COMPACT_FLOW)/global_place/global_place.odb \
+	FLOORPLAN_DATABASE=$(COMPACT_FLOW)/final/final.odb \
 	WORST_PATH_DATABASE=$(COMPACT_FLOW)/final/final.odb WORST_PATH_SPEF=$(COMPACT_FLOW)/final/$(TOP).spef \
 	CONGESTION_DEF=$(COMPACT_FLOW)/cts/cts.def SCAN_EXCLUSIONS=$(COMPACT_EXCLUSIONS) \
 	FLOORPLAN_UTILIZATION_MEASURED="the compact layout's die is set by its area goal, not by the 56% start"
@@ -140,5 +141,5 @@ compact_signoff_full = signoff run $(COMPACT_CONFIG) $(SIGNOFF_OPTIONS) --out $(
 
 compact-ci: compact-global-place
 	$(MAKE) compact-gate-units compact-gate-units-fault
-	$(MAKE) check-floorplan $(compact_checks)
+	$(MAKE) check-floorplan $(compact_checks) FLOORPLAN_DATABASE=$(COMPACT_FLOW)/global_place/global_place.odb
 	$(MAKE) compact-early compact-equiv

@@ -32,10 +32,14 @@ set rows 5
 set reach [expr {round(2.0 * $dbu)}]
 set keep_outs {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend keep_outs [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    if {[[$inst getMaster] isBlock]} {
+        lappend keep_outs [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+        # the clock spine, fixed at the centre before placement
+        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]

@@ -99,9 +99,11 @@ foreach inst [$block getInsts] {
 # utilization
 check utilization {
     set target [setting {^\s*set\s+utilization\s+(\S+)}]
+    # Fillers of a routed database are left out, so that a final database reads as its placement did.
     set placed_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set percent [expr {100.0 * $placed_area / ($core_width * $core_height)}]
@@ -577,14 +579,17 @@ check scan_chains {
             lappend faults "scan_en reaches [register_name [$object getInst]] inverted"
         }
     }
+    # A listed scan flop (a spare) may stay out of the chains with its SE tied off the tree.
     set enable_pins 0
     foreach inst $cells {
         set enable [$inst findITerm SE]
         if {$enable eq "NULL"} continue
-        incr enable_pins
         if {![dict exists $reached [$inst getName]]} {
-            lappend faults "SE of [register_name $inst] not on the scan_en tree"
+            set name [register_name $inst]
+            if {[llength [lmap expression $exclusions { expr {[regexp $expression $name] ? 1 : [continue]} }]]} continue
+            lappend faults "SE of $name not on the scan_en tree"
         }
+        incr enable_pins
     }
 
     set mux_note [expr {[dict size $scan_muxes] ? " and [dict size $scan_muxes] scan muxes" : ""}]

@@ -100,7 +100,7 @@ compact_checks = CHECKS=$(COMPACT)/checks CLOCK_DATABASE=$(COMPACT_FLOW)/final/f
 	WORST_PATH_DATABASE=$(COMPACT_FLOW)/final/final.odb WORST_PATH_SPEF=$(COMPACT_FLOW)/final/$(TOP).spef \
 	CONGESTION_DEF=$(COMPACT_FLOW)/cts/cts.def SCAN_EXCLUSIONS=$(COMPACT_EXCLUSIONS) \
 	FLOORPLAN_UTILIZATION_MEASURED="the compact layout's die is set by its area goal, not by the 56% start"
-compact_sims = RTL_FILES="$(LP_RTL_FILES)" SIMS=$(COMPACT)/sims SYNC_NETLIST=$(COMPACT_FLOW)/final/$(TOP).v \
+compact_sims = RTL_FILES="$(LP_RTL_FILES)" SIMS=$(COMPACT)/sims SCAN_EXCLUSIONS=$(COMPACT_EXCLUSIONS) SYNC_NETLIST=$(COMPACT_FLOW)/final/$(TOP).v \
 	SCAN_NETLIST=$(COMPACT_FLOW)/final/$(TOP).v SCAN_RECORD=$(COMPACT_FLOW)/global_place/scan_chains.txt \
 	SCAN_MUX_FAULT=u_apb_bridge/bridge_request
 

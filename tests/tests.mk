@@ -117,7 +117,7 @@ scan-shift: $(scan_inputs)
 	@$(call check_scan_inputs,scan-shift)
 	@rm -rf $(SCAN_RUN) && mkdir -p $(SCAN_RUN)
 	@echo "scan-shift: $(SCAN_NETLIST), chains recorded in $(SCAN_RECORD)"
-	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
+	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) --exclusions $(SCAN_EXCLUSIONS) \
 		--output $(SCAN_RUN)/scan_chains.svh; trace=$$?; \
 	( $(call run_harness,$(SCAN_RUN),scan_shift_tb,$(SCAN_NETLIST) $(SCAN_FILES),,$(SCAN_RUN),,PASS scan_shift:) ); \
 	simulation=$$?; [ $$trace -eq 0 ] && [ $$simulation -eq 0 ]
@@ -131,7 +131,7 @@ scan-shift-fault: $(scan_inputs)
 	@rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
 	@python3 tests/scan_shift/scan_chains.py cut --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
 		--chain 3 --position 426 --output $(SCAN_FAULT)/$(TOP).v
-	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_FAULT)/$(TOP).v --record $(SCAN_RECORD) \
+	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_FAULT)/$(TOP).v --record $(SCAN_RECORD) --exclusions $(SCAN_EXCLUSIONS) \
 		--output $(SCAN_FAULT)/scan_chains.svh > $(SCAN_FAULT)/trace.log; status=$$?; sed 's/^/    /' $(SCAN_FAULT)/trace.log; \
 		if [ $$status -eq 0 ]; then echo "FAIL scan-shift-fault: the trace passed the cut chain"; exit 1; fi
 	@$(call run_harness_fault,$(SCAN_FAULT),scan_shift_tb,$(SCAN_FAULT)/$(TOP).v $(SCAN_FILES),,$(SCAN_FAULT),,first flop that lost the pattern: position 426,scan-shift-fault)
@@ -139,7 +139,7 @@ ifneq ($(SCAN_MUX_FAULT),)
 	@rm -rf $(SCAN_FAULT)/mux && mkdir -p $(SCAN_FAULT)/mux
 	@python3 tests/scan_shift/scan_chains.py invert-select --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) \
 		--register $(SCAN_MUX_FAULT) --output $(SCAN_FAULT)/mux/$(TOP).v
-	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_FAULT)/mux/$(TOP).v --record $(SCAN_RECORD) \
+	@python3 tests/scan_shift/scan_chains.py trace --netlist $(SCAN_FAULT)/mux/$(TOP).v --record $(SCAN_RECORD) --exclusions $(SCAN_EXCLUSIONS) \
 		--output $(SCAN_FAULT)/mux/scan_chains.svh > $(SCAN_FAULT)/mux/trace.log; status=$$?; sed 's/^/    /' $(SCAN_FAULT)/mux/trace.log; \
 		if [ $$status -eq 0 ]; then echo "FAIL scan-shift-fault: the trace passed the swapped selects"; exit 1; fi
 	@$(call run_harness_fault,$(SCAN_FAULT)/mux,scan_shift_tb,$(SCAN_FAULT)/mux/$(TOP).v $(SCAN_FILES),,$(SCAN_FAULT)/mux,,first flop that lost the pattern: position,scan-shift-fault)

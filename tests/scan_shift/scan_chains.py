@@ -143,6 +143,17 @@ def trace(arguments):
         print(f"FAIL scan_chains: {len(missing)} recorded flops are not in the netlist, first {missing[0]}")
         failures += 1
     unchained = scan_flops - set(listed)
+    if arguments.exclusions:
+        patterns = []
+        with open(arguments.exclusions) as handle:
+            for line in handle:
+                if line.strip() and not line.lstrip().startswith("#"):
+                    pattern = line.split()[0]
+                    patterns.append(re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$"))
+        excluded = {flop for flop in unchained if any(pattern.match(flop.lstrip("\\").rstrip()) for pattern in patterns)}
+        if excluded:
+            print(f"INFO scan_chains: {len(excluded)} listed scan flops stay out of the chains, first {sorted(excluded)[0]}")
+        unchained -= excluded
     if unchained:
         print(f"FAIL scan_chains: {len(unchained)} scan flops of the netlist are in no chain, "
               f"first {sorted(unchained)[0]}")
@@ -307,6 +318,7 @@ def main():
     trace_parser.add_argument("--netlist", required=True)
     trace_parser.add_argument("--record", required=True)
     trace_parser.add_argument("--output", required=True)
+    trace_parser.add_argument("--exclusions", help="flops that may stay out of the chains, as patterns on their names")
     cut_parser = commands.add_parser("cut")
     cut_parser.add_argument("--netlist", required=True)
     cut_parser.add_argument("--record", required=True)

@@ -147,7 +147,8 @@ $(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha256
 # Electrical repair on the routed database, for a layout that sets ROUTE_ECO; the final stage then
 # starts from its database.
 ROUTE_ECO ?=
-FINAL_FROM := $(if $(ROUTE_ECO),$(FLOW)/eco/eco.odb,$(FLOW)/route/route.odb)
+ROUTE_HOLD_ECO ?=
+FINAL_FROM := $(if $(ROUTE_HOLD_ECO),$(FLOW)/hold/hold.odb,$(if $(ROUTE_ECO),$(FLOW)/eco/eco.odb,$(FLOW)/route/route.odb))
 
 $(FLOW)/eco/inputs.sha256: FORCE | $(FLOW)/route/route.odb
 	$(call content_stamp,$(FLOW)/route/route.odb $(SDC_FUNC) tools/tools.mk $(addprefix flow/,common.tcl eco_repair.tcl))
@@ -156,6 +157,15 @@ $(FLOW)/eco/eco.odb: $(FLOW)/eco/inputs.sha256
 	export $(call stage_environment,eco,$(FLOW)/route/route.odb,$(SDC_FUNC)) FLOW_CORNERS=ss && \
 		$(call LAYOUT,flow/eco_repair.tcl,$(FLOW)/eco)
 	$(call LAYOUT_LOG_CHECK,$(FLOW)/eco/eco_repair.log)
+
+# Hold repair on the database of the electrical repair, for a layout that sets ROUTE_HOLD_ECO
+$(FLOW)/hold/inputs.sha256: FORCE | $(FLOW)/eco/eco.odb
+	$(call content_stamp,$(FLOW)/eco/eco.odb $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(addprefix flow/,common.tcl eco_hold.tcl))
+
+$(FLOW)/hold/hold.odb: $(FLOW)/hold/inputs.sha256
+	export $(call stage_environment,hold,$(FLOW)/eco/eco.odb,$(SDC_FUNC)) $(repair_environment) && \
+		$(call LAYOUT,flow/eco_hold.tcl,$(FLOW)/hold)
+	$(call LAYOUT_LOG_CHECK,$(FLOW)/hold/eco_hold.log)
 
 # The final database, DEF, netlist and SPEF
 $(FLOW)/final/inputs.sha256: FORCE | $(FINAL_FROM)

@@ -13,7 +13,7 @@ COMPACT_STAMP_EXTRA := $(COMPACT_SETTINGS) compact/macros.tcl compact/spare_cell
 COMPACT_EXCLUSIONS := compact/scan_exclusions.txt
 
 # The layout takes the low-power layout's synthesis netlist, so its RTL and gating setting, unchanged.
-compact_variables = FLOW=$(COMPACT_FLOW) SYNTH_FROM=$(LP_FLOW)/synth ROUTE_ECO=1 FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS)) \
+compact_variables = FLOW=$(COMPACT_FLOW) SYNTH_FROM=$(LP_FLOW)/synth ROUTE_ECO=1 ROUTE_HOLD_ECO=1 FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS)) \
 	STAMP_EXTRA="$(COMPACT_STAMP_EXTRA)" SYNTH_CLOCK_GATING="$(LP_CLOCK_GATING)" \
 	SCAN_EXCLUSIONS=$(COMPACT_EXCLUSIONS) SCAN_MUX_FAULT=u_apb_bridge/bridge_request \
 	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')"

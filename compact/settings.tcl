@@ -24,3 +24,8 @@ set clk_dac_ceiling_ps 345
 # repair stage on the routed database: the extracted wires reach the timer through a SPEF, so the scan
 # trees are repaired with the ordinary margin (runs/scan-tree-slew.rst)
 set scan_tree_repair cause
+
+# hold stage on the routed database (flow/eco_hold.tcl): the routed wires of the compact die took up to
+# 12 ps from the placement stages' 20 ps hold margin (scan_in[1] of trial 4, 7.8 ps at FF in shift mode
+# against the 10 ps goal), so hold is repaired again on the extracted wires with 15 ps
+set route_hold_margin 15

@@ -446,3 +446,70 @@ under "Covered by" come from the kept layout (``runs/lp.rst``).
      - ``make measure-clocks``: 488 scan links across converter clocks,
        skew up to 15.8 ps at SS; the crossing report names gated registers
        only at SI pins
+
+Review of the compact derivative
+--------------------------------
+
+The plan's section on the compact derivative was reviewed against the
+requirements by a reviewer who had no part in it, with the layout scripts,
+the floorplan and scan check and the databases of release 1.3 and of the
+first compact trial. The reviewer counted the pins on each edge against the
+pin placer's spacing, rebuilt the spare-cell grid, ran the spare-cell check
+and the floorplan and scan check on the trial's final database, and
+recomputed the static drop. The figures under "Covered by" come from the
+kept layout (``runs/compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The spare cells' insertion tied only pins of type signal, so the
+       spare flop's clock pin, of type clock, was left floating in all 19
+       sets (``FAIL inputs_tied 19 of 475 inputs``).
+     - high
+     - Every input pin, signal or clock, goes to the set's tie-low net.
+     - ``make compact-spares``: 475 inputs tied
+   * - C2
+     - The floorplan and scan check ran only on the global placement, before
+       the spares exist, and on a database with spares it failed every spare
+       flop's SE as off the ``scan_en`` tree, so the plan's claim that the
+       spares stay out of the chains was never checked.
+     - high
+     - The check passes a listed flop's SE off the tree, and the compact
+       layout's check reads its final database. Fillers no longer count
+       towards the utilization that it records.
+     - ``make check-floorplan`` on the final database: 8 chains, 59 listed
+       flops out
+   * - C3
+     - The descriptor memory's halo pushes the west set of the band north,
+       and a register at the mouth of the first south channel can then be
+       25.5 um from a set, over the plan's 25 um.
+     - low
+     - The plan gives the measured worst case, and the limit is 30 um.
+     - ``make compact-spares``: greatest distance on the kept layout
+   * - C4
+     - The clock spine is a row of fixed cells, not a point, and a spare set
+       landed on it and was legalized over three rows.
+     - low
+     - The spine's cells are keep-outs for the spare sets, and the plan
+       describes the spine as a row.
+     - ``compact/spare_cells.tcl``
+   * - C5
+     - The static drop estimate scaled by the core area (1.26), but the
+       cells' current flows in the rows, which shrink by 1.49.
+     - low
+     - The plan scales by the rows and marks the figure as an estimate.
+     - sign-off ``ir``
+   * - C6
+     - Some figures were wrong: 278 signal pins to a pair's channel, four
+       channel mouths, a set of 5.40 um, release 1.x's west band of 40.1 um,
+       and pins packed two tracks apart within their group's share.
+     - low
+     - Corrected in the plan.
+     - none needed

@@ -821,3 +821,266 @@ sign-off's comparisons prove gates as enables. A mutant that holds a new
 enable at 1 changes no output, and sign-off's mutant check proves it
 equivalent and replaces it. One that holds it at 0 or moves it by a stage
 changes the outputs of a valid sample, which the testbench compares.
+
+Compact derivative
+------------------
+
+Release 2.0 is release 1.3's design (release 1.1's RTL with
+``lp/datapath_enable.patch`` and its clock gates on the corrector and mixer)
+in a die a fifth smaller, at most 18,100 um2, still 1.3:1 with the long side
+east-west. Clocks, margins, port delays and targets stay as in release 1.x,
+with at most 19.6 mW on the workload. Every port stays on its edge and in its
+order along it, so the converter interface still abuts the east edge in the
+same order, but the outline and the pin positions change. It is also the
+first layout meant as a tape-out base, so it carries spare cells for a later
+metal-only change. It is built by ``make compact-layout`` under
+``build/compact`` with the settings in ``compact/``.
+
+Figures of release 1.3 come from its working build and sign-off run
+(``runs/release-1.3.rst``), measured again with ``make measure-cells`` on its
+floorplan, placed and routed databases. Figures marked as the first trial
+come from ``runs/compact.rst``.
+
+Outline and density
+~~~~~~~~~~~~~~~~~~~
+
+Of release 1.3's core, the macros take 6,154 um2, their halos and pin
+channels 2,150 um2, and the rows beside them 13,714 um2, of which the cells
+and taps filled 44% at the floorplan and 49% once routed. The die that the
+specification allows is 18,100 um2. We take the largest outline of 1.3:1 on
+the kit's grid under it: a core of 2,800 sites by 429 rows (151.200 x
+115.830 um) inside the same 1.08 um margin, for a die of 153.360 x
+117.990 um, 18,095 um2 (1.300:1, core 1.305:1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.3
+     - Compact
+   * - Die, um2
+     - 22,668.5
+     - 18,094.9
+   * - Core, um2
+     - 22,017.3
+     - 17,513.5
+   * - Rows beside the macros, um2
+     - 13,713.6
+     - 9,185.9
+   * - Cells and taps at the floorplan, um2
+     - 6,094.9
+     - 6,082.1
+   * - Utilization at the floorplan
+     - 55.6%
+     - 69.9%
+   * - Row density at the floorplan
+     - 44.4%
+     - 66.2%
+   * - Cells and taps routed, um2
+     - 6,750.9
+     - about 6,780 (estimate)
+   * - Utilization routed
+     - 58.6%
+     - about 73.8% (estimate)
+   * - Row density routed
+     - 49.2%
+     - about 73.6% (estimate)
+
+The compact floorplan figures are measured on the floorplan of the kept
+arrangement. The routed estimate adds release 1.3's growth from floorplan to
+route (656 um2 of tree, repair and hold buffers) and the spare cells
+(28 um2). The
+56% starting utilization of the specification belongs to release 1.0's
+outline, so the compact layout's utilization is measured and recorded, not
+held to it. A row density near 74% is within what the kit's six signal
+layers route (release 1.3 used 5 to 18% of the raw track length on each of
+M2 to M7), but it leaves the placer little room to spread a hot spot, so
+global routing decides each floorplan.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is release 1.x's and so is the arrangement. Samples leave the
+banks at the west, the sequencer streams them east through the band between
+the bank rows, and the interpolator, NCO, mixer and corrector run east to
+the converter pins. Only the distances change.
+
+* Banks. The eight banks (16.72 x 42 um) stand in two rows of four, flush
+  with the north and south edges, paired mirrored (MY beside R0) so that each
+  pair's 278 signal pins face one channel. They take the west 82.9 um, 55% of the
+  core's width. A channel is 6 um: 2 um of halo on each side leaves a 2 um
+  row, which the 14 um rule removes, so the channel holds no cells and its
+  routes climb from M4 to M5 and M7 over the banks, as in release 1.x. The
+  backs of neighbouring pairs stand two halos apart (4 um), so no row is left
+  between them either.
+* Band. Between the bank rows 31.8 um remain (46.1 um in release 1.x), 27.8 um
+  of rows after the halos. It holds the sequencer, the bridge and the control
+  registers, and at the four channel mouths the hold buffers of the bank
+  inputs.
+* Descriptor memory (6.08 x 11.2 um). In the first trial it stood in the
+  middle of the band, as in release 1.x, where it split the sequencer and the
+  only global-routing overflow of that trial lay on its sides. It moves to
+  the band's west end, on the south bank row's halo, 4 um from the west edge
+  so that the west pins beside it can pass it in a gap that holds no row. Its
+  pins face east, towards the sequencer.
+* East, 66.3 um by the core's height: NCO and halfband stages towards the
+  north, the correlator south, the calibration loop and the corrector in the
+  middle and the mixer in the north-east, as the first trial placed them. The
+  two calibration register files (8.36 x 28 um) stand in the north-east and
+  south-east corners, pins facing west.
+* Clock roots. The clock spine (clock muxes, divider flops and their
+  inverters) is a row of fixed cells from the core's centre, (76.7, 59.0) um,
+  eastwards to about 95 um, across the band's east mouth at 84 um, between
+  the sequencer and the east datapath.
+
+The pins follow ``flow/pins.tcl`` of release 1.0, which groups them by
+interface and gives each group, in order, its share of an edge, where the
+placer packs its pins two M4 tracks (0.096 um) apart. On the west, the 119
+pins share the band between the bank halos (46.1 to 71.9 um, 25.8 um against
+40.1 um in release 1.x), 0.22 um a pin on average, so every group fits with
+room to spare. About 65 of them stand beside the descriptor memory, and their
+nets turn around it in the 5 um gap west of it, which holds about 105 M5
+tracks. On the east, ``clk_dac`` stands at the middle, the I outputs
+above it and the Q outputs and the monitor below, between the register files
+(32.1 to 85.9 um). The same script and netlist give the same order along each
+edge as release 1.0's pins, which sign-off's frozen check compares.
+
+Power grid and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid of release 1.x is drawn by pitch and offset from the core's edge,
+so ``flow/power_grid.tcl`` serves unchanged: M1 and M2 rails, M5 and M6
+straps every 5.4 um, M7, M8 and M9 every 21.6 um, pins on M9. The smaller
+core gets 7 M9 straps a net across where release 1.x had 8. Release 1.3's
+sign-off read 0.48% (3.3 mV) of static drop. The macro power stays (10.9 mW
+by the specification's figures), and the cells' current now flows in rows of
+9,186 um2 instead of 13,714 um2, so the current per strap and per rail
+segment rises by at most 13,714 / 9,186 = 1.49. We expect at most about 0.72%
+(estimate), a quarter of the 3% limit.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+Release 1.3 routed 282 mm of signal wire (sign-off's figures by layer). The
+same cells in a region 0.82 times as wide and tall should need about 0.82
+times the wire. ``scripts/wire_by_layer.py`` counts each layer's wire in a
+DEF against its track length over the die, with M1 to M4 taken out over the
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 18
+
+   * - Layer
+     - Release 1.3, mm
+     - Use of tracks
+     - Compact estimate, mm
+     - Use of tracks
+   * - M2
+     - 43.6
+     - 9.5%
+     - 35.7
+     - 10.8%
+   * - M3
+     - 81.5
+     - 17.8%
+     - 66.9
+     - 20.2%
+   * - M4
+     - 54.9
+     - 15.9%
+     - 45.0
+     - 18.1%
+   * - M5
+     - 51.4
+     - 10.9%
+     - 42.2
+     - 11.2%
+   * - M6
+     - 32.3
+     - 9.1%
+     - 26.5
+     - 9.4%
+   * - M7
+     - 18.0
+     - 5.1%
+     - 14.7
+     - 5.2%
+
+The averages stay low, so congestion is local. In release 1.x the band was
+the tighter region (58% of its horizontal tracks used at global route), and
+its traffic does not shrink with the die: the sequencer's read data from four
+channel mouths, the APB bus from the west pins and the sample stream to the
+east all cross it. The band is the region to watch, then the corners of the
+east region beside the bank rows, where the correlator and the NCO sit.
+
+Where timing will bind
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The corrector's first product stage, +39.8 ps at SS in release 1.3. Its
+  cells sit closer, which helps, and a denser placement legalizes with larger
+  moves, which does not.
+* Hold buffers at the bank inputs and the west inputs. They stand at the
+  channel mouths and near the trigger pins, both in the band, which is the
+  densest region.
+* The clk_q tree to the SRAM clock pins. The banks are closer to the clock
+  spine (their farthest clock pin is 10 to 15 um nearer), which shortens the
+  clk_q tree, and the chain ahead of the clk_dac mux brings clk_dac to the new
+  clk_q mean, under its ceiling of 345 ps.
+* Crossing registers. Crossing skew was 14.7 ps in release 1.3. The trees get
+  shorter together, so we expect the same order.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change can only rewire cells that are already placed, so the
+layout carries sets of spare cells over the whole standard-cell area. Each
+set holds the common gates and a flop: two INVx2, a BUFx2, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1 and an SDFHx1, with a TIELOx1 and a
+TIEHIx1, all RVT (5.40 um of row, 1.46 um2). The flop is a scan flop so that
+a change that uses it can also put it on a chain.
+
+The sets stand at the centres of a grid of 7 columns by 5 rows over the core
+(21.6 um by 23.2 um). Where a centre falls on a macro, its halo, a pin
+channel or the clock spine, the set moves to the nearest free point within
+6 um, and a grid cell without one gets no set: 19 sets, 247 cells, 27.7 um2.
+A register can then be at most about 10.8 + 11.6 = 22.4 um (Manhattan) from
+the nearest set where the grid is whole. At the band's west end the set
+moves north of the descriptor's halo, and the registers at the mouth of the
+first south channel come to about 25 um from it. We hold the greatest
+distance to 30 um.
+
+* Tie-off. Every input of a set, the flop's clock, D, SE and SI included, is
+  on the set's own tie-low net, and every output is left free. The tie-high
+  cell is there for a change that needs a constant one.
+* Insertion. ``compact/spare_cells.tcl`` adds the sets at the start of the
+  placement stage, after global placement, so that legalization and repair
+  place the design's cells around them. The gates are marked do-not-touch, so
+  repair neither sizes nor removes them. The flop is left free, because the
+  tree builder stops on a flop that it may not touch.
+* Scan. The spare flop is outside the chains (``compact/scan_exclusions.txt``),
+  so the chains and their lengths are those of the design.
+* Clocking. The flop's clock is tied low, so it is on no clock net, and the
+  tree builder and the skew figures never see it.
+* Power. No input ever switches, the flop's clock included, so a set takes
+  leakage only.
+* Checks. ``make compact-spares`` checks the final DEF: the count and kinds
+  of the sets, every input on its set's tie net, every output free, and the
+  greatest distance from a register to a set. It is seen to fail on copies
+  of the DEF with one input moved, one set removed and one output used.
+
+Checks of the compact layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan and scan check holds this outline to 1.3:1 and its macros to
+the arrangement above (banks in the west 55%, register files in the east
+30%, the descriptor memory in the band), and records the utilization. It
+reads the final database, where the spare flops stand outside the chains
+with their SE tied, so the check passes a listed flop's SE off the scan_en
+tree; CI runs it on the global placement. The
+other own checks run as for release 1.3: insertion delay and skew, SLVT
+share, the gate units, the crossing report at SS and FF, the scan-shift,
+four-state and sync-phase simulations on the final netlist, the own
+equivalence proof of the placed netlist and the lockstep comparison of the
+patched datapath.

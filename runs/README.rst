@@ -236,6 +236,56 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 46,949
      - 58.6
+   * - compact, trial 1 (release 1.x's arrangement)
+     - release 1.3's netlist
+     - GDS, sign-off slack and electrical (PASS)
+     - 0 (+17.3; sign-off +23.9)
+     - 0
+     - +16.3 at FF
+     - 4
+     - 0
+     - 47,464
+     - 73.8
+   * - compact, trial 2 (descriptor memory at the band's west end)
+     - release 1.3's netlist
+     - GDS
+     - 0 (+20.4)
+     - 0
+     - +16.1 at FF
+     - 0
+     - 0
+     - 48,006
+     - 74.1
+   * - compact, trial 3 (spares tied, repair from extracted wires)
+     - release 1.3's netlist
+     - GDS, whole sign-off (FAIL: record only)
+     - 0 (+23.2; sign-off +29.3)
+     - 0
+     - +40.0 / +16.8 (sign-off)
+     - 0
+     - 0
+     - 47,650
+     - 74.0
+   * - compact, trial 4 (spares off the clock spine)
+     - release 1.3's netlist
+     - GDS, whole sign-off (PASS)
+     - 0 (+21.0; sign-off +28.5)
+     - 0
+     - +38.2 / +11.4 (sign-off)
+     - 0
+     - 0
+     - 48,683
+     - 74.4
+   * - compact, trial 5 (hold stage), kept
+     - release 1.3's netlist
+     - GDS, whole sign-off, hand-off
+     - 0 (+21.0)
+     - 0
+     - +15.8 at FF
+     - 0
+     - 0
+     - 48,684
+     - 74.4
 
 Records
 -------
@@ -261,3 +311,9 @@ Records
   check, the sign-off of the kept one and its repair stage.
 * ``release-1.3.rst``: the sign-off, hand-off and ``--release`` runs of the
   low-power layout, and the clean ``make signoff`` of all four levels.
+* ``scan-tree-slew.rst``: why the repair stage read less slew on the scan
+  trees than sign-off, and the repair from the extracted wires.
+* ``compact.rst``: the trial layouts of the compact derivative, the hold
+  stage and the kept layout's picture.
+* ``release-2.0.rst``: the sign-off, hand-off and ``--release`` runs of the
+  compact layout, and the clean ``make signoff`` of all five levels.

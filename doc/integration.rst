@@ -498,3 +498,135 @@ layout, setup at SS and hold at FF (ps):
    * - Scan outputs (shift)
      - +6,417.1
      - +43.6
+
+The compact derivative
+----------------------
+
+The compact derivative (``awg_channel_compact`` in the sign-off
+configuration, release 2.0) is release 1.3's design in a smaller die. To the
+top it is the same block as release 1.3 in ports, registers, behaviour,
+clocks and constraints, and every rule above on orientation, supplies, sync,
+resets and APB holds for it. Its figures come from the run that the README
+names for it, and its views from ``make compact-handoff`` in
+``build/compact/handoff``.
+
+What differs:
+
+* The outline is 153.360 x 117.990 um (18,094.9 um2) instead of 171.342 x
+  132.300 um. The converter pins are still on the east edge and the rest on
+  the west edge, each on M4 and in release 1.x's order along its edge, so the
+  converter interface abuts the east edge as before. Their positions move,
+  since the band between the bank rows is shorter:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 10 40 8 21 21
+
+     * - Edge
+       - Pins
+       - Count
+       - Release 1.x, y in um
+       - Compact, y in um
+     * - west
+       - ``sync``, ``trig_valid``, ``trig_index``, ``trig_ready``
+       - 8
+       - 83.580 to 84.252
+       - 70.236 to 70.908
+     * - west
+       - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+         ``pstrb``, ``paddr``
+       - 25
+       - 75.132 to 77.436
+       - 64.764 to 67.068
+     * - west
+       - ``pwdata``
+       - 32
+       - 64.380 to 67.356
+       - 57.852 to 60.828
+     * - west
+       - ``prdata``, ``pready``, ``pslverr``
+       - 34
+       - 57.756 to 60.924
+       - 54.588 to 57.756
+     * - west
+       - ``rst_n``
+       - 1
+       - 52.764
+       - 50.364
+     * - west
+       - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
+         ``scan_out``
+       - 19
+       - 50.748 to 52.476
+       - 48.444 to 50.172
+     * - east
+       - ``dac_i``
+       - 16
+       - 98.748 to 100.188
+       - 84.444 to 85.884
+     * - east
+       - ``clk_dac``
+       - 1
+       - 66.156
+       - 59.004
+     * - east
+       - ``dac_q``
+       - 16
+       - 63.228 to 64.668
+       - 56.508 to 57.948
+     * - east
+       - ``mon_data``
+       - 12
+       - 32.124 to 33.180
+       - 32.124 to 33.180
+
+  The LEF of the hand-off gives each pin's exact shape. The supply bars are
+  on M9 as before, seven for each net across the smaller die.
+* Insertion delay from the ``clk_dac`` pin, mean and latest register in ps,
+  from the layout's final stage report (``make measure-clocks`` gives the
+  same latest figures; the latest clk_q sink is an SRAM clock pin, at
+  361.0 ps at SS, 273.0 ps at TT and 225.8 ps at FF):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 28 28 28
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+     * - clk_dac
+       - 318.9 / 327.4
+       - 244.2 / 251.0
+       - 203.6 / 209.7
+     * - clk_h
+       - 295.4 / 296.5
+       - 223.5 / 224.6
+       - 184.0 / 185.1
+     * - clk_q
+       - 317.0 / 320.5
+       - 238.5 / 241.7
+       - 195.8 / 199.5
+     * - pclk
+       - 210.4 / 213.1
+       - 160.1 / 162.6
+       - 133.0 / 135.3
+
+  clk_dac's mean is 24 ps later than release 1.3's at SS (318.9 against
+  294.9 ps), because the chain ahead of the clk_dac mux brings clk_dac to the
+  clk_q mean, which came out 17.5 ps later (317.0 against 299.5 ps).
+* Power on the workload and the static drop inside the block are in the
+  README. The drop is higher than in release 1.x, since the same power flows
+  in a smaller grid fed at fewer M9 bars, and stays far under the 3% limit.
+* The layout carries 19 sets of spare cells for a later metal-only change.
+  Each set is two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an
+  OAI22x1, an XOR2x1, an SDFHx1 scan flop, a TIELOx1 and a TIEHIx1 (RVT),
+  side by side in one or two rows, named ``spare_ROW_COLUMN_KIND``. Every
+  input, the flop's clock included, is on the set's tie-low net
+  (``spare_ROW_COLUMN_low``), and every output is free. The sets stand on a
+  grid of 21.6 by 23.2 um over the standard-cell area, at these places
+  (lower-left corner, um): row 0 at y 12 (x 95.5, 117.3, 135.1), row 1 at
+  y 35 (x 96.2, 117.0, 139.0), row 2 at y 58 to 60 (x 8.7, 30.7, 52.3, 73.9,
+  95.4, 117.1, 138.6), row 3 at y 82 (x 95.6, 117.2, 139.1) and row 4 at
+  y 105 (x 95.5, 117.1, 136.0). No register is farther than 24.9 um
+  (Manhattan) from a set.

@@ -14,6 +14,21 @@ awg_channel,setup_slack_ns,0.026611
 awg_channel,synth_cells,40263
 awg_channel,timed_endpoints,30595
 awg_channel,wire_length_um,274995
+awg_channel_compact,bench_cal_latency_q_cycles,4.25
+awg_channel_compact,bench_dac_samples_per_cycle,1
+awg_channel_compact,cell_area_um2,6837.19
+awg_channel_compact,core_area_um2,17513.5
+awg_channel_compact,die_area_um2,18094.9
+awg_channel_compact,excepted_endpoints,1998
+awg_channel_compact,exceptions,21
+awg_channel_compact,hold_slack_ns,0.015439
+awg_channel_compact,max_delays_ns,13.5556
+awg_channel_compact,period_ns,0.888889
+awg_channel_compact,power_mw,18.683
+awg_channel_compact,setup_slack_ns,0.028529
+awg_channel_compact,synth_cells,39710
+awg_channel_compact,timed_endpoints,30699
+awg_channel_compact,wire_length_um,265205
 awg_channel_eco1,bench_cal_latency_q_cycles,4.25
 awg_channel_eco1,bench_dac_samples_per_cycle,1
 awg_channel_eco1,cell_area_um2,6603.21

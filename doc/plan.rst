@@ -890,7 +890,8 @@ the kit's grid under it: a core of 2,800 sites by 429 rows (151.200 x
 The compact floorplan figures are measured on the floorplan of the kept
 arrangement. The routed estimate adds release 1.3's growth from floorplan to
 route (656 um2 of tree, repair and hold buffers) and the spare cells
-(28 um2). The
+(28 um2). The kept layout routed at 74.4% of the core and 74.9% of the rows,
+with 6,880 um2 of cells and taps (``runs/compact.rst``). The
 56% starting utilization of the specification belongs to release 1.0's
 outline, so the compact layout's utilization is measured and recorded, not
 held to it. A row density near 74% is within what the kit's six signal
@@ -957,7 +958,9 @@ sign-off read 0.48% (3.3 mV) of static drop. The macro power stays (10.9 mW
 by the specification's figures), and the cells' current now flows in rows of
 9,186 um2 instead of 13,714 um2, so the current per strap and per rail
 segment rises by at most 13,714 / 9,186 = 1.49. We expect at most about 0.72%
-(estimate), a quarter of the 3% limit.
+(estimate), a quarter of the 3% limit. Sign-off read 0.83% on the kept
+layout: the smaller die feeds each rail at seven M9 bars instead of eight,
+which the estimate left out.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -1030,6 +1033,12 @@ Where timing will bind
   clk_q mean, under its ceiling of 345 ps.
 * Crossing registers. Crossing skew was 14.7 ps in release 1.3. The trees get
   shorter together, so we expect the same order.
+
+The kept layout bore this out except in one place: the routed wires took
+12 ps of hold at FF in shift mode from a scan input whose chain starts far
+from its pin (``scan_in[1]`` to the NCO, 7.8 ps in the flow's table). A hold
+stage on the routed database buffers each endpoint under 15 ps on the
+extracted wires, which took that path to 15.8 ps (``flow/eco_hold.tcl``).
 
 Spare cells
 ~~~~~~~~~~~

@@ -105,3 +105,62 @@ On the same build, each in its own folder under ``build/compact``:
        (27 of the RTL, 44 inferred) has a timed setup and hold check on its
        enable in both modes: worst +405.8 ps setup and +143.0 ps hold in
        functional mode, +8,435.7 ps and +143.0 ps in shift mode
+
+Clean rebuild of all five levels
+--------------------------------
+
+``make signoff`` of a314256 in a fresh clone (``/work/clean20``, with an
+empty ``build/`` and the lock beside it), started at 00:19 UTC and left to
+run alone, ended with exit 0 after 9,870 s. Every one of its 65 steps passed
+(``build/signoff/full_steps.txt``), each level's sign-off ended with
+**SIGNOFF PASS**, the five final DEFs came out byte for byte, and the
+checkout was left clean, the committed pictures included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 16 26
+
+   * - Level
+     - Layout, s
+     - Sign-off, s
+     - All steps, s
+     - Sign-off checks
+     - Final DEF md5
+   * - 1.0
+     - 220
+     - 1,542
+     - 2,166
+     - 29 passed
+     - 2e7c2095
+   * - 1.1 (ECO)
+     - 172
+     - 1,378
+     - 1,846
+     - 30 passed
+     - 41bf0931
+   * - 1.2 (1.25 GHz grade)
+     - 196
+     - 1,318
+     - 1,891
+     - 30 passed
+     - 478b34d2
+   * - 1.3 (low power)
+     - 231
+     - 1,308
+     - 1,973
+     - 30 passed
+     - 6d114656
+   * - 2.0 (compact)
+     - 186
+     - 1,424
+     - 1,994
+     - 30 passed
+     - dca4508b
+
+The layout column is each level's ``*-layout`` step (synthesis or its copy
+through GDS); the rest of a level's time is its hand-off, own checks,
+simulations and picture. The compact layout's sign-off in this run read the
+same figures as the working build's (18.683 mW, setup +28.5 ps, hold at FF
++16.5 ps functional and +15.4 ps shift, IR 0.83%), and its ``record`` check
+compared them with ``runs/signoff.csv``. Release 1.3's read 18.728 mW,
++39.8 ps, +14.3 and +16.6 ps and 0.48%, as released.

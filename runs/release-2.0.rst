@@ -164,3 +164,20 @@ same figures as the working build's (18.683 mW, setup +28.5 ps, hold at FF
 +16.5 ps functional and +15.4 ps shift, IR 0.83%), and its ``record`` check
 compared them with ``runs/signoff.csv``. Release 1.3's read 18.728 mW,
 +39.8 ps, +14.3 and +16.6 ps and 0.48%, as released.
+
+Release run
+-----------
+
+``signoff run signoff/awg_channel_compact.toml --release`` on the clean
+build of the same clone, right after the ``make signoff`` above, ended with
+exit 0 after 1,271 s:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 215 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS awg_channel_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing stands in ``tb/pending`` or ``signoff/pending``.

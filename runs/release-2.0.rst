@@ -181,3 +181,20 @@ exit 0 after 1,271 s:
    SIGNOFF PASS awg_channel_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Nothing stands in ``tb/pending`` or ``signoff/pending``.
+
+CI dry run
+----------
+
+``.ci/run`` of b48831c in a fresh clone (``/var/cache/awg/ci20``), under
+``env -i`` with an empty ``HOME``, alone on the machine, ended with exit 0
+after 1,483 s. It ran the five levels' function checks side by side (lock,
+design and bench everywhere, coverage and mutants for releases 1.0, 1.1 and
+1.3, about ten minutes), then release 1.0's flow to global placement with its
+checks and equivalence proof, the early sign-offs of release 1.0 and the
+grade, the grade's equivalence proof, the low-power and compact layouts'
+flows to global placement with their gate, floorplan and scan checks, early
+sign-offs and equivalence proofs (each EQUIVALENT), the lockstep comparison,
+the own simulations and the calibration stop. That is about five minutes
+over the 20-minute aim. The four early sign-offs run one after another at
+about four minutes each and are the part to overlap with the function runs
+next.

@@ -259,6 +259,7 @@ include eco/eco1.mk
 include fast/fast.mk
 include lp/lp.mk
 include compact/compact.mk
+include eco/compact_eco1.mk
 include tools/mutant_proof.mk
 
 # continuous integration: function checks with coverage and mutants of the release and of its first ECO and

@@ -240,7 +240,8 @@ Registers live on pclk and answer with no wait state (``pready`` high in the
 access phase), also while the converter clocks are stopped or in reset.
 ``pstrb`` selects the bytes written. Offsets in 0x0000 to 0x00FF that are not
 listed read 0 and ignore writes, with no error, and so do writes to ``ID`` and
-``STATUS``. Bits that no field uses read 0. ``paddr[1:0]`` is ignored.
+``STATUS``, but for a 1 written to ``STATUS.WALK_ERROR``, which clears it
+(release 2.1). Bits that no field uses read 0. ``paddr[1:0]`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -266,13 +267,13 @@ listed read 0 and ignore writes, with no error, and so do writes to ``ID`` and
        holds ``trig_ready`` at 0 while set.
    * - 0x08
      - ``STATUS``
-     - RO
+     - RO, [3] W1C
      - 0x10
      - [0] ``READY``: converter side out of reset and configured, no load
        pending. [1] ``LOAD_PENDING``. [2] ``BUSY``: a pulse plays or a
-       trigger waits. [3] ``WALK_ERROR``: the last pulse reached descriptor
-       31 without a last bit (cleared when the next pulse starts).
-       [4] ``CONVERTER_RESET``: the converter domains are in reset.
+       trigger waits. [3] ``WALK_ERROR``: a walk ran off descriptor 31 since
+       the bit was last cleared (see Walk errors). [4] ``CONVERTER_RESET``:
+       the converter domains are in reset.
    * - 0x0C
      - ``FTW_BASE``
      - RW
@@ -422,7 +423,7 @@ descriptor it streams samples ``start``, ``start + 1``, up to
 ``start + length - 1`` (modulo 4,096), one per clk_q cycle, and continues with
 the next descriptor with no gap. The pulse ends after a descriptor with its
 last bit. A walk that finishes descriptor 31 without a last bit ends there
-and sets ``WALK_ERROR``. A trigger that waits when the walk ends starts its
+and sets ``WALK_ERROR``, as the next section sets out. A trigger that waits when the walk ends starts its
 pulse in the next clk_q cycle, so queued pulses also play with no gap. A
 trigger accepted while a pulse plays is released back to the slot when its
 own pulse issues its first sample, so at most one trigger waits. The next
@@ -436,6 +437,89 @@ The first output sample of a pulse started from idle leaves on ``dac_i`` and
 ``dac_q`` ``TRIGGER_LATENCY`` clk_dac cycles after the clk_q edge that takes
 the trigger; that edge is the first clk_q edge after the accepting edge.
 The value of ``TRIGGER_LATENCY`` is in the table of fixed latencies below.
+
+Walk errors
+-----------
+
+In release 2.1 ``STATUS.WALK_ERROR`` is sticky. Every walk that finishes
+descriptor 31 without a last bit sets it, also one that a waiting trigger
+follows in the next clk_q cycle, and it stays set until software writes a 1
+to it (a write to ``STATUS`` with ``pstrb[0]`` and ``pwdata[3]`` set) or
+``presetn`` resets the APB side. ``rst_n`` does not clear it. The bit does not
+count errors: a second error before the clearing write changes nothing.
+
+The sequencer shows each error to the APB side as a flag that rises at the
+clk_q edge that issues the walk's last sample and stands for three clk_q
+cycles (10.7 ns) after the last error of a burst, longer than a pclk period,
+so pclk always samples it. The flag passes a two-flop synchronizer, and the
+bit is set at the next pclk edge. A read whose setup phase ends on the fourth
+pclk edge after the issuing clk_q edge, or later, returns the bit set; where
+that clk_q edge falls within the synchronizer's resolution of a pclk edge, it
+is one pclk edge later. An error counts only while the converter side is out
+of reset as seen on clk_q: the clk_q copy of ``rst_n`` clears as ``rst_n``
+falls, also with clk_dac stopped, and is released two clk_q edges after
+``rst_n`` is released and clk_dac runs.
+
+A typical driver reads ``STATUS`` after each pulse or batch of pulses, and,
+when ``WALK_ERROR`` is set, writes 0x8 to ``STATUS`` before it queues more
+triggers. Any error from then on sets the bit again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Error in a pulse that a waiting trigger follows at once
+     - The bit is set and stays set, although the next pulse starts in the
+       next clk_q cycle.
+   * - Two errors one or two clk_q cycles apart (a one-sample walk from
+       descriptor 31 queued behind a pulse that ends in an error)
+     - One burst: the flag stands until three clk_q cycles after the second
+       error, and the bit is set once.
+   * - Error and the clearing write's pclk edge (the edge that ends its
+       access phase)
+     - The bit is set at every pclk edge at which the synchronized flag is
+       up, and a set wins over the clear on the same edge. An error issued
+       less than three pclk cycles before that edge, or after it, leaves the
+       bit set. One issued more than four pclk cycles before it is cleared,
+       and one in between may leave the bit either way.
+   * - ``rst_n`` alone, clk_dac running, mid-walk
+     - The walk ends without its last sample, so no error is counted, and
+       the bit keeps its value.
+   * - ``rst_n`` alone, clk_dac running, at a walk's last sample
+     - The error is counted if ``rst_n`` falls after the clk_q edge that
+       issues the last sample, and not if it falls before; within that
+       edge's setup and hold window either may happen. A counted error's
+       flag stands its three cycles, since the domain reset takes hold only
+       on the third clk_q edge after ``rst_n`` falls.
+   * - ``rst_n`` alone, clk_dac stopped, mid-walk or at a walk's last sample
+     - No error is counted from the walk that ``rst_n`` ended, although the
+       first clk_q edges after the restart run on stale state and may issue
+       its last sample. An error issued before the clock stopped is kept:
+       its flag stays up while the clock is stopped, so the bit is set and
+       a clearing write cannot clear it until clk_dac has run for three
+       clk_q cycles.
+   * - ``presetn`` alone after a cleared error
+     - The bit reads 0 after the reset and stays 0 until a new error, also
+       when clk_dac is stopped with the old error's flag still up.
+   * - Error near ``presetn``
+     - After ``presetn`` the flag counts only once it has been seen low, from
+       the fourth pclk edge after the APB side leaves reset. An error issued
+       while ``presetn`` is low, or in the first four pclk cycles after it
+       rises, is not counted. One issued seven or more pclk cycles after
+       ``presetn`` rises is counted, and one in between may or may not be.
+   * - Read in the first pclk cycle after a reset ends
+     - After ``presetn`` the bit reads 0. After ``rst_n`` it reads what it
+       read before ``rst_n`` fell, with any error counted as set out above.
+
+Releases 1.0 to 2.0 show instead the synchronized copy of the sequencer's own
+flag, which is set with the last sample of a walk that ran off descriptor 31
+and cleared when the next pulse issues its first sample, and mask it while
+the converter side is in reset. With a waiting trigger that flag stands
+for one clk_q cycle (3.6 ns), so pclk samples it in about one case of three
+and shows it for one pclk cycle, and software polling ``STATUS`` misses the
+error. The README lists this as a known weakness of those releases.
 
 Output samples
 --------------
@@ -607,6 +691,9 @@ Requests that meet
      - See Clocks and sync.
    * - ``ABORT`` during a pulse
      - The pulse ends; the trigger slot is emptied.
+   * - Walk error against a clearing write of ``STATUS.WALK_ERROR``, or
+       against either reset
+     - See Walk errors.
    * - Reset of one domain alone
      - See Resets. No port accepts a transfer while the logic behind it is in
        reset: ``trig_ready`` is 0, APB memory accesses end with ``pslverr``,

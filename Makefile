@@ -273,10 +273,11 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: ci ci-function signoff-function eco1-function signoff-early fast-early
 
-ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv lp-ci compact-ci sims calibration-stop
+ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv lp-ci compact-ci compact-eco1-ci sims \
+	calibration-stop
 
 ci-function:
-	$(MAKE) -j5 signoff-function eco1-function fast-function lp-function compact-function
+	$(MAKE) -j6 signoff-function eco1-function fast-function lp-function compact-function compact-eco1-function
 
 # The low-power layout's flow through global placement: its gates, floorplan and scan check, early
 # sign-off and equivalence proof, and the lockstep comparison of its patched datapath
@@ -543,7 +544,7 @@ eco1_signoff_full = signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)
 # layout.
 define signoff_step
 echo "=== $(1)"; start=$$(date +%s); \
-if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout)$(if $(filter lp-%,$(1)),|lp-layout)$(if $(filter compact-%,$(1)),|compact-layout))( |:)' $(SIGNOFF_RECORD); then \
+if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout)$(if $(filter lp-%,$(1)),|lp-layout)$(if $(filter compact-%,$(1)),|compact-layout)$(if $(filter compact-eco1-%,$(1)),|compact-eco1-layout))( |:)' $(SIGNOFF_RECORD); then \
 	echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
 elif $(2); then echo "PASS $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); \
 else echo "FAIL $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); fi
@@ -618,4 +619,20 @@ signoff:
 	@$(call signoff_step,compact-sims,$(MAKE) compact-sims)
 	@$(call signoff_step,compact-datapath-enable,$(MAKE) datapath-enable)
 	@$(call signoff_step,compact-layout-picture,$(MAKE) compact-layout-picture)
+	@$(call signoff_step,compact-eco1-layout,$(MAKE) compact-eco1-layout)
+	@$(call signoff_step,compact-eco1-handoff,$(MAKE) compact-eco1-handoff)
+	@$(call signoff_step,compact-eco1-signoff,$(compact_eco1_signoff_full))
+	@$(call signoff_step,compact-eco1-power-tables,$(MAKE) power-tables POWER_RUN=$(BUILD)/signoff/compact_eco1_full)
+	@$(call signoff_step,compact-eco1-gate-units,$(MAKE) compact-eco1-gate-units)
+	@$(call signoff_step,compact-eco1-spares,$(MAKE) compact-eco1-spares)
+	@$(call signoff_step,compact-eco1-spares-fault,$(MAKE) compact-eco1-spares-fault)
+	@$(call signoff_step,compact-eco1-check-floorplan,$(MAKE) check-floorplan $(compact_eco1_checks))
+	@$(call signoff_step,compact-eco1-measure-clocks,$(MAKE) measure-clocks $(compact_eco1_checks))
+	@$(call signoff_step,compact-eco1-measure-cells,$(MAKE) measure-cells $(compact_eco1_checks))
+	@$(call signoff_step,compact-eco1-crossing-report,$(MAKE) crossing-report $(compact_eco1_checks))
+	@$(call signoff_step,compact-eco1-worst-paths,$(MAKE) worst-paths $(compact_eco1_checks))
+	@$(call signoff_step,compact-eco1-sims,$(MAKE) compact-eco1-sims)
+	@$(call signoff_step,compact-eco1-walk-error-miss,$(MAKE) walk-error-miss-shown)
+	@$(call signoff_step,compact-eco1-datapath-enable,$(MAKE) datapath-enable)
+	@$(call signoff_step,compact-eco1-layout-picture,$(MAKE) compact-eco1-layout-picture)
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

@@ -1093,3 +1093,131 @@ share, the gate units, the crossing report at SS and FF, the scan-shift,
 four-state and sync-phase simulations on the final netlist, the own
 equivalence proof of the placed netlist and the lockstep comparison of the
 patched datapath.
+
+Metal-only change for a sticky walk error (release 2.1)
+-------------------------------------------------------
+
+Release 2.1 makes ``STATUS.WALK_ERROR`` sticky, as the interface sets out
+under Walk errors, and does it on release 2.0's routed database with its
+spare cells and metal alone. The RTL change is ``eco/walk_error.patch`` on
+release 1.3's patched RTL, and every other output bit and latency stays.
+
+The logic
+~~~~~~~~~
+
+Today the sequencer's ``walk_error`` flop is set with the last sample of a
+walk that ran off descriptor 31 and cleared when the next pulse issues its
+first sample, so with a waiting trigger it stands one clk_q cycle (3.6 ns)
+and pclk, at 10 ns, mostly misses it. The change keeps that flop and the
+status synchronizer and gives them new meanings.
+
+* clk_q. The error event is the old set term (issue, segment end and walk
+  error tag), counted only while ``q_running``, release 1.1's clk_q copy of
+  ``rst_n``, is released. Two new flops delay the event by one and two
+  cycles, and ``walk_error`` becomes the OR of the event and both delays,
+  so it stands three clk_q cycles (10.7 ns) after the last error of a
+  burst. That is longer than a pclk period plus the synchronizer's setup
+  and hold window, so every burst is sampled at least once.
+* pclk. ``walk_error_sticky`` is set while the synchronized flag is high
+  and cleared by a write of 1 to bit 3, the set winning on the same edge.
+  ``walk_error_armed`` lets the flag count after ``presetn`` only once it
+  has been seen low, from the edge where the bridge's ``primed`` count
+  reaches 3.
+* Read. STATUS bit 3 is the sticky bit, no longer masked while the
+  converter side is in reset.
+
+The three faults that the plan's own review found are covered as follows.
+A toggle per error (M1) is not used: the flag is a level that stands three
+cycles, so two errors one or two cycles apart merge into one burst and
+neither is lost. The sticky bit is set from that level and not from an edge,
+and after ``presetn`` it counts only once the flag has been seen low (M2),
+because the synchronizer restarts from 0 and, with clk_dac stopped, the
+flag can still hold an old error. The event is gated by ``q_running`` (M3),
+so the stale clk_q edges after a restart never count a walk that ``rst_n``
+ended. A level set, rather than an edge, also keeps the bit set through a
+long run of errors that spans a clearing write.
+
+The cost
+~~~~~~~~
+
+A synthesis of the patched RTL with release 1.3's script and setting
+(``make compact-eco1-synth``) has 7,160 flops against release 1.3's 7,156:
+the two delay flops, ``walk_error_armed`` and ``walk_error_sticky``.
+``scripts/cone_cells.py`` counts the cells that serve only the D inputs of
+the five registers of the change: 12 in the patched synthesis (five
+inverters, an AND3, an AND4, two AO32, a NOR2, an OA33 and an OAI22),
+against one (the AO33 of ``walk_error``) in release 1.3's. The read of
+STATUS bit 3 loses an AND.
+
+Mapped onto the spares' kinds, the change takes 4 flops and 15 gates: four
+NAND2, five NOR2, two inverters, an AOI22 and an OAI22 in the cones, and the
+existing NOR2 that formed the old STATUS bit is rewired to invert the sticky
+flop's output. Flops are the scarce kind. Only four sets stand in the band,
+where the sequencer, the bridge and the register file sit, one flop each,
+and the change needs all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 40 26
+
+   * - Set
+     - Cells
+     - Function
+     - Distance to the logic joined
+   * - spare_2_0 (11.5, 61.0)
+     - flop, nand2_0, nor2_0, nor2_1
+     - event, first delay, the flag's next state
+     - 4.6 um to ``walk_error``
+   * - spare_2_1 (32.9, 58.8)
+     - flop, inv_0, nand2_0, nor2_0
+     - second delay, OR of the delays and the event
+     - 27 um to ``walk_error``
+   * - spare_2_2 (54.4, 58.9)
+     - flop, nor2_0, nand2_0, aoi22
+     - ``primed`` = 3, ``walk_error_armed``
+     - 5.7 um to the status synchronizer
+   * - spare_2_3 (76.0, 57.7)
+     - flop, nand2_0, nand2_1, nor2_0, oai22, inv_0, nor2_1
+     - the clearing write's decode, ``walk_error_sticky``
+     - 3.0 um to the register write decode
+
+Coordinates are the sets' centres in um. The mapping is ``eco/walk_error_eco.tcl``:
+the nets of release 2.0 that the change reads, each found by a pin on it,
+and the pins of the spare cells that join them.
+
+Clocks, scan and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each used flop takes the clock leaf of its own domain that lies nearest
+to it: the two clk_q flops join leaves of ``walk_error``'s tree and the two
+pclk flops leaves of the status synchronizer's. That adds one load to each
+of four leaf nets, which moves no insertion figure by more than 0.2 ps in
+the flow's report. The flops keep SE and SI on their tie nets, so they stay
+out of the scan chains: a chain through them would need a cut and a new
+connection of a neighbouring chain's flop with a mux in front, which no
+spare set holds. ``eco/scan_exclusions.txt`` lists them. The 19 used cells
+have 53 connected pins, 106 stuck-at faults. A fault in front of the four
+flops can be seen only through the scanned registers that the flags reach
+(``walk_error`` and ``prdata[3]``) after functional clocks, and the fault
+coverage that this costs has not been measured.
+
+Sign-off's equivalence check compares the layout with a synthesis of the
+patched RTL rather than with release 2.0's netlist plus the change. The
+synthesis is made apart from the ECO's own mapping, so a mistake in the
+hand mapping cannot hide in both sides. Its frozen check starts from
+release 2.0's final DEF and keeps the base layers (every cell, fill
+included, of the same master in the same place), ports, pin shapes, pin
+order and outline.
+
+Why 19 sets
+~~~~~~~~~~~
+
+The compact plan asked for spares of about 1 to 2% of the cells and
+release 2.0 carries 247 of 48,684 (0.5%). A change of this size, four
+registers and a dozen gates across two clock domains, took every flop in
+reach and 15 of the 40 gates of the four sets it used, and left no flop
+within 25 um of the sequencer or the bridge. Gates are plentiful and flops
+are not, so the next die should keep the count of sets but carry two or
+three flops in each set of the band, about 0.6% of the cells, rather than
+more sets. The die's area goal left no room for 1 to 2% of the cells in
+spares, which is why release 2.0 stopped at one set per grid cell.

@@ -6,7 +6,7 @@
 COMPACT_ECO1 := $(BUILD)/compact_eco1
 COMPACT_ECO1_CONFIG := signoff/$(TOP)_compact_eco1.toml
 COMPACT_ECO1_DESIGN := $(COMPACT_ECO1)/design.json
-COMPACT_ECO1_PATCHES := eco/walk_error.patch $(wildcard eco/walk_error_bench.patch) $(wildcard eco/walk_error_design.patch)
+COMPACT_ECO1_PATCHES := eco/walk_error.patch $(wildcard eco/walk_error_bench.patch)
 
 # The patched copy is made again whenever release 1.3's sources, release 1.1's bench or a patch change.
 $(COMPACT_ECO1)/source.sha256: FORCE | $(LP_DESIGN)
@@ -125,3 +125,94 @@ compact-eco1-layout: $(COMPACT_ECO1_DESIGN)
 compact-eco1-layout-run: $(COMPACT_ECO1_FINAL)/final.odb $(COMPACT_ECO1_FINAL)/figures.txt $(COMPACT_ECO1_FINAL)/$(TOP).gds
 
 compact-eco1-route: $(COMPACT_ECO1_ROUTE)/eco_spare.odb
+
+# Hand-off views of the changed layout, made and checked by the release's own rules
+COMPACT_ECO1_HANDOFF := $(COMPACT_ECO1)/handoff
+
+.PHONY: compact-eco1-handoff compact-eco1-handoff-fault compact-eco1-crossing-report-doc compact-eco1-layout-picture
+
+compact-eco1-handoff: compact-eco1-layout
+	$(MAKE) handoff HANDOFF=$(COMPACT_ECO1_HANDOFF) HANDOFF_LAYOUT=$(COMPACT_ECO1_FINAL) HANDOFF_TARGET=compact-eco1-handoff \
+		FLOW=$(COMPACT_ECO1)/flow FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS))
+
+compact-eco1-handoff-fault: compact-eco1-handoff
+	$(MAKE) handoff-fault HANDOFF=$(COMPACT_ECO1_HANDOFF) HANDOFF_LAYOUT=$(COMPACT_ECO1_FINAL) \
+		HANDOFF_TARGET=compact-eco1-handoff FLOW=$(COMPACT_ECO1)/flow FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS))
+
+compact-eco1-crossing-report-doc:
+	test -s $(COMPACT_ECO1_HANDOFF)/crossing_report.rst || { echo "run make compact-eco1-handoff first"; exit 1; }
+	cp $(COMPACT_ECO1_HANDOFF)/crossing_report.rst doc/crossing_report_compact_eco1.rst
+
+# Picture of the changed layout, drawn as release 2.0's is, with the used spare sets marked
+compact-eco1-layout-picture: runs/compact-eco1-layout.png
+
+runs/compact-eco1-layout.png: $(COMPACT_ECO1_FINAL)/$(TOP).gds flow/layout_picture.py $(COMPACT_ECO1_ROUTE)/eco_spare.txt
+	klayout -zz -rd gds_file=$(abspath $<) -rd png_file=$(abspath $@) -rd platform=$(FLOW_HOME)/platforms/asap7 \
+		-rd macros="$(MACRO_MASTERS)" -rd mark_def=$(abspath $(COMPACT_ECO1_FINAL)/final.def) \
+		-rd mark_record=$(abspath $(COMPACT_ECO1_ROUTE)/eco_spare.txt) -r $(abspath flow/layout_picture.py) \
+		> $(COMPACT_ECO1)/layout_picture.log 2>&1
+	@cat $(COMPACT_ECO1)/layout_picture.log
+
+# Lock, design and bench of the patched RTL and bench
+.PHONY: compact-eco1-function compact-eco1-early compact-eco1-checks compact-eco1-sims compact-eco1-sims-run \
+	compact-eco1-spares compact-eco1-spares-fault compact-eco1-gate-units
+
+compact-eco1-function: $(COMPACT_ECO1_DESIGN)
+	signoff run $(COMPACT_ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/compact_eco1_function
+
+# The own checks on the changed layout. Its floorplan and placement are release 2.0's, which the frozen
+# check holds cell by cell, so the floorplan and scan check reads the final database as release 2.0's does.
+compact_eco1_checks = CHECKS=$(COMPACT_ECO1)/checks CLOCK_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb \
+	CLOCK_SPEF=$(COMPACT_ECO1_FINAL)/$(TOP).spef CELL_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb \
+	FLOORPLAN_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb \
+	WORST_PATH_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb WORST_PATH_SPEF=$(COMPACT_ECO1_FINAL)/$(TOP).spef \
+	SCAN_EXCLUSIONS=eco/scan_exclusions.txt \
+	FLOORPLAN_UTILIZATION_MEASURED="the change keeps release 2.0's compact die and every cell of it"
+compact_eco1_sims = RTL_FILES="$(COMPACT_ECO1_RTL_FILES)" SIMS=$(COMPACT_ECO1)/sims SCAN_EXCLUSIONS=eco/scan_exclusions.txt \
+	SYNC_NETLIST=$(COMPACT_ECO1_FINAL)/$(TOP).v SCAN_NETLIST=$(COMPACT_ECO1_FINAL)/$(TOP).v \
+	SCAN_RECORD=$(COMPACT_FLOW)/global_place/scan_chains.txt SCAN_MUX_FAULT=u_apb_bridge/bridge_request
+
+compact-eco1-checks:
+	$(MAKE) check-floorplan measure-clocks measure-cells crossing-report worst-paths $(compact_eco1_checks)
+
+compact-eco1-sims: $(COMPACT_ECO1_DESIGN)
+	$(MAKE) compact-eco1-sims-run
+
+compact-eco1-sims-run:
+	$(MAKE) -k sims compact-eco1-walk-status-run $(compact_eco1_sims)
+
+# Spare cells on the changed DEF: the used pins are held to the design and every other input to its tie.
+compact-eco1-spares compact-eco1-spares-fault: compact-eco1-layout
+	$(MAKE) $(@:compact-eco1-%=check-%) SPARE_DEF=$(COMPACT_ECO1_FINAL)/final.def SPARE_LIST=$(COMPACT_SPARES) \
+		SPARE_CHECKS=$(COMPACT_ECO1)/checks SPARE_USED=$(COMPACT_ECO1_ROUTE)/eco_spare.txt
+
+# The change adds no clock gate: the gates are release 2.0's, in the two gated units alone.
+compact-eco1-gate-units: compact-eco1-layout
+	@$(call lp_gate_units,$(COMPACT_FLOW)/floorplan/scan_swap.txt)
+
+# Early sign-off of the changed layout's final DEF: its constraints and taps
+compact-eco1-early: compact-eco1-layout
+	signoff run $(COMPACT_ECO1_CONFIG) --early $(COMPACT_ECO1_FINAL)/final.def --out $(BUILD)/signoff/compact_eco1_early
+
+# The whole sign-off of the changed layout; only its closing line SIGNOFF PASS passes.
+compact_eco1_signoff_full = signoff run $(COMPACT_ECO1_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/compact_eco1_full 2>&1 | \
+	tee $(BUILD)/signoff/compact_eco1_full.log && tail -n 1 $(BUILD)/signoff/compact_eco1_full.log | grep -q '^SIGNOFF PASS'
+
+# The miss of releases 1.0 to 2.0 is shown when the walk_status run fails on release 2.0's RTL with the
+# miss as its first FAIL line.
+WALK_ERROR_MISS_LINE := FAIL walk_status: WALK_ERROR
+
+.PHONY: walk-error-miss-shown compact-eco1-ci
+
+walk-error-miss-shown:
+	@if $(MAKE) walk-error-miss > $(COMPACT_ECO1)/walk_error_miss.log 2>&1; then \
+		echo "FAIL walk-error-miss-shown: the walk_status run passed on release 2.0's RTL"; exit 1; fi
+	@grep -m 1 '^FAIL' $(COMPACT_ECO1)/sims/walk_error_miss/run.log | tee $(COMPACT_ECO1)/walk_error_miss_first.txt
+	@grep -q -F '$(WALK_ERROR_MISS_LINE)' $(COMPACT_ECO1)/walk_error_miss_first.txt || \
+		{ echo "FAIL walk-error-miss-shown: release 2.0's RTL failed, but not first on the miss"; exit 1; }
+	@echo "PASS walk-error-miss-shown: release 2.0's RTL misses the walk error, as listed"
+
+# CI: the patched RTL's walk_status run and the miss on release 2.0's RTL. The change itself needs
+# release 2.0's routed database, which CI does not build.
+compact-eco1-ci: $(COMPACT_ECO1_DESIGN)
+	$(MAKE) compact-eco1-walk-status walk-error-miss-shown

@@ -136,6 +136,10 @@ dict for {flop net} $clock_nets {
 }
 
 set used {}
+set used_pins {}
+dict for {flop net} $clock_nets {
+    lappend used_pins "used_pin $flop CLK [$net getName]"
+}
 foreach {inst pin name} $eco_connections {
     if {![dict exists $nets $name]} {
         set net [odb::dbNet_create $block eco_$name]
@@ -147,6 +151,7 @@ foreach {inst pin name} $eco_connections {
     join_net [iterm_of $inst $pin] [dict get $nets $name]
     if {[string match spare_* $inst]} {
         dict set used $inst 1
+        lappend used_pins "used_pin $inst $pin [[dict get $nets $name] getName]"
     }
 }
 
@@ -181,6 +186,7 @@ if {$moved || [llength [$block getInsts]] != [dict size $start_cells]} {
 foreach inst [lsort [dict keys $used]] {
     puts $record "used $inst [[[inst_of $inst] getMaster] getName]"
 }
+puts $record [join $used_pins \n]
 puts $record "cells_used [dict size $used]"
 puts $record "nets_rerouted [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {

@@ -1,5 +1,6 @@
 # Picture of the final layout for the README, for KLayout in batch mode (klayout -zz -r):
 #   -rd gds_file=GDS -rd png_file=OUT -rd platform=PLATFORM_DIR -rd macros="NAME ..."
+#   [-rd mark_def=DEF -rd mark_record=RECORD]
 import os
 import re
 import sys
@@ -80,6 +81,34 @@ show("1000/0@1", 0x24426E, frame=0x7FA6E0)
 for gds_layer, color in ((20, 0x2F8F3A), (30, 0xC84040), (40, 0x40B0C0), (50, 0xD08A30), (60, 0xA060C0), (70, 0xC8C040)):
     show(f"{gds_layer}/0@1", color, cells=False)
 
+# Cells of a metal-only change, framed by set, with -rd mark_def=DEF -rd mark_record=RECORD (its used lines)
+marked = 0
+if "mark_record" in globals() and mark_record:
+    used = set()
+    with open(mark_record) as record:
+        for line in record:
+            fields = line.split()
+            if fields[:1] == ["used"] and len(fields) == 3:
+                used.add(fields[1])
+    used_sets = {re.match(r"spare_\d+_\d+", name).group(0) for name in used}
+    places = {}
+    with open(mark_def) as definition:
+        text = definition.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for match in re.finditer(r"^\s*- (spare_\d+_\d+)_\S+ \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.MULTILINE):
+        if match.group(1) in used_sets:
+            places.setdefault(match.group(1), []).append((int(match.group(2)) / units, int(match.group(3)) / units))
+    if not used or not places:
+        fail(f"no used spare cell found from {mark_record}")
+    mark_layer = layout.layer(1001, 0)
+    for points in places.values():
+        box = pya.DBox(min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points),
+                       max(y for _, y in points)).enlarged(3.0, 3.0)
+        top.shapes(mark_layer).insert(pya.DPath([box.p1, pya.DPoint(box.right, box.bottom), box.p2,
+                                                 pya.DPoint(box.left, box.top), box.p1], 0.8))
+        marked += 1
+    show("1001/0@1", 0xFFFFFF)
+
 view.max_hier()
 view.set_config("background-color", "#0b0b0b")
 view.set_config("grid-visible", "false")
@@ -88,4 +117,4 @@ area = top.dbbox().enlarged(margin, margin)
 height = round(width * area.height() / area.width())
 view.zoom_box(area)
 view.save_image_with_options(png_file, width, height, 0, 3, 0, pya.DBox(), False)
-print(f"layout_picture: {width} x {height} pixels, {macro_count} macros, {png_file}")
+print(f"layout_picture: {width} x {height} pixels, {macro_count} macros, {marked} spare sets marked, {png_file}")

@@ -311,10 +311,28 @@ def spare_instances(design, masters):
             yield name, f"spare_{match.group(1)}_{match.group(2)}", match.group(3), master
 
 
-def check_inputs(results, design, macros, masters, tie_low):
+# Pins that a metal-only change gave to the design, from its record's used_pin lines
+def read_used(path):
+    used = set()
+    if path is None:
+        return used
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields[:1] == ["used_pin"]:
+                if len(fields) != 4:
+                    raise ReadError(f"{path}: unparsed line {line.strip()}")
+                used.add((fields[1], fields[2]))
+    if not used:
+        raise ReadError(f"{path} names no used spare pin")
+    return used
+
+
+def check_inputs(results, design, macros, masters, tie_low, used):
     nets = design["nets"]
     faults = []
     inputs = 0
+    taken = 0
     for name, set_name, kind, master in spare_instances(design, masters):
         if master not in macros:
             faults.append(f"{name}: {master} is not in the kit's LEF")
@@ -326,8 +344,13 @@ def check_inputs(results, design, macros, masters, tie_low):
         tie_master = design["components"].get(tie_name, (masters[tie_low],))[0]
         tie_pins = {(tie_name, pin) for pin in pins_of(macros, tie_master, "OUTPUT")} if tie_master in macros else set()
         for pin in pins_of(macros, master, "INPUT"):
-            inputs += 1
             on_nets = design["pin_nets"].get((name, pin), [])
+            if (name, pin) in used:
+                taken += 1
+                if len(on_nets) != 1 or tie_pins & set(nets[on_nets[0]]):
+                    faults.append(f"{name}/{pin} is used by the change but not on one net of the design")
+                continue
+            inputs += 1
             if not on_nets:
                 faults.append(f"{name}/{pin} input not tied")
             elif len(on_nets) > 1:
@@ -346,13 +369,20 @@ def check_inputs(results, design, macros, masters, tie_low):
     elif faults:
         faults.insert(0, f"{len(faults)} of {inputs} inputs not on their own set's {tie_low} net alone")
     detail = f"{inputs} inputs, each on its own set's {tie_low} net and no other pin of the design"
+    if used:
+        sets = sorted({f"spare_{match.group(1)}_{match.group(2)}" for match in
+                       (SPARE_NAME.fullmatch(instance) for instance, _ in used) if match})
+        detail += f"; {taken} inputs used by the change in {len(sets)} sets ({' '.join(sets)})"
+        missing = [f"{instance}/{pin}" for instance, pin in sorted(used) if instance not in design["components"]]
+        if missing:
+            faults.insert(0, f"used pins of no spare cell: {' '.join(missing[:SHOWN])}")
     results.add("inputs_tied", not faults, listing(faults) if faults else detail)
 
 
-def check_outputs(results, design, macros, masters, tie_low):
+def check_outputs(results, design, macros, masters, tie_low, used):
     nets = design["nets"]
     faults = []
-    outputs = unconnected = 0
+    outputs = unconnected = taken = 0
     for name, set_name, kind, master in spare_instances(design, masters):
         if kind == tie_low:
             continue
@@ -360,6 +390,9 @@ def check_outputs(results, design, macros, masters, tie_low):
             faults.append(f"{name}: {master} is not in the kit's LEF")
             continue
         for pin in pins_of(macros, master, "OUTPUT"):
+            if (name, pin) in used:
+                taken += 1
+                continue
             outputs += 1
             on_nets = design["pin_nets"].get((name, pin), [])
             if not on_nets:
@@ -376,7 +409,7 @@ def check_outputs(results, design, macros, masters, tie_low):
         faults.insert(0, f"{len(faults)} of {outputs} outputs are connected, and only a metal-only change "
                          "may connect a spare output")
     detail = (f"{outputs} outputs drive nothing ({unconnected} unconnected, {outputs - unconnected} alone on "
-              "a net), free for a metal-only change")
+              "a net), free for a metal-only change" + (f"; {taken} outputs used by the change" if used else ""))
     results.add("outputs_free", not faults, listing(faults) if faults else detail)
 
 
@@ -463,6 +496,7 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="LEF folder of the ASAP7 kit")
     parser.add_argument("--spares", required=True, help="spare cell list")
     parser.add_argument("--result", required=True, help="result file")
+    parser.add_argument("--used", help="record of a metal-only change, whose used_pin lines name the spare pins it took")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -474,6 +508,7 @@ def main():
         if unknown:
             raise ReadError(f"{', '.join(unknown)} of the spare list not in the kit's LEF")
         design = read_def(arguments.def_file)
+        used = read_used(arguments.used)
     except (OSError, ReadError, ValueError, IndexError) as error:
         results.add("read", False, str(error))
         for target in TARGETS[1:]:
@@ -483,8 +518,8 @@ def main():
                                   f"a spare pin in {os.path.basename(arguments.def_file)}, "
                                   f"{len(macros)} cells in the kit's LEF, {time.time() - start:.0f} s")
         check_count(results, design, expected_sets, masters)
-        check_inputs(results, design, macros, masters, tie_low)
-        check_outputs(results, design, macros, masters, tie_low)
+        check_inputs(results, design, macros, masters, tie_low, used)
+        check_outputs(results, design, macros, masters, tie_low, used)
         check_placement(results, design, macros, masters)
         check_distance(results, design, masters, limit)
 

@@ -4,6 +4,8 @@
 SPARE_DEF ?= $(BUILD)/compact/flow/final/final.def
 SPARE_LIST ?= compact/spare_cells.txt
 SPARE_CHECKS ?= $(BUILD)/compact/checks
+# the record of a metal-only change, whose used spare pins are held to the design instead
+SPARE_USED ?=
 SPARE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 SPARE_FAULT = $(SPARE_CHECKS)/spares_fault
 
@@ -11,7 +13,7 @@ SPARE_FAULT = $(SPARE_CHECKS)/spares_fault
 
 # $(1) DEF, $(2) folder, $(3) spare list if not $(SPARE_LIST)
 run_spare_check = rm -f $(2)/result.txt; mkdir -p $(2) && \
-	python3 scripts/check_spares.py --def $(1) --lef-dir $(SPARE_LEF_DIR) --spares $(or $(3),$(SPARE_LIST)) \
+	python3 scripts/check_spares.py --def $(1) --lef-dir $(SPARE_LEF_DIR) --spares $(or $(3),$(SPARE_LIST)) $(if $(SPARE_USED),--used $(SPARE_USED)) \
 		--result $(2)/result.txt; \
 	status=$$?; test -s $(2)/result.txt || { echo "FAIL no result in $(2)"; status=1; }; test $$status = 0
 

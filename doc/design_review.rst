@@ -513,3 +513,49 @@ kept layout (``runs/compact.rst``).
      - low
      - Corrected in the plan.
      - none needed
+
+Review of the sticky walk error (release 2.1)
+---------------------------------------------
+
+The plan's section on the metal-only change was reviewed twice. Its own
+review found M1 to M3 while the logic was being chosen, and the plan was
+changed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - One toggle per error carries only the parity of the errors, so two
+       errors less than a pclk period apart cancel, and both are lost in
+       about two cases of three.
+     - high
+     - No toggle. The clk_q flag stands three cycles (10.7 ns) after the
+       last error of a burst, longer than a pclk period plus the
+       synchronizer's window, and the sticky bit is set from that level.
+     - bench ``test=walk``: two errors one and two clk_q cycles apart
+   * - M2
+     - After ``presetn`` alone the status synchronizer restarts from 0, and
+       an edge detector at pclk counts its first value as an event, so a
+       cleared bit comes back with no new error.
+     - high
+     - No edge detector. The sticky bit counts the flag only once it has
+       been seen low after the reset, from the edge where the bridge's
+       ``primed`` count reaches 3, so an old error held by a stopped
+       clk_dac does not come back either.
+     - bench ``test=walk``: ``presetn`` alone after a cleared error, with
+       clk_dac running and stopped
+   * - M3
+     - After ``rst_n`` pulses while clk_dac is stopped, the first clk_q
+       edges after the restart run on stale state and can issue the last
+       sample of a walk that ``rst_n`` ended.
+     - high
+     - The error event is gated by ``q_running``, release 1.1's clk_q copy
+       of ``rst_n``, which clears at once as ``rst_n`` falls.
+     - bench ``test=walk``: ``rst_n`` alone with clk_dac stopped, mid-walk
+       and at the last sample

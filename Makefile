@@ -394,9 +394,10 @@ $(HANDOFF_WORK)/timing/func_%.tsv: $(HANDOFF_LAYOUT)/final.odb $(SDC_FUNC) flow/
 # The report names the checkout that it was written in, so it is written on every call and replaced
 # only where it changed.
 $(HANDOFF)/crossing_report.rst: $(HANDOFF_WORK)/timing/func_ss.tsv $(HANDOFF_WORK)/timing/func_ff.tsv \
-		scripts/crossing_report.py scripts/crossing_report.rst.in scripts/clock_tables.py FORCE
+		scripts/crossing_report.py scripts/crossing_report.rst.in scripts/clock_tables.py $(CROSSING_ASYNCHRONOUS) FORCE
 	python3 scripts/crossing_report.py --template scripts/crossing_report.rst.in --constraints $(SDC_FUNC) \
-		--target $(HANDOFF_TARGET) --output $(HANDOFF_WORK)/crossing_report.rst $(filter %.tsv,$^)
+		$(crossing_asynchronous) --target $(HANDOFF_TARGET) --output $(HANDOFF_WORK)/crossing_report.rst \
+		$(filter %.tsv,$^)
 	@if cmp -s $(HANDOFF_WORK)/crossing_report.rst $@; then rm $(HANDOFF_WORK)/crossing_report.rst; \
 		else mv $(HANDOFF_WORK)/crossing_report.rst $@; fi
 

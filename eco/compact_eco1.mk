@@ -114,6 +114,28 @@ $(COMPACT_ECO1_FINAL)/figures.txt: $(COMPACT_ECO1_FINAL)/figures.sha256
 	@for report in func_ss func_tt func_ff shift_ss shift_ff; do echo "# $$report"; \
 		cat $(COMPACT_ECO1_FINAL)/$$report/report.txt; done > $@
 
+# The new paths: worst setup and hold through each used spare cell, in each mode at SS and FF
+COMPACT_ECO1_PATHS := $(COMPACT_ECO1_FINAL)/paths
+
+$(COMPACT_ECO1_PATHS)/inputs.sha256: FORCE | $(COMPACT_ECO1_FINAL)/final.odb
+	$(call content_stamp,$(COMPACT_ECO1_FINAL)/final.odb $(COMPACT_ECO1_FINAL)/$(TOP).spef $(COMPACT_ECO1_ROUTE)/eco_spare.txt \
+		$(SDC_FUNC) $(SDC_SHIFT) $(COMPACT_SETTINGS) tools/tools.mk $(addprefix flow/,common.tcl eco_paths.tcl))
+
+define compact_eco1_paths
+@mkdir -p $(COMPACT_ECO1_PATHS)/$(1)_$(2)
+export $(call compact_eco1_environment,$(COMPACT_ECO1_PATHS)/$(1)_$(2),$(COMPACT_ECO1_FINAL)/final.odb,constraints/$(TOP)_$(1).sdc) \
+	FLOW_CORNERS=$(2) FLOW_SPEF=$(abspath $(COMPACT_ECO1_FINAL)/$(TOP).spef) ECO_RECORD=$(abspath $(COMPACT_ECO1_ROUTE)/eco_spare.txt) \
+	FLOW_REPORT=$(abspath $(COMPACT_ECO1_PATHS)/$(1)_$(2)/paths.txt) && $(call LAYOUT,flow/eco_paths.tcl,$(COMPACT_ECO1_PATHS)/$(1)_$(2))
+$(call LAYOUT_LOG_CHECK,$(COMPACT_ECO1_PATHS)/$(1)_$(2)/eco_paths.log)
+endef
+
+$(COMPACT_ECO1_FINAL)/paths.txt: $(COMPACT_ECO1_PATHS)/inputs.sha256
+	$(call compact_eco1_paths,func,ss)
+	$(call compact_eco1_paths,func,ff)
+	$(call compact_eco1_paths,shift,ss)
+	$(call compact_eco1_paths,shift,ff)
+	@for report in func_ss func_ff shift_ss shift_ff; do sed "s/^/$${report%_*} /" $(COMPACT_ECO1_PATHS)/$$report/paths.txt; done > $@
+
 .PHONY: compact-eco1-layout compact-eco1-layout-run compact-eco1-route
 
 # Release 2.0's layout is built first, in a make of its own.
@@ -122,9 +144,34 @@ compact-eco1-layout: $(COMPACT_ECO1_DESIGN)
 	$(MAKE) compact-eco1-synth
 	$(MAKE) compact-eco1-layout-run
 
-compact-eco1-layout-run: $(COMPACT_ECO1_FINAL)/final.odb $(COMPACT_ECO1_FINAL)/figures.txt $(COMPACT_ECO1_FINAL)/$(TOP).gds
+compact-eco1-layout-run: $(COMPACT_ECO1_FINAL)/final.odb $(COMPACT_ECO1_FINAL)/figures.txt $(COMPACT_ECO1_FINAL)/$(TOP).gds \
+	$(COMPACT_ECO1_FINAL)/paths.txt
 
 compact-eco1-route: $(COMPACT_ECO1_ROUTE)/eco_spare.odb
+
+# The change and its final stage alone, on release 2.0's layout
+.PHONY: compact-eco1-stage compact-eco1-stage-run
+
+compact-eco1-stage:
+	$(MAKE) compact-layout
+	$(MAKE) compact-eco1-stage-run
+
+compact-eco1-stage-run: $(COMPACT_ECO1_FINAL)/final.odb
+
+# The stage's own check must stop a run in which one spare cell has moved.
+COMPACT_ECO1_STAGE_FAULT := $(COMPACT_ECO1)/fault/route
+
+.PHONY: compact-eco1-stage-fault
+
+compact-eco1-stage-fault: compact-eco1-stage
+	@rm -rf $(COMPACT_ECO1_STAGE_FAULT) && mkdir -p $(COMPACT_ECO1_STAGE_FAULT)
+	@if ( export $(call compact_eco1_environment,$(COMPACT_ECO1_STAGE_FAULT),$(COMPACT_ECO1_START),$(SDC_FUNC)) \
+		ECO_MAPPING=$(abspath $(COMPACT_ECO1_MAPPING)) ECO_FAULT_MOVE=spare_2_0_flop && \
+		$(call LAYOUT,flow/eco_spare.tcl,$(COMPACT_ECO1_STAGE_FAULT)) ); then \
+		echo "FAIL compact-eco1-stage-fault: the stage passed with a moved cell"; exit 1; fi
+	@grep -q 'the change moved, resized, added or removed cells: spare_2_0_flop$$' $(COMPACT_ECO1_STAGE_FAULT)/eco_spare.log || \
+		{ echo "FAIL compact-eco1-stage-fault: the stage failed, but not on the moved cell"; exit 1; }
+	@echo "PASS compact-eco1-stage-fault: the stage stopped on the moved spare_2_0_flop"
 
 # Hand-off views of the changed layout, made and checked by the release's own rules
 COMPACT_ECO1_HANDOFF := $(COMPACT_ECO1)/handoff
@@ -133,10 +180,11 @@ COMPACT_ECO1_HANDOFF := $(COMPACT_ECO1)/handoff
 
 compact-eco1-handoff: compact-eco1-layout
 	$(MAKE) handoff HANDOFF=$(COMPACT_ECO1_HANDOFF) HANDOFF_LAYOUT=$(COMPACT_ECO1_FINAL) HANDOFF_TARGET=compact-eco1-handoff \
+		$(compact_eco1_crossing) \
 		FLOW=$(COMPACT_ECO1)/flow FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS))
 
 compact-eco1-handoff-fault: compact-eco1-handoff
-	$(MAKE) handoff-fault HANDOFF=$(COMPACT_ECO1_HANDOFF) HANDOFF_LAYOUT=$(COMPACT_ECO1_FINAL) \
+	$(MAKE) handoff-fault HANDOFF=$(COMPACT_ECO1_HANDOFF) HANDOFF_LAYOUT=$(COMPACT_ECO1_FINAL) $(compact_eco1_crossing) \
 		HANDOFF_TARGET=compact-eco1-handoff FLOW=$(COMPACT_ECO1)/flow FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS))
 
 compact-eco1-crossing-report-doc:
@@ -162,7 +210,11 @@ compact-eco1-function: $(COMPACT_ECO1_DESIGN)
 
 # The own checks on the changed layout. Its floorplan and placement are release 2.0's, which the frozen
 # check holds cell by cell, so the floorplan and scan check reads the final database as release 2.0's does.
-compact_eco1_checks = CHECKS=$(COMPACT_ECO1)/checks CLOCK_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb \
+compact_eco1_crossing = CROSSING_ASYNCHRONOUS=$(COMPACT_ECO1_FINAL)/paths.txt CROSSING_ASYNCHRONOUS_REASON="The walk error \
+	flag is a clk_q register that stands three clk_q cycles (10.7 ns) after the last error of a burst, longer than a \
+	pclk period and the capture window together, and the two-flop synchronizer u_status_sync brings it to pclk, where \
+	the sticky STATUS bit is set from its level."
+compact_eco1_checks = $(compact_eco1_crossing) CHECKS=$(COMPACT_ECO1)/checks CLOCK_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb \
 	CLOCK_SPEF=$(COMPACT_ECO1_FINAL)/$(TOP).spef CELL_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb \
 	FLOORPLAN_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb \
 	WORST_PATH_DATABASE=$(COMPACT_ECO1_FINAL)/final.odb WORST_PATH_SPEF=$(COMPACT_ECO1_FINAL)/$(TOP).spef \
@@ -182,7 +234,7 @@ compact-eco1-sims-run:
 	$(MAKE) -k sims compact-eco1-walk-status-run $(compact_eco1_sims)
 
 # Spare cells on the changed DEF: the used pins are held to the design and every other input to its tie.
-compact-eco1-spares compact-eco1-spares-fault: compact-eco1-layout
+compact-eco1-spares compact-eco1-spares-fault: compact-eco1-stage
 	$(MAKE) $(@:compact-eco1-%=check-%) SPARE_DEF=$(COMPACT_ECO1_FINAL)/final.def SPARE_LIST=$(COMPACT_SPARES) \
 		SPARE_CHECKS=$(COMPACT_ECO1)/checks SPARE_USED=$(COMPACT_ECO1_ROUTE)/eco_spare.txt
 
@@ -212,7 +264,8 @@ walk-error-miss-shown:
 		{ echo "FAIL walk-error-miss-shown: release 2.0's RTL failed, but not first on the miss"; exit 1; }
 	@echo "PASS walk-error-miss-shown: release 2.0's RTL misses the walk error, as listed"
 
-# CI: the patched RTL's walk_status run and the miss on release 2.0's RTL. The change itself needs
-# release 2.0's routed database, which CI does not build.
+# CI: the patched RTL's walk_status run, the miss on release 2.0's RTL, and the change on release 2.0's
+# routed database with the stage's own checks and the spare check, each seen failing on a bad input
 compact-eco1-ci: $(COMPACT_ECO1_DESIGN)
 	$(MAKE) compact-eco1-walk-status walk-error-miss-shown
+	$(MAKE) compact-eco1-spares compact-eco1-spares-fault compact-eco1-stage-fault

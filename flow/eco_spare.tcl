@@ -168,19 +168,26 @@ global_route -end_incremental
 detailed_route -output_drc $stage_dir/eco_spare_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 connect_supplies
 
+# The check's own fault run moves one cell by its width.
+if {[info exists ::env(ECO_FAULT_MOVE)]} {
+    set inst [inst_of $::env(ECO_FAULT_MOVE)]
+    lassign [$inst getOrigin] x y
+    $inst setOrigin [expr {$x + [[$inst getMaster] getWidth]}] $y
+}
+
 # No cell may have changed its master, place or orientation, and none may have come or gone.
-set moved 0
+set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set origin [$inst getOrigin]
     if {![dict exists $start_cells $name] ||
             [dict get $start_cells $name] ne [list [[$inst getMaster] getName] {*}$origin [$inst getOrient]]} {
         puts $record "changed_cell $name"
-        incr moved
+        lappend moved $name
     }
 }
-if {$moved || [llength [$block getInsts]] != [dict size $start_cells]} {
-    error "the change moved, resized, added or removed cells"
+if {[llength $moved] || [llength [$block getInsts]] != [dict size $start_cells]} {
+    error "the change moved, resized, added or removed cells: [lrange $moved 0 9]"
 }
 
 foreach inst [lsort [dict keys $used]] {

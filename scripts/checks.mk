@@ -16,6 +16,12 @@ MEASURE_CLOCKS_OPTIONS ?=
 CLOCK_TABLES := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/timing/$(mode)_$(corner).tsv))
 CROSSING_TABLES := $(CHECKS)/timing/func_ss.tsv $(CHECKS)/timing/func_ff.tsv
 
+# A change's own crossings to pclk, with their reason, where a level names them
+CROSSING_ASYNCHRONOUS ?=
+CROSSING_ASYNCHRONOUS_REASON ?=
+crossing_asynchronous = $(if $(CROSSING_ASYNCHRONOUS),--asynchronous $(CROSSING_ASYNCHRONOUS) \
+	--asynchronous-reason "$(CROSSING_ASYNCHRONOUS_REASON)")
+
 .PHONY: checks check-floorplan check-floorplan-fault measure-clocks measure-cells crossing-report
 
 checks: check-floorplan measure-clocks measure-cells
@@ -85,9 +91,9 @@ measure-cells: | $(CELL_DATABASE)
 		CHECK_RESULT=$(abspath $(CHECKS))/cells/result.txt && \
 	$(call run_check,scripts/measure_cells.tcl,$(CHECKS)/cells,$(CHECKS)/cells/result.txt)
 
-crossing-report: $(CROSSING_TABLES)
+crossing-report: $(CROSSING_TABLES) $(CROSSING_ASYNCHRONOUS)
 	python3 scripts/crossing_report.py --template scripts/crossing_report.rst.in --constraints $(SDC_FUNC) \
-		--output $(CHECKS)/crossing_report.rst $^
+		$(crossing_asynchronous) --output $(CHECKS)/crossing_report.rst $(CROSSING_TABLES)
 
 # Worst paths of each clock and the port margins of the final layout, one session for each mode and
 # corner: setup at SS, hold at FF.

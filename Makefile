@@ -262,31 +262,49 @@ include compact/compact.mk
 include eco/compact_eco1.mk
 include tools/mutant_proof.mk
 
-# continuous integration: function checks with coverage and mutants of the release and of its first ECO and
-# the speed grade's lock, design and bench, side by side; the flow through global placement with its checks,
-# the equivalence proof of that netlist, the early sign-off on its DEF and on the grade's global placement,
-# the equivalence proof of the grade's placed netlist, the low-power layout's function checks and flow
-# through global placement with its checks, the compact layout's lock, design and bench and its flow
-# through global placement with its checks, and the own simulations, the calibration stop on the ECO's
-# RTL among them
+# continuous integration: the function runs of every level (coverage and mutants of releases 1.0, 1.1
+# and 1.3), the flows through global placement with their checks, equivalence proofs and early
+# sign-offs, the metal-only change of release 2.1 with its own checks, and the own simulations, the
+# calibration stop on the ECO's RTL among them
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: ci ci-function signoff-function eco1-function signoff-early fast-early
 
-ci: ci-function ci-flow check-floorplan equiv signoff-early fast-early fast-equiv lp-ci compact-ci compact-eco1-ci sims \
-	calibration-stop
+# The patched sources are made first, in one make. Two lanes then run side by side: the layouts through
+# global placement, their early sign-offs and the metal-only change on release 2.0, and the function
+# runs. Neither lane remakes a source or a placement that the other reads (-o), since two makes at once
+# would race on the shared stage stamps.
+CI_SOURCES = $(ECO1_DESIGN) $(FAST_DESIGN) $(LP_DESIGN) $(COMPACT_ECO1_DESIGN)
+ci_settled = $(foreach design,$(CI_SOURCES),-o $(design) -o $(dir $(design))source.sha256)
+ci_placed = -o $(FLOW)/global_place/global_place.odb -o fast-global-place -o lp-global-place -o compact-global-place
+CI_FUNCTION := signoff-function eco1-function fast-function lp-function compact-function compact-eco1-function
+
+.PHONY: ci-layouts ci-function-runs
+
+ci:
+	$(MAKE) $(CI_SOURCES)
+	$(MAKE) -j2 ci-layouts ci-function-runs
+	$(MAKE) check-floorplan equiv fast-equiv lp-ci compact-ci compact-eco1-ci sims calibration-stop
+
+ci-layouts:
+	$(MAKE) ci-flow fast-global-place lp-global-place compact-global-place
+	$(MAKE) -j5 $(ci_settled) $(ci_placed) signoff-early fast-early lp-early compact-early compact-eco1-stage
+
+ci-function-runs:
+	$(MAKE) -j6 $(ci_settled) $(CI_FUNCTION)
 
 ci-function:
-	$(MAKE) -j6 signoff-function eco1-function fast-function lp-function compact-function compact-eco1-function
+	$(MAKE) -j6 $(CI_FUNCTION)
 
-# The low-power layout's flow through global placement: its gates, floorplan and scan check, early
-# sign-off and equivalence proof, and the lockstep comparison of its patched datapath
+# The low-power layout's flow through global placement: its gates, floorplan and scan check and
+# equivalence proof, and the lockstep comparison of its patched datapath; its early sign-off runs in
+# the layout lane of make ci
 .PHONY: lp-ci
 
 lp-ci: lp-global-place
 	$(MAKE) lp-gate-units lp-gate-units-fault
 	$(MAKE) check-floorplan $(lp_checks)
-	$(MAKE) lp-early lp-equiv
+	$(MAKE) lp-equiv
 	$(MAKE) datapath-enable datapath-enable-fault
 
 signoff-function:

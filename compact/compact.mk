@@ -135,11 +135,11 @@ compact-spares compact-spares-fault: compact-layout
 compact_signoff_full = signoff run $(COMPACT_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/compact_full 2>&1 | \
 	tee $(BUILD)/signoff/compact_full.log && tail -n 1 $(BUILD)/signoff/compact_full.log | grep -q '^SIGNOFF PASS'
 
-# CI: the layout's lock, design and bench, its flow through global placement with the gate-unit,
-# floorplan and scan checks, the early sign-off and the equivalence proof
+# CI: the layout's flow through global placement with the gate-unit, floorplan and scan checks and the
+# equivalence proof; its lock, design and bench and its early sign-off run in the lanes of make ci
 .PHONY: compact-ci
 
 compact-ci: compact-global-place
 	$(MAKE) compact-gate-units compact-gate-units-fault
 	$(MAKE) check-floorplan $(compact_checks) FLOORPLAN_DATABASE=$(COMPACT_FLOW)/global_place/global_place.odb
-	$(MAKE) compact-early compact-equiv
+	$(MAKE) compact-equiv

@@ -450,19 +450,31 @@ count errors: a second error before the clearing write changes nothing.
 
 The sequencer shows each error to the APB side as a flag that rises at the
 clk_q edge that issues the walk's last sample and stands for three clk_q
-cycles (10.7 ns) after the last error of a burst, longer than a pclk period,
-so pclk always samples it. The flag passes a two-flop synchronizer, and the
+cycles (10.7 ns) after the last error of a burst. With pclk at its 10 ns
+period that leaves 0.67 ns for the synchronizer's capture window and pclk's
+jitter, so pclk samples the flag at least once. pclk must therefore run at
+100 MHz or faster, since with a longer period a single error can fall
+between two pclk edges and be missed. The flag passes a two-flop synchronizer, and the
 bit is set at the next pclk edge. A read whose setup phase ends on the fourth
 pclk edge after the issuing clk_q edge, or later, returns the bit set; where
 that clk_q edge falls within the synchronizer's resolution of a pclk edge, it
 is one pclk edge later. An error counts only while the converter side is out
 of reset as seen on clk_q: the clk_q copy of ``rst_n`` clears as ``rst_n``
 falls, also with clk_dac stopped, and is released two clk_q edges after
-``rst_n`` is released and clk_dac runs.
+``rst_n`` is released and clk_dac runs. The flag's two delay stages have no
+reset and start at power-up with any value, so they are masked in the same
+way until those two edges have flushed them. After power-up with ``rst_n``
+and ``presetn`` asserted, the bit therefore reads 0 until a walk error,
+whatever order the clocks and resets start in.
 
-A typical driver reads ``STATUS`` after each pulse or batch of pulses, and,
-when ``WALK_ERROR`` is set, writes 0x8 to ``STATUS`` before it queues more
-triggers. Any error from then on sets the bit again.
+A driver reads ``STATUS`` after each pulse or batch of pulses and, when
+``WALK_ERROR`` is set, writes 0x8 to ``STATUS`` to clear it. The bit tells
+that at least one walk error happened since the last clear. An error that
+falls between the read and the clearing write is cleared with the first
+one, which matters when more triggers are already waiting. A driver that
+must tie every error to its batch clears the bit only while ``STATUS.BUSY``
+reads 0 (no pulse plays and no trigger waits), then reads ``STATUS`` again
+after the batch.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +511,8 @@ triggers. Any error from then on sets the bit again.
        its last sample. An error issued before the clock stopped is kept:
        its flag stays up while the clock is stopped, so the bit is set and
        a clearing write cannot clear it until clk_dac has run for three
-       clk_q cycles.
+       clk_q cycles and the synchronizer has passed the flag's fall, two
+       pclk edges later.
    * - ``presetn`` alone after a cleared error
      - The bit reads 0 after the reset and stays 0 until a new error, also
        when clk_dac is stopped with the old error's flag still up.
@@ -507,8 +520,15 @@ triggers. Any error from then on sets the bit again.
      - After ``presetn`` the flag counts only once it has been seen low, from
        the fourth pclk edge after the APB side leaves reset. An error issued
        while ``presetn`` is low, or in the first four pclk cycles after it
-       rises, is not counted. One issued seven or more pclk cycles after
-       ``presetn`` rises is counted, and one in between may or may not be.
+       rises, is not counted. One issued eight or more pclk cycles after
+       ``presetn`` rises is counted (nine where ``presetn`` rises within
+       the reset synchronizer's capture window), and one in between may or
+       may not be.
+   * - Power-up, ``rst_n`` and ``presetn`` asserted, clocks starting in
+       any order
+     - The bit reads 0 once ``presetn`` is released and stays 0 until a
+       walk error, although the flag's delay stages and the converter
+       domains' reset retiming start with any value.
    * - Read in the first pclk cycle after a reset ends
      - After ``presetn`` the bit reads 0. After ``rst_n`` it reads what it
        read before ``rst_n`` fell, with any error counted as set out above.

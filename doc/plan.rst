@@ -1116,8 +1116,13 @@ status synchronizer and gives them new meanings.
   ``rst_n``, is released. Two new flops delay the event by one and two
   cycles, and ``walk_error`` becomes the OR of the event and both delays,
   so it stands three clk_q cycles (10.7 ns) after the last error of a
-  burst. That is longer than a pclk period plus the synchronizer's setup
-  and hold window, so every burst is sampled at least once.
+  burst. That is 0.67 ns longer than the 10 ns pclk period, which covers
+  the synchronizer's capture window and pclk's jitter, so every burst is
+  sampled at least once (the interface asks for pclk at 100 MHz or
+  faster). The delay flops have no reset, so their OR is gated by
+  ``q_running`` as well: at power-up and after ``rst_n`` they hold any
+  value until two clk_q edges have flushed them, and ``q_running`` rises
+  only on the second edge.
 * pclk. ``walk_error_sticky`` is set while the synchronized flag is high
   and cleared by a write of 1 to bit 3, the set winning on the same edge.
   ``walk_error_armed`` lets the flag count after ``presetn`` only once it
@@ -1144,15 +1149,16 @@ A synthesis of the patched RTL with release 1.3's script and setting
 (``make compact-eco1-synth``) has 7,160 flops against release 1.3's 7,156:
 the two delay flops, ``walk_error_armed`` and ``walk_error_sticky``.
 ``scripts/cone_cells.py`` counts the cells that serve only the D inputs of
-the five registers of the change: 12 in the patched synthesis (five
-inverters, an AND3, an AND4, two AO32, a NOR2, an OA33 and an OAI22),
-against one (the AO33 of ``walk_error``) in release 1.3's. The read of
-STATUS bit 3 loses an AND.
+the five registers of the change: 10 in the patched synthesis (three
+inverters, an AND3, an AND4, an AO32, a NOR2, an OA331, an OA33 and an
+OAI22), against one (the AO33 of ``walk_error``) in release 1.3's. The read
+of STATUS bit 3 loses an AND.
 
-Mapped onto the spares' kinds, the change takes 4 flops and 15 gates: four
-NAND2, five NOR2, two inverters, an AOI22 and an OAI22 in the cones, and the
-existing NOR2 that formed the old STATUS bit is rewired to invert the sticky
-flop's output. Flops are the scarce kind. Only four sets stand in the band,
+Mapped onto the spares' kinds, the change takes 4 flops and 16 gates: five
+NAND2, five NOR2, three inverters, two AOI22 and an OAI22 in the cones, and
+the existing NOR2 that formed the old STATUS bit is rewired to invert the
+sticky flop's output. The 20 spare cells use 71 pins: 51 on the gates, and
+on each flop its clock, D, QN, scan input and scan enable. Flops are the scarce kind. Only four sets stand in the band,
 where the sequencer, the bridge and the register file sit, one flop each,
 and the change needs all four.
 
@@ -1169,8 +1175,8 @@ and the change needs all four.
      - event, first delay, the flag's next state
      - 4.6 um to ``walk_error``
    * - spare_2_1 (32.9, 58.8)
-     - flop, inv_0, nand2_0, nor2_0
-     - second delay, OR of the delays and the event
+     - flop, inv_0, inv_1, nand2_0, aoi22
+     - second delay, OR of the event and the gated delays
      - 27 um to ``walk_error``
    * - spare_2_2 (54.4, 58.9)
      - flop, nor2_0, nand2_0, aoi22
@@ -1192,22 +1198,87 @@ Each used flop takes the clock leaf of its own domain that lies nearest
 to it: the two clk_q flops join leaves of ``walk_error``'s tree and the two
 pclk flops leaves of the status synchronizer's. That adds one load to each
 of four leaf nets, which moves no insertion figure by more than 0.2 ps in
-the flow's report. The flops keep SE and SI on their tie nets, so they stay
-out of the scan chains: a chain through them would need a cut and a new
-connection of a neighbouring chain's flop with a mux in front, which no
-spare set holds. ``eco/scan_exclusions.txt`` lists them. The 19 used cells
-have 53 connected pins, 106 stuck-at faults. A fault in front of the four
-flops can be seen only through the scanned registers that the flags reach
-(``walk_error`` and ``prdata[3]``) after functional clocks, and the fault
-coverage that this costs has not been measured.
+the flow's report.
+
+Every used flop joins a scan chain by metal alone, since each spare flop is
+a scan flop with its own mux. It goes in ahead of a chained register on the
+same clock leaf, one to three um away: it takes that register's scan input
+net and its scan enable net, and its QN, which already drives the change's
+logic, becomes the register's scan input. The four links are
+``queue[1][22]`` to ``queue[2][22]`` and ``bridge_read_data[13]`` to
+``bridge_read_data[19]`` in the sequencer, ``reg_ftw_base[31]`` to
+``reg_image_step[28]`` and ``reg_control[1]`` to ``reg_control[2]`` in the
+register file, all on chain 3, which grows from 890 to 894 flops and so
+sets the shift length four cycles longer than release 2.0's. The stage
+writes the new chain record, and the scan-shift simulation traces the final
+netlist against it. With the flops scanned, the new logic is controlled and
+observed as any other, so no coverage is lost to the change beyond what
+release 2.0 already had. No ATPG tool is installed here, so the coverage
+itself has not been measured.
 
 Sign-off's equivalence check compares the layout with a synthesis of the
 patched RTL rather than with release 2.0's netlist plus the change. The
 synthesis is made apart from the ECO's own mapping, so a mistake in the
-hand mapping cannot hide in both sides. Its frozen check starts from
-release 2.0's final DEF and keeps the base layers (every cell, fill
-included, of the same master in the same place), ports, pin shapes, pin
-order and outline.
+hand mapping cannot hide in both sides. The check proves the mapping in
+functional mode from matched states. It does not prove test mode (it
+compares with ``scan_en`` and ``test_mode`` at 0), power-up from random
+states, the flag's width against pclk or metastability, or that the
+patched RTL meets the interface, since the RTL is the reference on both
+sides. Those rest on the bench's walk cases, the scan-shift, four-state
+and sync-phase simulations of the final netlist, and the interface's
+derivation above. Its frozen check starts from release 2.0's final DEF and
+keeps the base layers (every cell, fill included, of the same master in
+the same place), ports, pin shapes, pin order and outline.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_paths.tcl`` times every path through each used spare cell (for a
+flop: into D, into SI and from its clock) in each mode at SS and FF on the
+final database with its extracted parasitics. The worst of each set, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - Set
+     - Setup SS, func
+     - Hold SS, func
+     - Hold FF, func
+     - Setup SS, shift
+     - Hold FF, shift
+   * - spare_2_0
+     - 2,603.8
+     - 71.2
+     - 26.1
+     - 8,854.9
+     - 26.1
+   * - spare_2_1
+     - 2,603.8
+     - 70.7
+     - 25.5
+     - 8,854.9
+     - 25.5
+   * - spare_2_2
+     - 9,204.8
+     - 64.5
+     - 22.6
+     - 9,432.5
+     - 22.6
+   * - spare_2_3
+     - 4,750.5
+     - 62.0
+     - 20.5
+     - 9,214.1
+     - 20.5
+
+The clk_q paths have a 3.56 ns period and the pclk paths 10 ns, so setup is
+far from binding. Hold at FF stays over the 10 ps goal on every new path
+without a hold buffer, because each new link joins cells on one clock leaf.
+The flag's crossing to the status synchronizer is timed under the
+constraints' maximum delay of one clk_q period: 3,317.5 ps to spare at SS
+and 3,449.8 ps at FF. These figures come from ``make compact-eco1-layout``
+(``build/compact_eco1/final/paths.txt``).
 
 Why 19 sets
 ~~~~~~~~~~~
@@ -1215,7 +1286,7 @@ Why 19 sets
 The compact plan asked for spares of about 1 to 2% of the cells and
 release 2.0 carries 247 of 48,684 (0.5%). A change of this size, four
 registers and a dozen gates across two clock domains, took every flop in
-reach and 15 of the 40 gates of the four sets it used, and left no flop
+reach and 16 of the 40 gates of the four sets it used, and left no flop
 within 25 um of the sequencer or the bridge. Gates are plentiful and flops
 are not, so the next die should keep the count of sets but carry two or
 three flops in each set of the band, about 0.6% of the cells, rather than

@@ -62,6 +62,7 @@ compact-eco1-synth: $(COMPACT_ECO1_DESIGN)
 # touched nets routed again, then the flow's final stage, the GDS and the figures of each mode and corner.
 COMPACT_ECO1_START := $(COMPACT_FLOW)/final/final.odb
 COMPACT_ECO1_MAPPING := eco/walk_error_eco.tcl
+COMPACT_ECO1_SCAN_START := $(COMPACT_FLOW)/global_place/scan_chains.txt
 COMPACT_ECO1_ROUTE := $(COMPACT_ECO1)/route
 COMPACT_ECO1_FINAL := $(COMPACT_ECO1)/final
 
@@ -70,12 +71,14 @@ compact_eco1_environment = FLOW_STAGE_DIR=$(abspath $(1)) FLOW_INPUT=$(abspath $
 	FLOW_NETLIST=$(abspath $(COMPACT_FLOW)/synth/$(TOP).v) FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS))
 
 $(COMPACT_ECO1_ROUTE)/inputs.sha256: FORCE
-	$(call content_stamp,$(COMPACT_ECO1_START) $(COMPACT_ECO1_MAPPING) $(SDC_FUNC) $(COMPACT_SETTINGS) tools/tools.mk \
+	$(call content_stamp,$(COMPACT_ECO1_START) $(COMPACT_ECO1_MAPPING) $(COMPACT_ECO1_SCAN_START) $(SDC_FUNC) \
+		$(COMPACT_SETTINGS) tools/tools.mk \
 		$(addprefix flow/,common.tcl eco_spare.tcl))
 
 $(COMPACT_ECO1_ROUTE)/eco_spare.odb: $(COMPACT_ECO1_ROUTE)/inputs.sha256
 	export $(call compact_eco1_environment,$(COMPACT_ECO1_ROUTE),$(COMPACT_ECO1_START),$(SDC_FUNC)) \
-		ECO_MAPPING=$(abspath $(COMPACT_ECO1_MAPPING)) && $(call LAYOUT,flow/eco_spare.tcl,$(COMPACT_ECO1_ROUTE))
+		ECO_MAPPING=$(abspath $(COMPACT_ECO1_MAPPING)) ECO_SCAN_RECORD=$(abspath $(COMPACT_ECO1_SCAN_START)) && \
+		$(call LAYOUT,flow/eco_spare.tcl,$(COMPACT_ECO1_ROUTE))
 	$(call LAYOUT_LOG_CHECK,$(COMPACT_ECO1_ROUTE)/eco_spare.log)
 
 $(COMPACT_ECO1_FINAL)/inputs.sha256: FORCE | $(COMPACT_ECO1_ROUTE)/eco_spare.odb
@@ -166,7 +169,8 @@ COMPACT_ECO1_STAGE_FAULT := $(COMPACT_ECO1)/fault/route
 compact-eco1-stage-fault: compact-eco1-stage
 	@rm -rf $(COMPACT_ECO1_STAGE_FAULT) && mkdir -p $(COMPACT_ECO1_STAGE_FAULT)
 	@if ( export $(call compact_eco1_environment,$(COMPACT_ECO1_STAGE_FAULT),$(COMPACT_ECO1_START),$(SDC_FUNC)) \
-		ECO_MAPPING=$(abspath $(COMPACT_ECO1_MAPPING)) ECO_FAULT_MOVE=spare_2_0_flop && \
+		ECO_MAPPING=$(abspath $(COMPACT_ECO1_MAPPING)) ECO_SCAN_RECORD=$(abspath $(COMPACT_ECO1_SCAN_START)) \
+		ECO_FAULT_MOVE=spare_2_0_flop && \
 		$(call LAYOUT,flow/eco_spare.tcl,$(COMPACT_ECO1_STAGE_FAULT)) ); then \
 		echo "FAIL compact-eco1-stage-fault: the stage passed with a moved cell"; exit 1; fi
 	@grep -q 'the change moved, resized, added or removed cells: spare_2_0_flop$$' $(COMPACT_ECO1_STAGE_FAULT)/eco_spare.log || \
@@ -222,7 +226,7 @@ compact_eco1_checks = $(compact_eco1_crossing) CHECKS=$(COMPACT_ECO1)/checks CLO
 	FLOORPLAN_UTILIZATION_MEASURED="the change keeps release 2.0's compact die and every cell of it"
 compact_eco1_sims = RTL_FILES="$(COMPACT_ECO1_RTL_FILES)" SIMS=$(COMPACT_ECO1)/sims SCAN_EXCLUSIONS=eco/scan_exclusions.txt \
 	SYNC_NETLIST=$(COMPACT_ECO1_FINAL)/$(TOP).v SCAN_NETLIST=$(COMPACT_ECO1_FINAL)/$(TOP).v \
-	SCAN_RECORD=$(COMPACT_FLOW)/global_place/scan_chains.txt SCAN_MUX_FAULT=u_apb_bridge/bridge_request
+	SCAN_RECORD=$(COMPACT_ECO1_ROUTE)/scan_chains.txt SCAN_MUX_FAULT=u_apb_bridge/bridge_request
 
 compact-eco1-checks:
 	$(MAKE) check-floorplan measure-clocks measure-cells crossing-report worst-paths $(compact_eco1_checks)

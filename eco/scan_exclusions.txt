@@ -5,8 +5,10 @@ u_clock_divider/*              divider flops, clocked by the clk_dac port ahead 
 u_reset_*/release_chain[*]     release chain of a reset synchronizer, which needs an asynchronous clear that no scan flop of the kit has
 u_apb_bridge/u_converter_release/chain[*]  converter reset as seen on pclk, cleared by rst_n asynchronously, so no scan flop of the kit fits
 u_apb_bridge/u_q_release/chain[*]  converter reset as seen on clk_q, cleared by rst_n asynchronously, so no scan flop of the kit fits
-spare_2_0_flop                 spare flop that release 2.1 takes for the walk error logic; its scan pins stay tied low, since a chain through it would need a cell moved or added
-spare_2_1_flop                 spare flop that release 2.1 takes for the walk error logic; its scan pins stay tied low, since a chain through it would need a cell moved or added
-spare_2_2_flop                 spare flop that release 2.1 takes for the walk error logic; its scan pins stay tied low, since a chain through it would need a cell moved or added
-spare_2_3_flop                 spare flop that release 2.1 takes for the walk error logic; its scan pins stay tied low, since a chain through it would need a cell moved or added
-spare_*                        spare flop for a metal-only change, every input tied low, so it joins no chain
+spare_0_*                      spare flop for a metal-only change, every input tied low, so it joins no chain
+spare_1_*                      spare flop for a metal-only change, every input tied low, so it joins no chain
+spare_2_4_*                    spare flop for a metal-only change, every input tied low, so it joins no chain
+spare_2_5_*                    spare flop for a metal-only change, every input tied low, so it joins no chain
+spare_2_6_*                    spare flop for a metal-only change, every input tied low, so it joins no chain
+spare_3_*                      spare flop for a metal-only change, every input tied low, so it joins no chain
+spare_4_*                      spare flop for a metal-only change, every input tied low, so it joins no chain

@@ -151,7 +151,7 @@
    output logic         busy,
    output logic         walk_error,
  
-@@ -301,16 +302,30 @@
+@@ -301,16 +302,32 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        release_toggle <= 1'b0;
@@ -165,6 +165,8 @@
 +  // the status synchronizer never misses it. An error counts only while the
 +  // clk_q copy of rst_n is released: after rst_n pulses with clk_dac stopped,
 +  // the first edges run on stale state and can finish a walk that rst_n ended.
++  // The delay line has no reset, so it is masked the same way until its first
++  // two edges after rst_n have flushed it.
 +  logic       walk_error_event;
 +  logic [1:0] walk_error_delay;
 +
@@ -186,7 +188,7 @@
 -      end else if (issue && issue_pulse_start) begin
 -        walk_error <= 1'b0;
 -      end
-+      walk_error <= walk_error_event | walk_error_delay[0] | walk_error_delay[1];
++      walk_error <= walk_error_event | ((walk_error_delay[0] | walk_error_delay[1]) & error_counting);
      end
    end
  

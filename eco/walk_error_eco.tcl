@@ -15,6 +15,14 @@ set eco_sources {
     offset_high_zero    {u_control_registers/_1050_ Y}
     offset_low_status   {u_control_registers/_1179_ Y}
     pwdata3             {input3371 Y}
+    scan_link_q0        {u_sequencer/queue_tail[1]$_SDFFE_PP0P_ SI}
+    scan_enable_q0      {u_sequencer/queue_tail[1]$_SDFFE_PP0P_ SE}
+    scan_link_q1        {u_sequencer/bridge_read_data[19]$_DFFE_PP_ SI}
+    scan_enable_q1      {u_sequencer/bridge_read_data[19]$_DFFE_PP_ SE}
+    scan_link_p0        {u_control_registers/reg_image_step[28]$_SDFFE_PP0P_ SI}
+    scan_enable_p0      {u_control_registers/reg_image_step[28]$_SDFFE_PP0P_ SE}
+    scan_link_p1        {u_control_registers/reg_image_base[1]$_SDFFE_PP0P_ SI}
+    scan_enable_p1      {u_control_registers/reg_image_base[1]$_SDFFE_PP0P_ SE}
 }
 
 # Flops and the register whose clock leaf domain they take
@@ -42,9 +50,13 @@ set eco_connections {
     spare_2_1_nand2_0 A  walk_delay0_n
     spare_2_1_nand2_0 B  walk_delay1_n
     spare_2_1_nand2_0 Y  walk_delay_any
-    spare_2_1_nor2_0  A  walk_event
-    spare_2_1_nor2_0  B  walk_delay_any
-    spare_2_1_nor2_0  Y  walk_flag_n
+    spare_2_1_inv_1   A  q_stopped
+    spare_2_1_inv_1   Y  q_running
+    spare_2_1_aoi22   A1 walk_event
+    spare_2_1_aoi22   A2 walk_event
+    spare_2_1_aoi22   B1 walk_delay_any
+    spare_2_1_aoi22   B2 q_running
+    spare_2_1_aoi22   Y  walk_flag_n
     spare_2_0_nor2_1  A  q_reset
     spare_2_0_nor2_1  B  walk_flag_n
     spare_2_0_nor2_1  Y  walk_flag_next
@@ -87,4 +99,27 @@ set eco_connections {
     spare_2_3_flop    QN walk_sticky_n
     u_apb_bridge/_2338_ A walk_sticky_n
     u_apb_bridge/_2338_ B walk_sticky_n
+
+    spare_2_0_flop    SI scan_link_q0
+    spare_2_0_flop    SE scan_enable_q0
+    u_sequencer/queue_tail[1]$_SDFFE_PP0P_ SI walk_delay0_n
+    spare_2_1_flop    SI scan_link_q1
+    spare_2_1_flop    SE scan_enable_q1
+    u_sequencer/bridge_read_data[19]$_DFFE_PP_ SI walk_delay1_n
+    spare_2_2_flop    SI scan_link_p0
+    spare_2_2_flop    SE scan_enable_p0
+    u_control_registers/reg_image_step[28]$_SDFFE_PP0P_ SI walk_armed_n
+    spare_2_3_flop    SI scan_link_p1
+    spare_2_3_flop    SE scan_enable_p1
+    u_control_registers/reg_image_base[1]$_SDFFE_PP0P_ SI walk_sticky_n
+}
+
+# Each used flop joins a scan chain ahead of a chained register of its own clock leaf, a few um away:
+# it takes that register's scan input and enable nets, and its output becomes the register's scan input.
+# The four links lie on chains 2, 3 and 4, so that the chain lengths stay within four flops.
+set eco_scan {
+    spare_2_0_flop u_sequencer/queue_tail[1]$_SDFFE_PP0P_
+    spare_2_1_flop u_sequencer/bridge_read_data[19]$_DFFE_PP_
+    spare_2_2_flop u_control_registers/reg_image_step[28]$_SDFFE_PP0P_
+    spare_2_3_flop u_control_registers/reg_image_base[1]$_SDFFE_PP0P_
 }

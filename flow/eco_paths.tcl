@@ -34,7 +34,8 @@ proc worst {check args} {
 foreach name $used {
     set inst [get_cells $name]
     if {[get_pins -quiet $name/CLK] ne ""} {
-        set pins [list to [list -to [get_pins $name/D]] from [list -from [get_pins $name/CLK]]]
+        set pins [list to [list -to [get_pins $name/D]] scan [list -to [get_pins $name/SI]] \
+            from [list -from [get_pins $name/CLK]]]
     } else {
         set pins [list through [list -through [get_pins $name/Y]]]
     }

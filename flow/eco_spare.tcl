@@ -190,6 +190,60 @@ if {[llength $moved] || [llength [$block getInsts]] != [dict size $start_cells]}
     error "the change moved, resized, added or removed cells: [lrange $moved 0 9]"
 }
 
+# The scan record gains each stitched flop ahead of the register that it now feeds.
+if {![info exists eco_scan]} {
+    set eco_scan {}
+}
+set stitched {}
+dict for {flop register} $eco_scan {
+    set link [[iterm_of $register SI] getNet]
+    if {$link ne [[iterm_of $flop QN] getNet]} {
+        error "$register takes its scan input from [$link getName], not from $flop"
+    }
+    if {[[iterm_of $flop SE] getNet] ne [[iterm_of $register SE] getNet]} {
+        error "$flop and $register have different scan enables"
+    }
+    dict set stitched [[inst_of $register] getName] $flop
+}
+set chains_in [open $::env(ECO_SCAN_RECORD)]
+set chains_out [open $stage_dir/scan_chains.txt w]
+set lines [split [string trimright [read $chains_in] \n] \n]
+close $chains_in
+set chain {}
+set members {}
+proc flush_chain {} {
+    if {$::chain eq ""} {
+        return
+    }
+    if {![regexp {^chain (\S+) (\S+) (\S+) length } $::chain -> number input output]} {
+        error "unread chain line in $::env(ECO_SCAN_RECORD): $::chain"
+    }
+    puts $::chains_out "chain $number $input $output length [llength $::members]\
+        first [lindex $::members 0] last [lindex $::members end]"
+    foreach member $::members {
+        puts $::chains_out "  $member"
+    }
+}
+foreach line $lines {
+    if {[string match "chain *" $line]} {
+        flush_chain
+        set chain $line
+        set members {}
+        continue
+    }
+    set name [string trim $line]
+    if {[dict exists $stitched $name]} {
+        lappend members [dict get $stitched $name]
+        dict unset stitched $name
+    }
+    lappend members $name
+}
+flush_chain
+close $chains_out
+if {[dict size $stitched]} {
+    error "no chain in $::env(ECO_SCAN_RECORD) holds [dict keys $stitched]"
+}
+
 foreach inst [lsort [dict keys $used]] {
     puts $record "used $inst [[[inst_of $inst] getMaster] getName]"
 }

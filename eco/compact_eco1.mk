@@ -256,14 +256,14 @@ compact_eco1_signoff_full = signoff run $(COMPACT_ECO1_CONFIG) $(SIGNOFF_OPTIONS
 
 # The miss of releases 1.0 to 2.0 is shown when the walk_status run fails on release 2.0's RTL with the
 # miss as its first FAIL line.
-WALK_ERROR_MISS_LINE := FAIL walk_status: WALK_ERROR
+WALK_ERROR_MISS_LINE := BENCH FAIL walk_status: WALK_ERROR not set after a walk error that a waiting trigger followed at once
 
 .PHONY: walk-error-miss-shown compact-eco1-ci
 
 walk-error-miss-shown:
 	@if $(MAKE) walk-error-miss > $(COMPACT_ECO1)/walk_error_miss.log 2>&1; then \
 		echo "FAIL walk-error-miss-shown: the walk_status run passed on release 2.0's RTL"; exit 1; fi
-	@grep -m 1 '^FAIL' $(COMPACT_ECO1)/sims/walk_error_miss/run.log | tee $(COMPACT_ECO1)/walk_error_miss_first.txt
+	@grep -m 1 '^BENCH FAIL' $(COMPACT_ECO1)/sims/walk_error_miss/run.log | tee $(COMPACT_ECO1)/walk_error_miss_first.txt
 	@grep -q -F '$(WALK_ERROR_MISS_LINE)' $(COMPACT_ECO1)/walk_error_miss_first.txt || \
 		{ echo "FAIL walk-error-miss-shown: release 2.0's RTL failed, but not first on the miss"; exit 1; }
 	@echo "PASS walk-error-miss-shown: release 2.0's RTL misses the walk error, as listed"

@@ -517,9 +517,14 @@ kept layout (``runs/compact.rst``).
 Review of the sticky walk error (release 2.1)
 ---------------------------------------------
 
-The plan's section on the metal-only change was reviewed twice. Its own
-review found M1 to M3 while the logic was being chosen, and the plan was
-changed before the RTL was written.
+The plan's own review found M1 to M3 while the logic was being chosen, and
+the plan was changed before the RTL was written. A second review, with the
+requirements, the plan's section, the interface, the RTL patch and the
+mapping but no part in writing them, found R1 to R9. It traced each gate of
+the mapping against the patch and proved the six changed functions equal
+with a SAT check, and simulated the patched RTL at zero delay. It did not
+read the bench patch, which came later, and checked no metastability,
+DRC, LVS or ATPG coverage.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +543,9 @@ changed before the RTL was written.
      - No toggle. The clk_q flag stands three cycles (10.7 ns) after the
        last error of a burst, longer than a pclk period plus the
        synchronizer's window, and the sticky bit is set from that level.
-     - bench ``test=walk``: two errors one and two clk_q cycles apart
+     - bench ``test=walk`` and ``test=walk_status``: two errors one clk_q
+       cycle apart (a one-sample walk from descriptor 31 behind a pulse
+       that ends in an error, and two such walks back to back)
    * - M2
      - After ``presetn`` alone the status synchronizer restarts from 0, and
        an edge detector at pclk counts its first value as an event, so a
@@ -548,8 +555,10 @@ changed before the RTL was written.
        been seen low after the reset, from the edge where the bridge's
        ``primed`` count reaches 3, so an old error held by a stopped
        clk_dac does not come back either.
-     - bench ``test=walk``: ``presetn`` alone after a cleared error, with
-       clk_dac running and stopped
+     - bench ``test=walk`` and ``test=walk_status``: ``presetn`` alone
+       after a cleared error, with clk_dac running, and a read in the first
+       cycle after it. The case with clk_dac stopped and the old flag still
+       up is not in the bench.
    * - M3
      - After ``rst_n`` pulses while clk_dac is stopped, the first clk_q
        edges after the restart run on stale state and can issue the last
@@ -557,5 +566,88 @@ changed before the RTL was written.
      - high
      - The error event is gated by ``q_running``, release 1.1's clk_q copy
        of ``rst_n``, which clears at once as ``rst_n`` falls.
-     - bench ``test=walk``: ``rst_n`` alone with clk_dac stopped, mid-walk
-       and at the last sample
+     - bench ``test=walk`` and ``test=walk_status``: ``rst_n`` alone with
+       clk_dac stopped mid-walk, released before the clock runs again. The
+       case at the walk's last sample is not in the bench.
+   * - R1
+     - The two delay flops have no reset and the clk_q reset retiming
+       starts with any value, so at the first clk_q edges after power-up
+       (``rst_n`` low, ``presetn`` released, clk_dac starting later) the
+       flag could pulse from the delays' random state and set the sticky
+       bit with no walk. Release 2.0 masked the bit while the converter
+       side was in reset.
+     - high
+     - The OR of the delays is gated by ``q_running`` too, which is
+       cleared by ``rst_n`` and rises only on the second clk_q edge, when
+       the delays are flushed. The mapping takes spare_2_1's second
+       inverter and its AOI22 for it (20 cells instead of 19).
+     - bench ``test=walk_status``: the bit reads 0 after power-up and
+       both resets; the four-state simulation on the final netlist. A
+       power-up run from random delay and retiming states is not in the
+       bench.
+   * - R2
+     - The interface's driver sequence (clear before queuing more
+       triggers) loses an error of an already waiting pulse that lands
+       between the read and the clearing write.
+     - medium
+     - The interface says the bit means at least one error since the
+       last clear, and that a driver which must tie errors to batches
+       clears only while ``STATUS.BUSY`` reads 0.
+     - documentation
+   * - R3
+     - The flag's 10.67 ns covers a single error only for a pclk period of
+       10 ns or less. A slower pclk can miss it.
+     - medium
+     - The interface states that pclk must run at 100 MHz or faster, and
+       the margin of 0.67 ns.
+     - documentation; no bench run with another pclk period
+   * - R4
+     - The bench cases named as covering M1 to M3 did not exist yet, and
+       the old ``test=walk`` expected the flag to clear at the next pulse.
+     - high
+     - ``eco/walk_error_bench.patch`` adds ``test=walk_status``, which
+       ``test=walk`` runs as well, and makes the old case sticky.
+     - sign-off bench of the level, ``make compact-eco1-walk-status``,
+       ``make walk-error-miss-shown``
+   * - R5
+     - The plan said a chain through a used flop needed a cell, but each
+       spare flop is a scan flop, so stitching is metal-only. Left out of
+       scan, the new flops were uninitialised in capture and their logic
+       unobservable.
+     - medium
+     - The four flops are stitched ahead of chained registers on their
+       own clock leaves (chains 2, 3 and 4), the stage writes the new
+       chain record, and the scan exclusions no longer list them.
+     - scan-shift simulation on the final netlist against the new record,
+       the floorplan and scan check, hold of the new links at FF
+   * - R6
+     - What the equivalence check leaves unproved was not written down.
+     - low
+     - The plan lists it (test mode, power-up, the flag's width and
+       metastability, the patch against the interface) with the runs
+       that stand in.
+     - documentation
+   * - R7
+     - The plan's gate counts did not add up (four NAND2 and five NOR2,
+       53 pins).
+     - low
+     - Recounted from the mapping: five NAND2, five NOR2, three
+       inverters, two AOI22 and an OAI22, 71 spare pins.
+     - documentation
+   * - R8
+     - The boundaries near ``presetn`` and after a clearing write with
+       clk_dac stopped missed a synchronizer edge.
+     - low
+     - The interface gives eight pclk cycles (nine within the reset
+       synchronizer's window) and the two pclk edges after the flag falls.
+     - documentation; the boundaries themselves are not swept in the
+       bench
+   * - R9
+     - The mapping finds its source nets by generated cell names, so a
+       rebuilt release 2.0 with other names could map onto wrong nets
+       while the stage checks only that the names exist.
+     - low
+     - Not changed. The start database is release 2.0's, which rebuilds
+       byte for byte, and sign-off's equivalence and rtl checks compare
+       the result with the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` checks

@@ -630,3 +630,40 @@ What differs:
   95.4, 117.1, 138.6), row 3 at y 82 (x 95.6, 117.2, 139.1) and row 4 at
   y 105 (x 95.5, 117.1, 136.0). No register is farther than 24.9 um
   (Manhattan) from a set.
+
+Release 2.1
+-----------
+
+Release 2.1 (``awg_channel_compact_eco1``) is release 2.0's layout with a
+metal-only change that makes ``STATUS.WALK_ERROR`` sticky. To the top it is
+the same block as release 2.0 in outline, pins, supplies, clocks, resets and
+constraints, and every note above for the compact derivative holds. Its
+views come from ``make compact-eco1-handoff`` in
+``build/compact_eco1/handoff``.
+
+What differs:
+
+* ``STATUS`` bit 3 is now write-1-to-clear. It is set by every walk that
+  runs off descriptor 31, also one that a waiting trigger follows at once,
+  and it stays set until software writes 0x8 to ``STATUS`` (``pstrb[0]``
+  high) or ``presetn`` resets the APB side; ``rst_n`` leaves it. A read
+  returns it set from the fourth pclk edge after the error. Software reads
+  ``STATUS`` after a pulse or batch and, if bit 3 is set, writes 0x8. An
+  error between that read and the write is cleared with it, so a driver
+  that must tie every error to its batch clears the bit only while
+  ``STATUS.BUSY`` reads 0. Release 2.0's bit was a short copy of the
+  sequencer's flag that software polling mostly missed. The other
+  ``STATUS`` bits still ignore writes.
+* pclk must run at 100 MHz or faster. The flag that carries an error to
+  pclk stands three clk_q cycles (10.7 ns), and a slower pclk can miss a
+  single error.
+* The LEF is byte for byte release 2.0's: same outline, pin shapes, pin
+  order and obstructions, since only metal inside the block changed. The
+  GDS, netlist, SPEF and Liberty views differ. The clock insertion figures
+  of release 2.0 above move by at most 0.2 ps, and the port arcs in the
+  Liberty views by rounding.
+* Four of the 19 spare sets are used (spare_2_0 to spare_2_3, in the band),
+  with 20 of their cells. The other 15 sets and the unused cells of the four
+  are tied as before. The four used flops are on scan chains 2, 3 and 4,
+  which are now 889 to 892 flops long, so a scan pattern takes up to two
+  more shift cycles than on release 2.0.

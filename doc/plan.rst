@@ -1248,36 +1248,36 @@ final database with its extracted parasitics. The worst of each set, in ps:
      - Setup SS, shift
      - Hold FF, shift
    * - spare_2_0
-     - 2,603.8
-     - 71.2
-     - 26.1
-     - 8,854.9
-     - 26.1
+     - 2,604.2
+     - 92.4
+     - 37.3
+     - 8,855.3
+     - 37.3
    * - spare_2_1
-     - 2,603.8
+     - 2,604.2
      - 70.7
      - 25.5
-     - 8,854.9
+     - 8,855.3
      - 25.5
    * - spare_2_2
-     - 9,204.8
+     - 9,207.1
      - 64.5
      - 22.6
-     - 9,432.5
+     - 9,431.8
      - 22.6
    * - spare_2_3
-     - 4,750.5
-     - 62.0
-     - 20.5
-     - 9,214.1
-     - 20.5
+     - 4,754.1
+     - 67.2
+     - 22.9
+     - 9,216.3
+     - 22.9
 
 The clk_q paths have a 3.56 ns period and the pclk paths 10 ns, so setup is
 far from binding. Hold at FF stays over the 10 ps goal on every new path
 without a hold buffer, because each new link joins cells on one clock leaf.
 The flag's crossing to the status synchronizer is timed under the
-constraints' maximum delay of one clk_q period: 3,317.5 ps to spare at SS
-and 3,449.8 ps at FF. These figures come from ``make compact-eco1-layout``
+constraints' maximum delay of one clk_q period: 3,316.6 ps to spare at SS
+and 3,449.5 ps at FF. These figures come from ``make compact-eco1-layout``
 (``build/compact_eco1/final/paths.txt``).
 
 Why 19 sets

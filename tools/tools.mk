@@ -87,6 +87,10 @@ poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 --timescale 
 	$(addprefix +define+,$(3)) $(addprefix +incdir+,$(4)) $(5) > $(6) 2>&1
 endef
 
+# Options for a harness run whose named module starts from random register values, as at power-up,
+# rather than from unknowns: $(1) seed, $(2) module
+SIMULATE_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
 # $(1) script, $(2) folder; OpenROAD itself reads back the views that the layout tool wrote, as the flow of
 # the top will
 define OPENROAD_CHECK

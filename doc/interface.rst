@@ -458,14 +458,17 @@ between two pclk edges and be missed. The flag passes a two-flop synchronizer, a
 bit is set at the next pclk edge. A read whose setup phase ends on the fourth
 pclk edge after the issuing clk_q edge, or later, returns the bit set; where
 that clk_q edge falls within the synchronizer's resolution of a pclk edge, it
-is one pclk edge later. An error counts only while the converter side is out
-of reset as seen on clk_q: the clk_q copy of ``rst_n`` clears as ``rst_n``
-falls, also with clk_dac stopped, and is released two clk_q edges after
-``rst_n`` is released and clk_dac runs. The flag's two delay stages have no
-reset and start at power-up with any value, so they are masked in the same
-way until those two edges have flushed them. After power-up with ``rst_n``
-and ``presetn`` asserted, the bit therefore reads 0 until a walk error,
-whatever order the clocks and resets start in.
+is one pclk edge later. An error counts only if its last sample issues while
+the converter side is out of reset as seen on clk_q. The clk_q copy of
+``rst_n`` clears as ``rst_n`` falls, also with clk_dac stopped, and is
+released two clk_q edges after ``rst_n`` is released and clk_dac runs. A
+flag that is up when ``rst_n`` falls still stands its three cycles. The
+flag's two delay stages have no reset and start at power-up with any value.
+They can only hold up a flag that is already up, or raise one while the
+clk_q copy of ``rst_n`` is released, by which time those two edges have
+flushed them. After power-up with ``rst_n`` and ``presetn`` asserted, the
+bit therefore reads 0 until a walk error, whatever order the clocks and
+resets start in.
 
 A driver reads ``STATUS`` after each pulse or batch of pulses and, when
 ``WALK_ERROR`` is set, writes 0x8 to ``STATUS`` to clear it. The bit tells

@@ -151,7 +151,7 @@
    output logic         busy,
    output logic         walk_error,
  
-@@ -301,16 +302,32 @@
+@@ -301,16 +302,35 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        release_toggle <= 1'b0;
@@ -165,8 +165,10 @@
 +  // the status synchronizer never misses it. An error counts only while the
 +  // clk_q copy of rst_n is released: after rst_n pulses with clk_dac stopped,
 +  // the first edges run on stale state and can finish a walk that rst_n ended.
-+  // The delay line has no reset, so it is masked the same way until its first
-+  // two edges after rst_n have flushed it.
++  // The delay line has no reset, so it only extends a flag that is up, or
++  // starts one while that copy is released, by when its first two edges have
++  // flushed it. A flag that is up as rst_n falls still runs its three cycles,
++  // since the copy clears at once and would otherwise cut it short.
 +  logic       walk_error_event;
 +  logic [1:0] walk_error_delay;
 +
@@ -188,7 +190,8 @@
 -      end else if (issue && issue_pulse_start) begin
 -        walk_error <= 1'b0;
 -      end
-+      walk_error <= walk_error_event | ((walk_error_delay[0] | walk_error_delay[1]) & error_counting);
++      walk_error <= walk_error_event |
++                    ((walk_error_delay[0] | walk_error_delay[1]) & (error_counting | walk_error));
      end
    end
  

@@ -7,6 +7,7 @@ set eco_sources {
     issue_error         {u_sequencer/_4215_ A3}
     q_reset             {rebuffer2266 A}
     q_stopped           {u_apb_bridge/u_q_release/chain[1]$_DFF_PN0_ QN}
+    walk_error_n        {u_sequencer/walk_error$_SDFFE_PP0P_ QN}
     flag_synced_n       {u_apb_bridge/u_status_sync/q[0]$_SDFF_PP0_ QN}
     primed0_n           {u_apb_bridge/primed[0]$_SDFFE_PP0P_ QN}
     primed1_n           {u_apb_bridge/primed[1]$_SDFFE_PP0P_ QN}
@@ -50,12 +51,13 @@ set eco_connections {
     spare_2_1_nand2_0 A  walk_delay0_n
     spare_2_1_nand2_0 B  walk_delay1_n
     spare_2_1_nand2_0 Y  walk_delay_any
-    spare_2_1_inv_1   A  q_stopped
-    spare_2_1_inv_1   Y  q_running
+    spare_2_1_nand2_1 A  q_stopped
+    spare_2_1_nand2_1 B  walk_error_n
+    spare_2_1_nand2_1 Y  walk_keep
     spare_2_1_aoi22   A1 walk_event
     spare_2_1_aoi22   A2 walk_event
     spare_2_1_aoi22   B1 walk_delay_any
-    spare_2_1_aoi22   B2 q_running
+    spare_2_1_aoi22   B2 walk_keep
     spare_2_1_aoi22   Y  walk_flag_n
     spare_2_0_nor2_1  A  q_reset
     spare_2_0_nor2_1  B  walk_flag_n

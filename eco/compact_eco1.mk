@@ -47,6 +47,82 @@ compact-eco1-walk-status-run: $(CELL_COPIES)
 	@$(call run_harness,$(COMPACT_ECO1)/sims/walk_status,awg_channel_tb,$(COMPACT_ECO1_RTL_FILES) $(CELL_MODELS) \
 		$(MACRO_MODELS) $(WALK_STATUS_BENCH),,,+test=walk_status,BENCH PASS)
 
+# Walk error windows that walk_status leaves open: the clearing write, presetn, rst_n at a walk's last
+# sample, presetn with clk_dac stopped and the flag up, and power-up. The test is a patch on a copy of
+# the level's bench. It runs once for each power-up combination of the bench (+walk_power_up), since
+# each starts from its own values at time zero: from unknowns, and again from random register values,
+# since an unknown can hide a stale value that a real flop would pass on.
+COMPACT_ECO1_EDGES := $(BUILD)/compact_eco1_edges
+COMPACT_ECO1_EDGES_PATCH := eco/walk_edges_bench.patch
+COMPACT_ECO1_EDGES_FAULT := $(COMPACT_ECO1_EDGES)/fault
+WALK_EDGES_BENCH = $(COMPACT_ECO1_EDGES)/tb/apb_requester.sv $(COMPACT_ECO1_EDGES)/tb/awg_channel_tb.sv
+WALK_EDGES_FILES = $(COMPACT_ECO1_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) $(WALK_EDGES_BENCH)
+WALK_EDGES_POWER_UPS := 0 1 2 3 4 5 6 7 8 9
+
+# The copy is made again whenever the level's bench or the patch changes.
+$(COMPACT_ECO1_EDGES)/source.sha256: FORCE | $(COMPACT_ECO1_DESIGN)
+	$(call content_stamp,$(wildcard $(COMPACT_ECO1)/tb/*.sv) $(COMPACT_ECO1_EDGES_PATCH))
+
+$(COMPACT_ECO1_EDGES)/tb/awg_channel_tb.sv: $(COMPACT_ECO1_EDGES)/source.sha256
+	rm -rf $(COMPACT_ECO1_EDGES)/tb
+	cp -r $(COMPACT_ECO1)/tb $(COMPACT_ECO1_EDGES)/tb
+	cd $(COMPACT_ECO1_EDGES) && patch -p1 --no-backup-if-mismatch -s < $(abspath $(COMPACT_ECO1_EDGES_PATCH))
+
+.PHONY: compact-eco1-walk-edges compact-eco1-walk-edges-run compact-eco1-walk-edges-fault \
+	compact-eco1-walk-edges-fault-run
+
+compact-eco1-walk-edges: $(COMPACT_ECO1_DESIGN)
+	$(MAKE) compact-eco1-walk-edges-run
+
+# Every combination runs, and the target fails at the end if any run failed.
+compact-eco1-walk-edges-run: $(COMPACT_ECO1_EDGES)/tb/awg_channel_tb.sv $(CELL_COPIES)
+	@status=0; for power_up in $(WALK_EDGES_POWER_UPS); do \
+		echo "walk_edges: power-up $$power_up from unknowns"; \
+		( $(call run_harness,$(COMPACT_ECO1_EDGES)/sims/power_up_$$power_up,awg_channel_tb,$(WALK_EDGES_FILES),,, \
+		+test=walk_edges +walk_power_up=$$power_up,BENCH PASS) ) || status=1; \
+		echo "walk_edges: power-up $$power_up from random values"; \
+		( $(call run_harness,$(COMPACT_ECO1_EDGES)/sims/power_up_$${power_up}_random,awg_channel_tb,$(WALK_EDGES_FILES),,, \
+		+test=walk_edges +walk_power_up=$$power_up $(call SIMULATE_RANDOM_START,$$((power_up + 1)),$(TOP)),BENCH PASS) ) \
+		|| status=1; done; exit $$status
+
+# Bad inputs, each a copy of one patched RTL file with one part of the change removed. Without the arming
+# after presetn the flag counts as soon as the APB side leaves reset, so an old error's flag, still up
+# with clk_dac stopped, sets the bit again. Without the mask on the flag's delay stages their power-up
+# value sets the bit when clk_q first runs after presetn. With the mask taken from the clk_q copy of
+# rst_n alone, as in the first form of the change, rst_n falling just after the issuing edge cuts the
+# flag to one cycle, which pclk can miss.
+WALK_EDGES_BRIDGE = $(filter %/apb_bridge.sv,$(COMPACT_ECO1_RTL_FILES))
+WALK_EDGES_SEQUENCER = $(filter %/sequencer.sv,$(COMPACT_ECO1_RTL_FILES))
+WALK_EDGES_ARMING_LINE := BENCH FAIL walk_edges: (d) clk_dac stopped 0 clk_q edges after the error, after presetn with the clock stopped: WALK_ERROR read other than 0
+WALK_EDGES_MASK_LINE := BENCH FAIL walk_edges: (e) power-up 0, clocks TOGETHER, after both resets, while clk_dac starts: WALK_ERROR read other than 0
+WALK_EDGES_CUT_LINE := BENCH FAIL walk_edges: (c) rst_n fell 0.05 ns from the issuing edge at 33938.020 ns, 0.650 ns after a pclk edge, with WALK_ERROR 0 before: WALK_ERROR read 0 in the first cycle after rst_n, expected 1
+
+compact-eco1-walk-edges-fault: $(COMPACT_ECO1_DESIGN)
+	$(MAKE) compact-eco1-walk-edges-fault-run
+
+compact-eco1-walk-edges-fault-run: $(COMPACT_ECO1_EDGES)/tb/awg_channel_tb.sv $(CELL_COPIES)
+	@rm -rf $(COMPACT_ECO1_EDGES_FAULT) && mkdir -p $(addprefix $(COMPACT_ECO1_EDGES_FAULT)/,arming mask cut)
+	@sed 's/if (walk_error_armed && walk_error_p) begin/if (walk_error_p) begin/' $(WALK_EDGES_BRIDGE) \
+		> $(COMPACT_ECO1_EDGES_FAULT)/arming/apb_bridge.sv
+	@test "$$(diff $(WALK_EDGES_BRIDGE) $(COMPACT_ECO1_EDGES_FAULT)/arming/apb_bridge.sv | grep -c '^<')" = 1 || \
+		{ echo "FAIL compact-eco1-walk-edges-fault: no arming to remove"; exit 1; }
+	@$(call run_harness_fault,$(COMPACT_ECO1_EDGES_FAULT)/arming,awg_channel_tb, \
+		$(patsubst $(WALK_EDGES_BRIDGE),$(COMPACT_ECO1_EDGES_FAULT)/arming/apb_bridge.sv,$(WALK_EDGES_FILES)),,, \
+		+test=walk_edges +walk_power_up=0,$(WALK_EDGES_ARMING_LINE),compact-eco1-walk-edges-fault)
+	@sed 's/((walk_error_delay\[0\] | walk_error_delay\[1\]) & (error_counting | walk_error))/(walk_error_delay[0] | walk_error_delay[1])/' \
+		$(WALK_EDGES_SEQUENCER) > $(COMPACT_ECO1_EDGES_FAULT)/mask/sequencer.sv
+	@test "$$(diff $(WALK_EDGES_SEQUENCER) $(COMPACT_ECO1_EDGES_FAULT)/mask/sequencer.sv | grep -c '^<')" = 1 || \
+		{ echo "FAIL compact-eco1-walk-edges-fault: no mask to remove"; exit 1; }
+	@$(call run_harness_fault,$(COMPACT_ECO1_EDGES_FAULT)/mask,awg_channel_tb, \
+		$(patsubst $(WALK_EDGES_SEQUENCER),$(COMPACT_ECO1_EDGES_FAULT)/mask/sequencer.sv,$(WALK_EDGES_FILES)),,, \
+		+test=walk_edges +walk_power_up=0,$(WALK_EDGES_MASK_LINE),compact-eco1-walk-edges-fault)
+	@sed 's/& (error_counting | walk_error))/\& error_counting)/' $(WALK_EDGES_SEQUENCER) > $(COMPACT_ECO1_EDGES_FAULT)/cut/sequencer.sv
+	@test "$$(diff $(WALK_EDGES_SEQUENCER) $(COMPACT_ECO1_EDGES_FAULT)/cut/sequencer.sv | grep -c '^<')" = 1 || \
+		{ echo "FAIL compact-eco1-walk-edges-fault: no flag hold to remove"; exit 1; }
+	@$(call run_harness_fault,$(COMPACT_ECO1_EDGES_FAULT)/cut,awg_channel_tb, \
+		$(patsubst $(WALK_EDGES_SEQUENCER),$(COMPACT_ECO1_EDGES_FAULT)/cut/sequencer.sv,$(WALK_EDGES_FILES)),,, \
+		+test=walk_edges +walk_power_up=0,$(WALK_EDGES_CUT_LINE),compact-eco1-walk-edges-fault)
+
 # Synthesis of the patched RTL with release 1.3's script, constraints and gating setting. Its netlist
 # stands for the patched design in the sign-off's equivalence check, and the plan counts the changed
 # cones from it.
@@ -235,7 +311,8 @@ compact-eco1-sims: $(COMPACT_ECO1_DESIGN)
 	$(MAKE) compact-eco1-sims-run
 
 compact-eco1-sims-run:
-	$(MAKE) -k sims compact-eco1-walk-status-run $(compact_eco1_sims)
+	$(MAKE) -k sims compact-eco1-walk-status-run compact-eco1-walk-edges-run compact-eco1-walk-edges-fault-run \
+		$(compact_eco1_sims)
 
 # Spare cells on the changed DEF: the used pins are held to the design and every other input to its tie.
 compact-eco1-spares compact-eco1-spares-fault: compact-eco1-stage
@@ -268,8 +345,8 @@ walk-error-miss-shown:
 		{ echo "FAIL walk-error-miss-shown: release 2.0's RTL failed, but not first on the miss"; exit 1; }
 	@echo "PASS walk-error-miss-shown: release 2.0's RTL misses the walk error, as listed"
 
-# CI: the patched RTL's walk_status run, the miss on release 2.0's RTL, and the change on release 2.0's
-# routed database with the stage's own checks and the spare check, each seen failing on a bad input
+# CI: the patched RTL's walk_status and walk_edges runs, the miss on release 2.0's RTL, and the change on
+# release 2.0's routed database with the stage's own checks and the spare check, each seen failing on a bad input
 compact-eco1-ci: $(COMPACT_ECO1_DESIGN)
-	$(MAKE) compact-eco1-walk-status walk-error-miss-shown
+	$(MAKE) compact-eco1-walk-status compact-eco1-walk-edges compact-eco1-walk-edges-fault walk-error-miss-shown
 	$(MAKE) compact-eco1-spares compact-eco1-spares-fault compact-eco1-stage-fault

@@ -520,7 +520,8 @@ Review of the sticky walk error (release 2.1)
 The plan's own review found M1 to M3 while the logic was being chosen, and
 the plan was changed before the RTL was written. A second review, with the
 requirements, the plan's section, the interface, the RTL patch and the
-mapping but no part in writing them, found R1 to R9. It traced each gate of
+mapping but no part in writing them, found R1 to R9. R10 came later from a
+bench run written from the interface apart from the RTL. It traced each gate of
 the mapping against the patch and proved the six changed functions equal
 with a SAT check, and simulated the patched RTL at zero delay. It did not
 read the bench patch, which came later, and checked no metastability,
@@ -557,8 +558,8 @@ DRC, LVS or ATPG coverage.
        clk_dac does not come back either.
      - bench ``test=walk`` and ``test=walk_status``: ``presetn`` alone
        after a cleared error, with clk_dac running, and a read in the first
-       cycle after it. The case with clk_dac stopped and the old flag still
-       up is not in the bench.
+       cycle after it; ``test=walk_edges`` (d): ``presetn`` with clk_dac
+       stopped and the old flag still up.
    * - M3
      - After ``rst_n`` pulses while clk_dac is stopped, the first clk_q
        edges after the restart run on stale state and can issue the last
@@ -567,8 +568,9 @@ DRC, LVS or ATPG coverage.
      - The error event is gated by ``q_running``, release 1.1's clk_q copy
        of ``rst_n``, which clears at once as ``rst_n`` falls.
      - bench ``test=walk`` and ``test=walk_status``: ``rst_n`` alone with
-       clk_dac stopped mid-walk, released before the clock runs again. The
-       case at the walk's last sample is not in the bench.
+       clk_dac stopped mid-walk, released before the clock runs again;
+       ``test=walk_edges`` (c) for ``rst_n`` around a walk's last sample
+       with clk_dac running (see R10).
    * - R1
      - The two delay flops have no reset and the clk_q reset retiming
        starts with any value, so at the first clk_q edges after power-up
@@ -579,12 +581,13 @@ DRC, LVS or ATPG coverage.
      - high
      - The OR of the delays is gated by ``q_running`` too, which is
        cleared by ``rst_n`` and rises only on the second clk_q edge, when
-       the delays are flushed. The mapping takes spare_2_1's second
-       inverter and its AOI22 for it (20 cells instead of 19).
+       the delays are flushed. The mapping takes spare_2_1's AOI22 and a
+       second gate for it (20 cells instead of 19), since R10 a NAND2.
      - bench ``test=walk_status``: the bit reads 0 after power-up and
-       both resets; the four-state simulation on the final netlist. A
-       power-up run from random delay and retiming states is not in the
-       bench.
+       both resets; the four-state simulation on the final netlist;
+       ``test=walk_edges`` (e): ten power-up cases of delay and retiming
+       states and clock orders, each from unknowns and from random
+       register values.
    * - R2
      - The interface's driver sequence (clear before queuing more
        triggers) loses an error of an already waiting pulse that lands
@@ -632,7 +635,8 @@ DRC, LVS or ATPG coverage.
        53 pins).
      - low
      - Recounted from the mapping: five NAND2, five NOR2, three
-       inverters, two AOI22 and an OAI22, 71 spare pins.
+       inverters, two AOI22 and an OAI22, 71 spare pins. Since R10, six
+       NAND2 and two inverters, 72 pins.
      - documentation
    * - R8
      - The boundaries near ``presetn`` and after a clearing write with
@@ -640,8 +644,8 @@ DRC, LVS or ATPG coverage.
      - low
      - The interface gives eight pclk cycles (nine within the reset
        synchronizer's window) and the two pclk edges after the flag falls.
-     - documentation; the boundaries themselves are not swept in the
-       bench
+     - documentation; ``test=walk_edges`` (a) and (b) sweep the
+       clearing write's and ``presetn``'s windows in RTL simulation
    * - R9
      - The mapping finds its source nets by generated cell names, so a
        rebuilt release 2.0 with other names could map onto wrong nets
@@ -651,3 +655,19 @@ DRC, LVS or ATPG coverage.
        byte for byte, and sign-off's equivalence and rtl checks compare
        the result with the patched RTL.
      - sign-off ``equiv`` and ``rtl`` checks
+   * - R10
+     - ``q_running`` clears at once as ``rst_n`` falls, so masking the
+       delays with it alone cut a counted error's flag to one or two clk_q
+       cycles when ``rst_n`` fell within two cycles after the walk's last
+       sample, and pclk could miss the error. Found by ``test=walk_edges``,
+       a bench run written from the interface apart from the RTL, on the
+       first layout of the change.
+     - high
+     - The delays are gated by ``q_running`` or the flag itself, so a flag
+       that is up runs its three cycles, while at power-up and after a
+       restart the flag is low until the delays are flushed. spare_2_1's
+       second NAND2 (``q_stopped`` with the flag's QN) replaces its second
+       inverter.
+     - ``make compact-eco1-walk-edges`` (20 runs),
+       ``make compact-eco1-walk-edges-fault`` (the first form fails on
+       case (c)), sign-off ``equiv`` against the patched RTL

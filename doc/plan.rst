@@ -1120,9 +1120,11 @@ status synchronizer and gives them new meanings.
   the synchronizer's capture window and pclk's jitter, so every burst is
   sampled at least once (the interface asks for pclk at 100 MHz or
   faster). The delay flops have no reset, so their OR is gated by
-  ``q_running`` as well: at power-up and after ``rst_n`` they hold any
-  value until two clk_q edges have flushed them, and ``q_running`` rises
-  only on the second edge.
+  ``q_running`` or the flag itself. At power-up and after ``rst_n`` they
+  hold any value until two clk_q edges have flushed them, while the flag
+  is low and ``q_running`` rises only on the second edge. A flag that is
+  up as ``rst_n`` falls keeps its three cycles, which ``q_running`` alone
+  would cut short, since it clears at once.
 * pclk. ``walk_error_sticky`` is set while the synchronized flag is high
   and cleared by a write of 1 to bit 3, the set winning on the same edge.
   ``walk_error_armed`` lets the flag count after ``presetn`` only once it
@@ -1149,15 +1151,14 @@ A synthesis of the patched RTL with release 1.3's script and setting
 (``make compact-eco1-synth``) has 7,160 flops against release 1.3's 7,156:
 the two delay flops, ``walk_error_armed`` and ``walk_error_sticky``.
 ``scripts/cone_cells.py`` counts the cells that serve only the D inputs of
-the five registers of the change: 10 in the patched synthesis (three
-inverters, an AND3, an AND4, an AO32, a NOR2, an OA331, an OA33 and an
-OAI22), against one (the AO33 of ``walk_error``) in release 1.3's. The read
+the five registers of the change: 9 in the patched synthesis (four
+inverters, an AND3, an AND4, an AO32, an OA331 and an OA33), against one (the AO33 of ``walk_error``) in release 1.3's. The read
 of STATUS bit 3 loses an AND.
 
-Mapped onto the spares' kinds, the change takes 4 flops and 16 gates: five
-NAND2, five NOR2, three inverters, two AOI22 and an OAI22 in the cones, and
+Mapped onto the spares' kinds, the change takes 4 flops and 16 gates: six
+NAND2, five NOR2, two inverters, two AOI22 and an OAI22 in the cones, and
 the existing NOR2 that formed the old STATUS bit is rewired to invert the
-sticky flop's output. The 20 spare cells use 71 pins: 51 on the gates, and
+sticky flop's output. The 20 spare cells use 72 pins: 52 on the gates, and
 on each flop its clock, D, QN, scan input and scan enable. Flops are the scarce kind. Only four sets stand in the band,
 where the sequencer, the bridge and the register file sit, one flop each,
 and the change needs all four.
@@ -1175,7 +1176,7 @@ and the change needs all four.
      - event, first delay, the flag's next state
      - 4.6 um to ``walk_error``
    * - spare_2_1 (32.9, 58.8)
-     - flop, inv_0, inv_1, nand2_0, aoi22
+     - flop, inv_0, nand2_0, nand2_1, aoi22
      - second delay, OR of the event and the gated delays
      - 27 um to ``walk_error``
    * - spare_2_2 (54.4, 58.9)
@@ -1202,14 +1203,13 @@ the flow's report.
 
 Every used flop joins a scan chain by metal alone, since each spare flop is
 a scan flop with its own mux. It goes in ahead of a chained register on the
-same clock leaf, one to three um away: it takes that register's scan input
-net and its scan enable net, and its QN, which already drives the change's
-logic, becomes the register's scan input. The four links are
-``queue[1][22]`` to ``queue[2][22]`` and ``bridge_read_data[13]`` to
-``bridge_read_data[19]`` in the sequencer, ``reg_ftw_base[31]`` to
-``reg_image_step[28]`` and ``reg_control[1]`` to ``reg_control[2]`` in the
-register file, all on chain 3, which grows from 890 to 894 flops and so
-sets the shift length four cycles longer than release 2.0's. The stage
+same clock leaf, a few um away: it takes that register's scan input net and
+its scan enable net, and its QN, which already drives the change's logic,
+becomes the register's scan input. The four flops go ahead of
+``queue_tail[1]`` (chain 2) and ``bridge_read_data[19]`` (chain 3) in the
+sequencer, and ``reg_image_step[28]`` (chain 3) and ``reg_image_base[1]``
+(chain 4) in the register file, so the chains grow from 889 to 890 flops in
+release 2.0 to 889 to 892, and the shift length by two cycles. The stage
 writes the new chain record, and the scan-shift simulation traces the final
 netlist against it. With the flops scanned, the new logic is controlled and
 observed as any other, so no coverage is lost to the change beyond what
@@ -1248,36 +1248,36 @@ final database with its extracted parasitics. The worst of each set, in ps:
      - Setup SS, shift
      - Hold FF, shift
    * - spare_2_0
-     - 2,604.2
-     - 92.4
-     - 37.3
-     - 8,855.3
-     - 37.3
+     - 2,611.7
+     - 91.9
+     - 37.0
+     - 8,862.8
+     - 37.0
    * - spare_2_1
-     - 2,604.2
+     - 2,611.7
      - 70.7
      - 25.5
-     - 8,855.3
+     - 8,862.8
      - 25.5
    * - spare_2_2
-     - 9,207.1
-     - 64.5
-     - 22.6
-     - 9,431.8
-     - 22.6
+     - 9,206.0
+     - 63.8
+     - 22.4
+     - 9,432.2
+     - 22.4
    * - spare_2_3
-     - 4,754.1
+     - 4,754.9
      - 67.2
      - 22.9
-     - 9,216.3
+     - 9,216.9
      - 22.9
 
 The clk_q paths have a 3.56 ns period and the pclk paths 10 ns, so setup is
 far from binding. Hold at FF stays over the 10 ps goal on every new path
 without a hold buffer, because each new link joins cells on one clock leaf.
 The flag's crossing to the status synchronizer is timed under the
-constraints' maximum delay of one clk_q period: 3,316.6 ps to spare at SS
-and 3,449.5 ps at FF. These figures come from ``make compact-eco1-layout``
+constraints' maximum delay of one clk_q period: 3,263.5 ps to spare at SS
+and 3,425.0 ps at FF. These figures come from ``make compact-eco1-layout``
 (``build/compact_eco1/final/paths.txt``).
 
 Why 19 sets

@@ -646,7 +646,9 @@ What differs:
 * ``STATUS`` bit 3 is now write-1-to-clear. It is set by every walk that
   runs off descriptor 31, also one that a waiting trigger follows at once,
   and it stays set until software writes 0x8 to ``STATUS`` (``pstrb[0]``
-  high) or ``presetn`` resets the APB side; ``rst_n`` leaves it. A read
+  high) or ``presetn`` resets the APB side. ``rst_n`` leaves it, and an
+  error whose last sample issues just before ``rst_n`` falls still sets
+  it. A read
   returns it set from the fourth pclk edge after the error. Software reads
   ``STATUS`` after a pulse or batch and, if bit 3 is set, writes 0x8. An
   error between that read and the write is cleared with it, so a driver

@@ -36,14 +36,14 @@ awg_channel_compact_eco1,core_area_um2,17513.5
 awg_channel_compact_eco1,die_area_um2,18094.9
 awg_channel_compact_eco1,excepted_endpoints,2000
 awg_channel_compact_eco1,exceptions,21
-awg_channel_compact_eco1,hold_slack_ns,0.015271
+awg_channel_compact_eco1,hold_slack_ns,0.015493
 awg_channel_compact_eco1,max_delays_ns,13.5556
 awg_channel_compact_eco1,period_ns,0.888889
 awg_channel_compact_eco1,power_mw,18.6843
 awg_channel_compact_eco1,setup_slack_ns,0.028529
-awg_channel_compact_eco1,synth_cells,39236
+awg_channel_compact_eco1,synth_cells,39592
 awg_channel_compact_eco1,timed_endpoints,30715
-awg_channel_compact_eco1,wire_length_um,265544
+awg_channel_compact_eco1,wire_length_um,265566
 awg_channel_eco1,bench_cal_latency_q_cycles,4.25
 awg_channel_eco1,bench_dac_samples_per_cycle,1
 awg_channel_eco1,cell_area_um2,6603.21

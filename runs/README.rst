@@ -286,12 +286,22 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 48,684
      - 74.4
-   * - release 2.1, metal-only change on trial 5
-     - release 1.3's with ``eco/walk_error.patch``
+   * - release 2.1, first form (6012d26), flag cut by ``rst_n``
+     - release 1.3's with ``eco/walk_error.patch`` of 6012d26
      - GDS, whole sign-off, hand-off
      - 0 (+21.0)
      - 0
      - +15.6 at FF
+     - 0
+     - 0
+     - 48,684 (20 spares used)
+     - 74.4
+   * - release 2.1, metal-only change on trial 5
+     - release 1.3's with ``eco/walk_error.patch``
+     - GDS, whole sign-off, hand-off, clean rebuild, ``--release``
+     - 0 (+21.0)
+     - 0
+     - +15.7 at FF
      - 0
      - 0
      - 48,684 (20 spares used)
@@ -328,6 +338,7 @@ Records
 * ``release-2.0.rst``: the sign-off, hand-off and ``--release`` runs of the
   compact layout, and the clean ``make signoff`` of all five levels.
 * ``compact-eco1.rst``: the metal-only change of release 2.1, the cells used
-  by set, the nets routed again and the timing of the new paths.
-* ``release-2.1.rst``: the sign-off of release 2.1 and the clean
-  ``make signoff`` of all six levels.
+  by set, the nets routed again, the timing of the new paths, and the first
+  form's failure in ``test=walk_edges``.
+* ``release-2.1.rst``: the sign-off, clean ``make signoff`` of all six levels
+  and ``--release`` run of release 2.1.

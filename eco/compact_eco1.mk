@@ -1,7 +1,9 @@
 # Release 2.1: a metal-only ECO on the compact layout, which makes STATUS.WALK_ERROR sticky. The RTL
 # patch applies to a copy of release 1.3's patched RTL and the bench patch to a copy of release 1.1's
 # bench, both under build/compact_eco1, so that every released level rebuilds as it was. The Makefile
-# includes this file after compact/compact.mk.
+# includes this file after compact/compact.mk. Release 2.2 lays the patched RTL out anew, so make
+# signoff and CI build only the patched sources and the walk error runs from here; the metal-only
+# change, its layout targets and its sign-off run as released at commit fa17661.
 
 COMPACT_ECO1 := $(BUILD)/compact_eco1
 COMPACT_ECO1_CONFIG := signoff/$(TOP)_compact_eco1.toml
@@ -345,8 +347,6 @@ walk-error-miss-shown:
 		{ echo "FAIL walk-error-miss-shown: release 2.0's RTL failed, but not first on the miss"; exit 1; }
 	@echo "PASS walk-error-miss-shown: release 2.0's RTL misses the walk error, as listed"
 
-# CI: the patched RTL's walk_status and walk_edges runs, the miss on release 2.0's RTL, and the change on
-# release 2.0's routed database with the stage's own checks and the spare check, each seen failing on a bad input
+# CI: the walk_edges test seen failing on release 2.1's bad inputs, and the miss on release 2.0's RTL
 compact-eco1-ci: $(COMPACT_ECO1_DESIGN)
-	$(MAKE) compact-eco1-walk-status compact-eco1-walk-edges compact-eco1-walk-edges-fault walk-error-miss-shown
-	$(MAKE) compact-eco1-spares compact-eco1-spares-fault compact-eco1-stage-fault
+	$(MAKE) compact-eco1-walk-edges-fault walk-error-miss-shown

@@ -128,26 +128,36 @@ Reset and start-up
 ``rst_n`` resets the three converter domains and ``presetn`` the APB domain.
 Both assert asynchronously and release through synchronizers inside the
 block, so the top needs no timing on either beyond the bound of one clk_q
-period to reach the synchronizers. The divider keeps counting while ``rst_n``
-is low, so ``clk_dac`` must run during the reset.
+period to reach the synchronizers. It must still meet the limits that
+:doc:`interface` (Resets) sets on the width of a ``presetn`` pulse and on the
+order of the two releases. The divider keeps counting while ``rst_n`` is low,
+so ``clk_dac`` must run during the reset.
+
+``trig_ready`` is gated by the release chain of the clk_dac reset
+synchronizer, which ``rst_n`` clears at once, so it falls asynchronously as
+``rst_n`` falls, wherever that lands in a clk_dac cycle, and rises only on a
+clk_dac edge. The trigger source samples it on clk_dac as usual. A trigger
+that the source hands over as ``rst_n`` falls is lost whether or not the
+block took it, since the reset empties the trigger slot.
 
 The usual sequence is:
 
 1. Hold both resets low with ``clk_dac`` and ``pclk`` running.
 2. Release ``presetn``. The APB side leaves reset three to five ``pclk``
    edges later; a transfer in that time waits with ``pready`` low.
-3. Release ``rst_n``. The divider holds clk_h and clk_q low for four clk_dac
-   cycles and then starts at phase 0. Once the clk_q reset shows released at
-   the APB side, the block loads every static register into the converter
-   side by itself; ``trig_ready`` stays 0 until that load is acknowledged.
+3. Release ``rst_n`` at least eight ``pclk`` cycles after ``presetn`` rises.
+   The divider holds clk_h and clk_q low for four clk_dac cycles and then
+   starts at phase 0. Once the clk_q reset shows released at the APB side,
+   the block loads every static register into the converter side by itself,
+   and ``trig_ready`` stays 0 until that load is acknowledged.
 4. Give ``sync`` to align the channels, then program the memories and
    registers and trigger pulses.
 
-If ``presetn`` is still low when ``rst_n`` is released, no load starts and
-``trig_ready`` stays 0 until software writes a static register. Register
-accesses are served in the first cycle after either reset ends. Memory
-accesses wait for the converter side and complete normally; one that meets a
-converter reset completes with ``pslverr``.
+If ``rst_n`` is released earlier, or while ``presetn`` is low, the load after
+the release can fail to start, and ``trig_ready`` then stays 0 until software
+writes a static register. Register accesses are served in the first cycle
+after either reset ends. Memory accesses wait for the converter side and complete normally, and
+one that meets a converter reset completes with ``pslverr``.
 
 From release 1.1 on, ``clk_dac`` may stop at any time, also while an APB memory
 access is pending. The access waits until the clock runs again or ``rst_n``

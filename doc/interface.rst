@@ -53,7 +53,8 @@ the block's registers.
      - out
      - clk_dac
      - 400 ps out
-     - The trigger slot is empty and the converter side is ready
+     - The trigger slot is empty and the converter side is ready. It is 0
+       while ``rst_n`` is low and falls asynchronously with it
    * - ``pclk``, ``presetn``
      - in
      -
@@ -102,10 +103,11 @@ cycles after that, in every channel. clk_h rises on every clk_q edge and
 halfway between. The divider only ever holds its count to move the phase, so
 no clk_h or clk_q cycle is ever shorter than nominal. A sync that finds the
 divider in phase changes nothing. Sync is meant to be given while no pulse
-plays: during a pulse, the held clk_dac cycles repeat the interpolator's
-output samples, and the values on ``dac_i`` and ``dac_q`` in the group of four
-samples that contains the hold are not specified. The pulse is neither lost
-nor shortened.
+plays. During a pulse, the held clk_dac cycles repeat the interpolator's
+output samples, and the samples on ``dac_i`` and ``dac_q`` from the hold to
+the one that leaves on edge ``t0 + 19 + T`` are not specified. ``n`` counts
+every clk_dac cycle, the held ones included, and later samples follow the
+formulas of Output samples. The pulse is neither lost nor shortened.
 
 Resets
 ------
@@ -113,15 +115,28 @@ Resets
 ``rst_n`` resets the three converter domains and ``presetn`` the APB domain.
 Each domain has its own synchronizer that asserts at once and releases after
 three edges of its own clock, followed by two plain flops, so that every
-register of a domain sees the reset start and end on the same edge. The
-divider keeps counting through ``rst_n``, so every converter domain is
-clocked, and reset, while ``rst_n`` is low. When ``rst_n`` is released the
-divider drives clk_h and clk_q low at once, holds them low for four clk_dac
-cycles and then starts at phase 0. A high phase can be cut short there, but no
-period from one rising edge to the next is ever shortened. The three converter
-synchronizers take ``rst_n`` together with the divider's restart, so no
-converter domain leaves reset before clk_h and clk_q run again. clk_dac leaves
-reset first and clk_q last.
+register of a domain sees the reset start and end on the same edge. The APB
+side also reads ``rst_n`` itself, through a two-flop release chain that
+``rst_n`` clears at once and a plain flop that holds the chain's last value
+until the next pclk edge. Every pclk register that reads ``rst_n`` therefore
+sees it fall on the first pclk edge after it falls and rise on the second
+edge after it rises. Where ``rst_n`` falls within the plain flop's resolution
+of a pclk edge, the fall is seen one edge later, and so is every outcome
+below that counts pclk edges from it. One register reads the release chain
+itself: a memory access that clk_q completes on a pclk edge after ``rst_n``
+has fallen, before the plain flop shows it, still ends with ``pslverr`` and
+reads 0.
+
+The divider keeps counting through ``rst_n``, so every converter domain is
+clocked, and reset, while ``rst_n`` is low. On the fourth clk_dac edge after
+``rst_n`` rises the divider drives clk_h and clk_q low. It holds them low for
+four clk_dac cycles, and clk_q rises on the eighth edge (phase 0), one edge
+later where ``rst_n`` rises within the synchronizer's resolution of a clk_dac
+edge. A high phase can be cut short there, but no period from one rising edge
+to the next is ever shortened. The three converter synchronizers take
+``rst_n`` together with the divider's restart, so no converter domain leaves
+reset before clk_h and clk_q run again. clk_dac leaves reset first and clk_q
+last.
 
 .. list-table::
    :header-rows: 1
@@ -131,39 +146,52 @@ reset first and clk_q last.
      - Outcome
    * - ``rst_n`` low
      - Sequencer, trigger slot, interpolators, NCO, corrector, correlator and
-       loop return to idle; ``dac_i`` and ``dac_q`` are 0 until the first
-       sample of the next pulse; ``trig_ready`` is 0. Memory contents and all
-       APB registers are kept. A memory access pending over APB completes
-       with ``pslverr``, as set out below. One that starts while the
-       converter domains are in reset completes within two wait states with
-       ``pslverr`` and no effect, and low-half and entry staging writes count
-       as such accesses.
+       loop return to idle. ``dac_i`` and ``dac_q`` are 0 from the third
+       clk_dac edge after ``rst_n`` falls (after clk_dac runs again, if it is
+       stopped) until the first sample of the next pulse. ``trig_ready`` is 0
+       as soon as ``rst_n`` is low, since the clk_dac reset synchronizer's
+       release chain, which ``rst_n`` clears at once, gates it, whether
+       clk_dac runs, is stopped or has just restarted. A trigger presented
+       while ``trig_ready`` is 0 is not accepted. Memory contents and all APB
+       registers are kept. A memory access pending over APB completes with
+       ``pslverr``, as set out below. One that starts while ``rst_n`` is low
+       completes within two wait states with ``pslverr`` and no effect, and
+       low-half and entry staging writes count as such accesses.
    * - ``rst_n`` released
-     - Once the clk_q reset, retimed to pclk, shows released, the APB side
-       loads every static register into the converter side again.
-       ``trig_ready`` stays 0 until that load is acknowledged, so a pulse
-       never plays with reset values that software did not write. If
-       ``presetn`` is low while ``rst_n`` is released, no load starts, and
-       ``trig_ready`` stays 0 until software writes a static register.
+     - ``rst_n`` must be released at least eight pclk cycles after
+       ``presetn`` rises. Once the clk_q reset, retimed to pclk, shows
+       released, the APB side loads every static register into the converter
+       side again. ``trig_ready`` stays 0 until the clk_dac domain has taken
+       its reset and that load is acknowledged, so a pulse never plays with
+       reset values that software did not write. If ``rst_n`` is released
+       earlier, or while ``presetn`` is low, that load can fail to start, and
+       ``trig_ready`` then stays 0 until software writes a static register.
    * - ``presetn`` low
      - APB registers return to their reset values, ``pready`` and
        ``pslverr`` are 0 and no transfer is accepted, from the third pclk
        edge after the pin falls. A memory access already running on clk_q
        finishes (its write lands), but its acknowledge is dropped, so the
-       request handshake returns to idle. A memory access that starts after
-       ``presetn`` waits until clk_q has finished the old one, also while
-       clk_dac is stopped. The converter side keeps its loaded configuration,
-       and a pulse that plays continues.
+       request handshake returns to idle. A memory write that ``presetn``
+       cuts off may land or not, and software writes it again after the
+       reset. A memory access that starts after ``presetn`` waits until clk_q
+       has finished the old one, also while clk_dac is stopped. The converter
+       side keeps its loaded configuration, and a pulse that plays continues.
    * - ``presetn`` released
      - The registers hold their reset values. No load is started, so the
        converter side keeps the last loaded values until software writes a
        static register.
 
 A transfer in the first cycle after either reset ends is served normally.
-After ``presetn`` the APB side leaves reset three to five pclk edges after the
-pin, so a transfer that starts at once sees ``pready`` low until then and then
-completes; it is not lost. A memory access that starts as ``rst_n`` is
-released waits for the converter side and completes normally.
+``presetn`` must stay low across at least one rising edge of pclk, and
+each pulse of ``rst_n`` must last at least 1 ns, so that every flop that it
+clears at once takes it. After
+``presetn`` the APB side leaves reset three to five pclk edges after the pin,
+so a transfer that starts at once sees ``pready`` low until then and then
+completes. It is not lost. A memory access starts on the pclk edge that ends
+its setup phase. One that starts after ``rst_n`` rises waits for the
+converter side and completes normally, and one that starts where ``rst_n``
+rises within the release chain's resolution of that edge is either served or
+refused with ``pslverr``.
 
 Memory accesses cut off by ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,8 +200,11 @@ A memory access takes effect on the clk_q edge at which its memory grants it
 (see Requests that meet), and the bridge acknowledges it to pclk after that.
 ``rst_n`` clears the bridge's requests to the memories at once, whether
 clk_dac runs or not, and they stay clear until the clk_q domain has left
-reset. An access that has been sent to clk_q when ``rst_n`` falls completes
-on pclk with ``pslverr`` and reads 0, and its effect is as follows.
+reset. After its reset the clk_q side takes no request until it has seen the
+pclk side's request low, so a request left from before the reset is never
+taken. An access that has been sent to clk_q when ``rst_n`` falls completes
+on pclk with ``pslverr`` and reads 0, the next access is served normally, and
+the effect of the one cut off is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -222,11 +253,16 @@ restart and written back on the second clk_q edge, again also under
 No other entry is written.
 
 If ``rst_n`` is released while clk_dac is still stopped, the converter domains
-take their reset only when clk_dac runs again. A memory access that starts in
-between waits, but for a low-half write, which is staged at once as usual. It
-then either completes with ``pslverr`` and no effect, when it was sent to
-clk_q before the restart, or is served normally once the converter domains
-have left reset, when clk_q still held the access before it.
+take their reset only when clk_dac runs again. ``STATUS`` reads
+``CONVERTER_RESET`` while ``rst_n`` is low and ``READY`` once it is released,
+although the domains have not taken their reset yet. When clk_dac runs again,
+``STATUS`` shows ``CONVERTER_RESET``, ``LOAD_PENDING`` and ``READY`` in turn,
+as the domains take their reset, leave it and are loaded again. A memory
+access that starts in between waits, but for a low-half write, which is
+staged at once as usual. It then either completes with ``pslverr`` and no
+effect, when it was sent to clk_q before the restart, or is served normally
+once the converter domains have left reset, when clk_q still held the access
+before it.
 
 Release 1.0 does not meet this: a request held when ``rst_n`` fell could still
 be carried out on the clk_q edges before the domain reset took hold, up to the
@@ -240,8 +276,8 @@ Registers live on pclk and answer with no wait state (``pready`` high in the
 access phase), also while the converter clocks are stopped or in reset.
 ``pstrb`` selects the bytes written. Offsets in 0x0000 to 0x00FF that are not
 listed read 0 and ignore writes, with no error, and so do writes to ``ID`` and
-``STATUS``, but for a 1 written to ``STATUS.WALK_ERROR``, which clears it
-(release 2.1). Bits that no field uses read 0. ``paddr[1:0]`` is ignored.
+``STATUS``, but for a 1 written to ``STATUS.WALK_ERROR``, which clears it.
+Bits that no field uses read 0. ``paddr[1:0]`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +309,8 @@ listed read 0 and ignore writes, with no error, and so do writes to ``ID`` and
        pending. [1] ``LOAD_PENDING``. [2] ``BUSY``: a pulse plays or a
        trigger waits. [3] ``WALK_ERROR``: a walk ran off descriptor 31 since
        the bit was last cleared (see Walk errors). [4] ``CONVERTER_RESET``:
-       the converter domains are in reset.
+       ``rst_n`` is low, or the converter domains have not yet left reset,
+       as seen on pclk.
    * - 0x0C
      - ``FTW_BASE``
      - RW
@@ -309,13 +346,25 @@ listed read 0 and ignore writes, with no error, and so do writes to ``ID`` and
 side uses a copy of them, which is loaded as one snapshot through a request
 and a synchronized acknowledge. A load starts after every write to a static
 register (after the running load, if one runs) and after every release of
-``rst_n``. A load requested while clk_dac is stopped stays pending, with
-``LOAD_PENDING`` set and ``READY`` clear, until the clock runs again. STATUS
-bits come back through synchronizers, so they lag the
-converter side by a few pclk cycles. A load that lands while a pulse plays
-takes effect at a clk_q edge that is not specified (the IF frequency words
-at the next segment start), so static registers
-should be written between pulses.
+``rst_n``. A load in progress when ``rst_n`` falls is cut off, and the load
+that follows the release completes.
+
+A static register write counts as a pending load from the pclk edge that ends
+its access phase. A ``STATUS`` read whose setup phase ends on the next pclk
+edge already returns ``LOAD_PENDING`` 1 and ``READY`` 0, and they stay so
+until the load has landed and its handshake has closed. A load requested
+while clk_dac is stopped stays pending until the clock runs again.
+``CONVERTER_RESET`` is set from the first pclk edge after ``rst_n`` falls (see
+Resets). The rest of ``STATUS`` comes back from the converter side through
+synchronizers and lags it by a few pclk cycles.
+
+A load that lands while a pulse plays takes effect at a clk_q edge that is
+not specified (the IF frequency words at the next segment start), so static
+registers should be written between pulses. Two fields have rules of their
+own. A ``CAL_LATENCY`` load that lands while a pulse plays leaves free the
+steps of the windows that it overlaps: each may move its tap by one step
+either way, or not at all. A ``CAL_TAP`` load changes the tap that later
+windows step, as set out in Calibration.
 
 Memory map
 ----------
@@ -345,7 +394,7 @@ nothing.
 
 Memory accesses travel through the bridge to clk_q and hold ``pready`` low
 until they complete. An access completes with ``pslverr`` and no effect when
-the converter domains are in reset as it starts or while it waits, when a
+``rst_n`` is low as it starts or falls while it waits (see Resets), when a
 write has ``pstrb`` other than 0xF, or when it has waited 256 clk_q cycles
 for a free cycle of its memory.
 
@@ -363,8 +412,8 @@ A calibration entry is 128 bits in four words. Writes to words 0, 1 and 2 are
 staged, and the write to word 3 writes the whole entry into both macros in
 one clk_q cycle, so no reader ever sees half an entry. The staged words stay
 after the commit, so a later write to word 3 alone commits them again with
-its own word 3. A read of any word
-reads the entry from the memory.
+its own word 3. There is one set of staged words for all 64 entries. A read
+of any word reads the entry from the memory.
 
 Amplitudes
   4,096 complex samples, two per word. Sample ``s`` is in word ``s >> 1``
@@ -412,41 +461,46 @@ Pulses
 ------
 
 A trigger is accepted on a clk_dac edge where ``trig_valid`` and
-``trig_ready`` are both 1. ``trig_ready`` is the registered empty flag of a
-one-entry slot, so it is 0 from the cycle after an acceptance until clk_q has
-taken the entry. It is also 0 while any converter domain is in reset, until
-the converter side has been configured after that reset, and while ``ABORT``
-is set. One trigger can therefore wait while a pulse plays.
+``trig_ready`` are both 1, and the clk_q edge that takes it is the first
+clk_q edge after the accepting edge. The sequencer walks descriptors from
+``trig_index`` upwards. For each descriptor it streams samples ``start``,
+``start + 1``, up to ``start + length - 1`` (modulo 4,096), one per clk_q
+cycle, and continues with the next descriptor with no gap. The pulse ends
+after a descriptor with its last bit. A walk that finishes descriptor 31
+without a last bit ends there and sets ``WALK_ERROR``, as the next section
+sets out.
 
-The sequencer walks descriptors from ``trig_index`` upwards. For each
-descriptor it streams samples ``start``, ``start + 1``, up to
-``start + length - 1`` (modulo 4,096), one per clk_q cycle, and continues with
-the next descriptor with no gap. The pulse ends after a descriptor with its
-last bit. A walk that finishes descriptor 31 without a last bit ends there
-and sets ``WALK_ERROR``, as the next section sets out. A trigger that waits when the walk ends starts its
-pulse in the next clk_q cycle, so queued pulses also play with no gap. A
-trigger accepted while a pulse plays is released back to the slot when its
-own pulse issues its first sample, so at most one trigger waits. The next
-pulse's first sample enters the stream at the later of the cycle after the
-previous pulse's last sample and seven clk_q cycles after the edge that took
-its trigger. When
-``ABORT`` is loaded, the sequencer issues no further sample; samples already
-issued play out.
+A sample is issued on the clk_q edge two cycles before it enters the stream
+``s[m]`` (see Output samples). A pulse started from idle issues its first
+sample five clk_q cycles after the edge that takes its trigger, and its first
+output sample leaves on ``dac_i`` and ``dac_q`` ``TRIGGER_LATENCY`` clk_dac
+cycles after that edge (see Fixed latencies).
 
-The first output sample of a pulse started from idle leaves on ``dac_i`` and
-``dac_q`` ``TRIGGER_LATENCY`` clk_dac cycles after the clk_q edge that takes
-the trigger; that edge is the first clk_q edge after the accepting edge.
-The value of ``TRIGGER_LATENCY`` is in the table of fixed latencies below.
+``trig_ready`` is the registered empty flag of a one-entry slot. It is 0 from
+the cycle after an acceptance until the third clk_dac edge after the clk_q
+edge that issues the first sample of that trigger's pulse, also when that
+pulse starts from idle. It is also 0 while ``ABORT`` is set, and from the
+fall of ``rst_n`` until the converter side has been configured again (see
+Resets). One trigger can therefore wait while a pulse plays.
+
+A trigger that waits when the walk ends starts its pulse in the next clk_q
+cycle, so queued pulses also play with no gap. A trigger accepted while a
+pulse plays is released back to the slot when its own pulse issues its first
+sample, so at most one trigger waits. The next pulse's first sample enters
+the stream at the later of the cycle after the previous pulse's last sample
+and seven clk_q cycles after the edge that took its trigger. When ``ABORT`` is
+loaded, the sequencer issues no further sample, and samples already issued
+play out.
 
 Walk errors
 -----------
 
-In release 2.1 ``STATUS.WALK_ERROR`` is sticky. Every walk that finishes
-descriptor 31 without a last bit sets it, also one that a waiting trigger
-follows in the next clk_q cycle, and it stays set until software writes a 1
-to it (a write to ``STATUS`` with ``pstrb[0]`` and ``pwdata[3]`` set) or
-``presetn`` resets the APB side. ``rst_n`` does not clear it. The bit does not
-count errors: a second error before the clearing write changes nothing.
+``STATUS.WALK_ERROR`` is sticky. Every walk that finishes descriptor 31
+without a last bit sets it, also one that a waiting trigger follows in the
+next clk_q cycle, and it stays set until software writes a 1 to it (a write
+to ``STATUS`` with ``pstrb[0]`` and ``pwdata[3]`` set) or ``presetn`` resets
+the APB side. ``rst_n`` does not clear it. The bit does not count errors: a
+second error before the clearing write changes nothing.
 
 The sequencer shows each error to the APB side as a flag that rises at the
 clk_q edge that issues the walk's last sample and stands for three clk_q
@@ -459,16 +513,15 @@ bit is set at the next pclk edge. A read whose setup phase ends on the fourth
 pclk edge after the issuing clk_q edge, or later, returns the bit set; where
 that clk_q edge falls within the synchronizer's resolution of a pclk edge, it
 is one pclk edge later. An error counts only if its last sample issues while
-the converter side is out of reset as seen on clk_q. The clk_q copy of
-``rst_n`` clears as ``rst_n`` falls, also with clk_dac stopped, and is
-released two clk_q edges after ``rst_n`` is released and clk_dac runs. A
-flag that is up when ``rst_n`` falls still stands its three cycles. The
-flag's two delay stages have no reset and start at power-up with any value.
-They can only hold up a flag that is already up, or raise one while the
-clk_q copy of ``rst_n`` is released, by which time those two edges have
-flushed them. After power-up with ``rst_n`` and ``presetn`` asserted, the
-bit therefore reads 0 until a walk error, whatever order the clocks and
-resets start in.
+the converter side is out of reset as seen on clk_q. The flag alone reads
+the clk_q copy of ``rst_n``, which clears as ``rst_n`` falls, also with
+clk_dac stopped, and is released two clk_q edges after ``rst_n`` is released
+and clk_dac runs. A flag that is up when ``rst_n`` falls still stands its
+three cycles. The flag's two delay stages have no reset and start at power-up
+with any value. They only hold up a flag that is already up and never raise
+one. After power-up with ``rst_n`` and ``presetn`` asserted, the bit
+therefore reads 0 until a walk error, whatever order the clocks and resets
+start in.
 
 A driver reads ``STATUS`` after each pulse or batch of pulses and, when
 ``WALK_ERROR`` is set, writes 0x8 to ``STATUS`` to clear it. The bit tells
@@ -511,11 +564,11 @@ after the batch.
    * - ``rst_n`` alone, clk_dac stopped, mid-walk or at a walk's last sample
      - No error is counted from the walk that ``rst_n`` ended, although the
        first clk_q edges after the restart run on stale state and may issue
-       its last sample. An error issued before the clock stopped is kept:
-       its flag stays up while the clock is stopped, so the bit is set and
-       a clearing write cannot clear it until clk_dac has run for three
-       clk_q cycles and the synchronizer has passed the flag's fall, two
-       pclk edges later.
+       its last sample. An error whose flag is still up when the clock stops
+       (issued less than three clk_q cycles before the stop) keeps it up
+       while the clock is stopped, so the bit is set and a clearing write
+       cannot clear it until clk_dac has run for three clk_q cycles and the
+       synchronizer has passed the flag's fall, two pclk edges later.
    * - ``presetn`` alone after a cleared error
      - The bit reads 0 after the reset and stays 0 until a new error, also
        when clk_dac is stopped with the old error's flag still up.
@@ -623,15 +676,27 @@ sample of a pulse and ``img[k-1] + IMAGE_BASE + bin * IMAGE_STEP`` otherwise.
 Each sample adds ``(mon * COS(r[31:20])) >>> 12`` to a sum ``ci`` and
 ``(mon * SIN(r[31:20])) >>> 12`` to ``cq``.
 
-Windows are whole groups, ``CAL_WINDOW + 1`` of them. Groups are taken in
-order: a group that is not valid ends the window in progress, which is
-discarded. A valid group starts a new window when none is in progress, when
-its bin differs from the window's, or when it is the first group of a pulse;
-a window in progress is then discarded. A window that reaches its length is
-dumped with its bin ``b``, and the next valid group starts a new one.
+Windows are whole groups, ``CAL_WINDOW + 1`` of them. A window ends at the
+first group at which it holds at least ``CAL_WINDOW + 1`` groups, with the
+``CAL_WINDOW`` in effect at that group. Groups are taken in order: a group
+that is not valid ends the window in progress, which is discarded. A valid
+group starts a new window when none is in progress, when its bin differs
+from the window's, or when it is the first group of a pulse, and a window in
+progress is then discarded. A window that reaches its length is dumped with
+its bin ``b``, and the next valid group starts a new one.
 
-When ``CAL_ENABLE`` is set and ``CAL_TAP`` is below ``T``, each dump steps
-tap ``t = CAL_TAP`` of entry ``b`` by the entry's step shift ``sh``:
+The correlator's loopback delay line, and the loop's history of the working
+set that matches it, take each group in at the stage that ``CAL_LATENCY``
+selects, and the stages above that one are kept empty. While nothing plays,
+no window opens and no entry changes, whatever ``CAL_LATENCY`` loads came
+before. After a load that raises ``CAL_LATENCY`` while a pulse plays, the
+window logic sees as many groups that are not valid as the increase, and the
+first of them ends the window in progress. A load that lowers it drops the
+groups in flight above the new entry stage.
+
+When ``CAL_ENABLE`` is set, each dump steps tap ``t`` of entry ``b`` by the
+entry's step shift ``sh``, where ``t`` is the value of ``CAL_TAP`` that the
+loop recorded as the window's last group played:
 ``at = sat(at - sgn(ci) * 2^sh)`` and ``bt = sat(bt + sgn(cq) * 2^sh)``,
 saturated to ``W`` bits, with ``sgn(0) = 0``. The signs differ because
 ``ci - j cq``, not ``ci + j cq``, follows the image that the taps add to: the
@@ -644,6 +709,13 @@ coefficients on the first sample of a group, so ``CAL_LATENCY_DAC`` is one
 more than a multiple of four. The loop latency in clk_q cycles is
 ``CAL_LATENCY_DAC / 4``, at most 6 by the specification. Each step builds on
 the entry left by every earlier step, however close they are.
+
+A step is computed from the stored value of its own tap and is written to
+that tap alone, so a step to one tap never changes another, and every tap
+moves from its stored value by whole steps only. A window whose ``t`` is
+``T`` or more steps nothing. After a ``CAL_TAP`` load while a pulse plays,
+the windows that end before a point that is not specified step the old tap,
+and the later ones the new tap.
 
 Output samples of a segment use the entry of the segment's bin, as stepped,
 from the first sample of the segment. A segment with the same bin as the one
@@ -694,13 +766,17 @@ Requests that meet
      - The prefetch returns the new entry when the write lands in the same
        cycle or earlier, and the old one otherwise; never a mix.
    * - APB entry write against the playing bin's working set
-     - The working set takes the new entry, and the window of that bin that
-       is open when the write lands is discarded, because it was measured
-       with the old taps. Dumps that reach clk_q within one cycle of the write
-       are dropped too. The next step builds on the new entry.
+     - The working set takes the new entry. The window of that bin that is
+       open when the write lands runs to its length and its dump is dropped,
+       because it was measured with the old taps. Dumps that reach clk_q
+       within one cycle of the write are dropped too. The next window of
+       that bin is stepped from the new entry.
    * - APB entry write against a loop write-back of the same bin
-     - The APB entry wins, and the step is dropped. For different bins both
-       land, the step first and the APB entry one clk_q cycle later.
+     - The APB entry wins, and the step is dropped. For different bins the
+       step goes first and the APB entry lands in the first clk_q cycle in
+       which the loop writes nothing. With ``CAL_WINDOW`` 0 the loop can
+       write in every cycle while a bin plays, and the entry write then ends
+       with ``pslverr`` after 256 cycles.
    * - Loop write-back against the prefetch of the same bin
      - As for an APB write: the prefetch never returns an entry older than a
        write that has landed.

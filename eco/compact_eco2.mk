@@ -8,13 +8,16 @@ COMPACT_ECO2_FLOW := $(COMPACT_ECO2)/flow
 COMPACT_ECO2_CONFIG := signoff/$(TOP)_compact_eco2.toml
 COMPACT_ECO2_DESIGN := $(COMPACT_ECO2)/design.json
 COMPACT_ECO2_PATCHES := eco/functional_repairs.patch $(wildcard eco/functional_repairs_bench.patch)
-COMPACT_ECO2_EXCLUSIONS := eco/compact_eco2_scan_exclusions.txt
+COMPACT_ECO2_EXCLUSIONS := $(COMPACT_EXCLUSIONS)
 
 # The patched copy is made again whenever release 2.1's sources or bench or a patch change. The patch adds
-# one file, which design.json lists beside the release synchronizer.
+# one file, which design.json lists beside the release synchronizer, and the repairs' tests join the
+# sign-off bench, so that its coverage, mutants and netlist runs take them too.
+COMPACT_ECO2_BENCH_TESTS := reset_split ready_in_reset status_after_write tap_change latency_rise
+
 $(COMPACT_ECO2)/source.sha256: FORCE | $(COMPACT_ECO1_DESIGN)
 	$(call content_stamp,$(COMPACT_ECO1_DESIGN) $(COMPACT_ECO1_RTL_FILES) $(wildcard $(COMPACT_ECO1)/tb/*.sv) \
-		$(COMPACT_ECO2_PATCHES))
+		$(COMPACT_ECO2_PATCHES),$(COMPACT_ECO2_BENCH_TESTS))
 
 $(COMPACT_ECO2_DESIGN): $(COMPACT_ECO2)/source.sha256
 	rm -rf $(COMPACT_ECO2)/rtl $(COMPACT_ECO2)/tb $@
@@ -24,8 +27,12 @@ $(COMPACT_ECO2_DESIGN): $(COMPACT_ECO2)/source.sha256
 		patch -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	sed -e 's|build/compact_eco1/rtl/|build/compact_eco2/rtl/|' -e 's|build/compact_eco1/tb/|build/compact_eco2/tb/|' \
 		-e 's|^\( *\)"build/compact_eco2/rtl/release_synchronizer.sv",|\1"build/compact_eco2/rtl/release_retime.sv",\n&|' \
-		$(COMPACT_ECO1_DESIGN) > $@
-	grep -q '"build/compact_eco2/rtl/release_retime.sv"' $@
+		$(COMPACT_ECO1_DESIGN) > $@.new
+	grep -q '"build/compact_eco2/rtl/release_retime.sv"' $@.new
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[2:]]; \
+		json.dump(design, open(sys.argv[1], "w"), indent=1)' $@.new $(COMPACT_ECO2_BENCH_TESTS)
+	mv $@.new $@
 
 COMPACT_ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_ECO2_DESIGN)"))["files"]))' 2>/dev/null)
 COMPACT_ECO2_BENCH = $(COMPACT_ECO2)/tb/apb_requester.sv $(COMPACT_ECO2)/tb/awg_channel_tb.sv
@@ -35,9 +42,13 @@ COMPACT_ECO2_BENCH = $(COMPACT_ECO2)/tb/apb_requester.sv $(COMPACT_ECO2)/tb/awg_
 compact-eco2-source: $(COMPACT_ECO2_DESIGN)
 
 # The layout: release 2.0's stages, settings, spare cells and repair and hold stages on the patched RTL's
-# synthesis, with release 1.3's script and gating setting
+# synthesis, with release 1.3's script and gating setting. Every pin is copied from release 2.0's
+# floorplan, since the pin placer's choice inside a group's share of an edge follows the netlist.
+COMPACT_ECO2_RELEASED_PINS := $(COMPACT_FLOW)/floorplan/floorplan.def
+
 compact_eco2_variables = FLOW=$(COMPACT_ECO2_FLOW) ROUTE_ECO=1 ROUTE_HOLD_ECO=1 FLOW_SETTINGS=$(abspath $(COMPACT_SETTINGS)) \
-	STAMP_EXTRA="$(COMPACT_STAMP_EXTRA)" SYNTH_CLOCK_GATING="$(LP_CLOCK_GATING)" \
+	FLOW_RELEASED_PINS=$(abspath $(COMPACT_ECO2_RELEASED_PINS)) \
+	STAMP_EXTRA="$(COMPACT_STAMP_EXTRA) $(COMPACT_ECO2_RELEASED_PINS)" SYNTH_CLOCK_GATING="$(LP_CLOCK_GATING)" \
 	SCAN_EXCLUSIONS=$(COMPACT_ECO2_EXCLUSIONS) SCAN_MUX_FAULT=u_apb_bridge/bridge_request \
 	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_ECO2_DESIGN)"))["files"]))')"
 
@@ -45,6 +56,7 @@ compact_eco2_variables = FLOW=$(COMPACT_ECO2_FLOW) ROUTE_ECO=1 ROUTE_HOLD_ECO=1 
 	compact-eco2-route compact-eco2-layout
 
 compact-eco2-synth: $(COMPACT_ECO2_DESIGN)
+	$(MAKE) compact-floorplan
 	$(MAKE) synth $(compact_eco2_variables)
 
 compact-eco2-floorplan: compact-eco2-synth
@@ -189,3 +201,16 @@ compact-eco2-ci: compact-eco2-global-place
 	$(MAKE) check-floorplan $(compact_eco2_checks) FLOORPLAN_DATABASE=$(COMPACT_ECO2_FLOW)/global_place/global_place.odb
 	$(MAKE) compact-eco2-equiv
 	$(MAKE) compact-eco2-repairs compact-eco2-repairs-miss
+
+# Delay from rst_n to trig_ready on the final layout at SS and FF, for the integration notes
+COMPACT_ECO2_RESET_PATHS := $(foreach corner,ss ff,$(COMPACT_ECO2)/checks/reset_path/$(corner)/result.txt)
+
+.PHONY: compact-eco2-reset-path
+
+compact-eco2-reset-path: $(COMPACT_ECO2_RESET_PATHS)
+	@cat $^ | tee $(COMPACT_ECO2)/checks/reset_path.txt
+
+$(COMPACT_ECO2)/checks/reset_path/%/result.txt: $(COMPACT_ECO2_FLOW)/final/final.odb scripts/reset_output_delay.tcl scripts/corner.tcl
+	@export CHECK_CORNER=$* CHECK_DATABASE=$(abspath $(COMPACT_ECO2_FLOW)/final/final.odb) CHECK_SDC=$(abspath $(SDC_FUNC)) \
+		CHECK_SPEF=$(abspath $(COMPACT_ECO2_FLOW)/final/$(TOP).spef) CHECK_RESULT=$(abspath $@) && \
+	$(call run_check,scripts/reset_output_delay.tcl,$(dir $@),$@)

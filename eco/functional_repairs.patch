@@ -13,12 +13,13 @@
    // pclk side
  
 -  // Converter reset as seen from pclk. rst_n clears this chain at once, so an
-+  // Converter reset as seen from pclk. rst_n clears it on the next edge, so an
-   // access that starts in reset is refused; the clk_q reset and the divider's
+-  // access that starts in reset is refused; the clk_q reset and the divider's
 -  // ready flag, each synchronized, tell when the converter side is back.
-+  // ready flag, each synchronized, tell when the converter side is back. The
-+  // flag is a register, so that the many registers reading it agree on the
-+  // edge at which rst_n is seen.
++  // Converter reset as seen from pclk, so an access that starts in reset is
++  // refused; the clk_q reset and the divider's ready flag, each synchronized,
++  // tell when the converter side is back. The flag changes only on pclk
++  // edges, so that the many registers reading it agree on the edge at which
++  // rst_n is seen.
    logic       converter_running_p;
 +  logic       converter_running_now;
    logic       q_released_p;
@@ -29,10 +30,12 @@
    logic       walk_error_p;
  
 -  release_synchronizer u_converter_release (
-+  release_retime u_converter_release (
-     .clk      (pclk),
-     .rst_n    (rst_n),
+-    .clk      (pclk),
+-    .rst_n    (rst_n),
 -    .released (converter_running_p)
++  release_retime u_converter_release (
++    .clk          (pclk),
++    .rst_n        (rst_n),
 +    .released     (converter_running_p),
 +    .released_now (converter_running_now)
    );
@@ -44,8 +47,8 @@
  
 +  // An access that completes on an edge just after rst_n fell, before the
 +  // retimed flag shows it, still ends with pslverr and no data. This one flop
-+  // takes that decision from the unretimed flag, and the completer applies it
-+  // to its response for the cycle of pready.
++  // takes that decision from the release chain itself, and the completer
++  // applies it to its response for the cycle of pready.
 +  always_ff @(posedge pclk) begin
 +    if (!rst_p_n) begin
 +      mem_cut <= 1'b0;
@@ -116,7 +119,67 @@
    );
 --- a/rtl/awg_channel.sv
 +++ b/rtl/awg_channel.sv
-@@ -136,6 +136,7 @@
+@@ -56,6 +56,7 @@
+   logic clocks_ready;
+   logic converter_reset_n;
+   logic rst_dac_n;
++  logic rst_dac_early_n;
+   logic rst_h_n;
+   logic rst_q_n;
+   logic rst_p_n;
+@@ -95,31 +96,35 @@
+   assign converter_reset_n = rst_n & clocks_ready_tree;
+ 
+   reset_synchronizer u_reset_dac (
+-    .clk       (dac_clk),
+-    .rst_in_n  (converter_reset_n),
+-    .test_mode (test_mode),
+-    .rst_out_n (rst_dac_n)
++    .clk         (dac_clk),
++    .rst_in_n    (converter_reset_n),
++    .test_mode   (test_mode),
++    .rst_out_n   (rst_dac_n),
++    .rst_early_n (rst_dac_early_n)
+   );
+ 
+   reset_synchronizer u_reset_h (
+-    .clk       (clk_h),
+-    .rst_in_n  (converter_reset_n),
+-    .test_mode (test_mode),
+-    .rst_out_n (rst_h_n)
++    .clk         (clk_h),
++    .rst_in_n    (converter_reset_n),
++    .test_mode   (test_mode),
++    .rst_out_n   (rst_h_n),
++    .rst_early_n ()
+   );
+ 
+   reset_synchronizer u_reset_q (
+-    .clk       (clk_q),
+-    .rst_in_n  (converter_reset_n),
+-    .test_mode (test_mode),
+-    .rst_out_n (rst_q_n)
++    .clk         (clk_q),
++    .rst_in_n    (converter_reset_n),
++    .test_mode   (test_mode),
++    .rst_out_n   (rst_q_n),
++    .rst_early_n ()
+   );
+ 
+   reset_synchronizer u_reset_p (
+-    .clk       (p_clk),
+-    .rst_in_n  (presetn),
+-    .test_mode (test_mode),
+-    .rst_out_n (rst_p_n)
++    .clk         (p_clk),
++    .rst_in_n    (presetn),
++    .test_mode   (test_mode),
++    .rst_out_n   (rst_p_n),
++    .rst_early_n ()
+   );
+ 
+   assign apb_reset_n = rst_p_n;
+@@ -136,6 +141,7 @@
    logic        mem_immediate_error;
    logic        mem_done;
    logic        mem_error;
@@ -124,7 +187,7 @@
    logic [31:0] mem_read_data;
    logic [3:0]  reg_control;
    logic [31:0] reg_ftw_base;
-@@ -169,6 +170,7 @@
+@@ -169,6 +175,7 @@
      .mem_immediate_error (mem_immediate_error),
      .mem_done            (mem_done),
      .mem_error           (mem_error),
@@ -132,7 +195,7 @@
      .mem_read_data       (mem_read_data),
      .reg_control         (reg_control),
      .reg_ftw_base        (reg_ftw_base),
-@@ -225,6 +227,7 @@
+@@ -225,6 +232,7 @@
      .mem_immediate_error (mem_immediate_error),
      .mem_done            (mem_done),
      .mem_error           (mem_error),
@@ -140,11 +203,11 @@
      .mem_read_data       (mem_read_data),
      .reg_control         (reg_control),
      .reg_ftw_base        (reg_ftw_base),
-@@ -281,6 +284,7 @@
+@@ -281,6 +289,7 @@
    trigger_slot u_trigger_slot (
      .clk            (dac_clk),
      .rst_n          (rst_dac_n),
-+    .rst_async_n    (rst_n),
++    .rst_early_n    (rst_dac_early_n),
      .q_edge_next    (q_edge_next),
      .trig_valid     (trig_valid),
      .trig_index     (trig_index),
@@ -376,13 +439,13 @@
    logic [31:0] write_mask;
 --- /dev/null
 +++ b/rtl/release_retime.sv
-@@ -0,0 +1,27 @@
-+// Reset release on one clock for a whole group of registers. rst_n clears
-+// the first flop at once and a plain flop passes it on, so every register
-+// that reads the retimed flag sees rst_n fall and rise on the same edge: the
-+// fall on the first edge after rst_n falls, the rise on the second after it
-+// rises. The first flop's own output is for a single register that must see
-+// rst_n at once.
+@@ -0,0 +1,37 @@
++// Reset release on one clock for a whole group of registers. rst_n clears a
++// two-flop release chain at once, and a plain flop holds the flag high until
++// the next edge, so every register that reads the flag sees rst_n fall on
++// the first edge after it falls and rise on the second edge after it rises.
++// The chain's own output is for a single register that must see rst_n at
++// once.
 +module release_retime (
 +  input  logic clk,
 +  input  logic rst_n,
@@ -390,20 +453,54 @@
 +  output logic released_now
 +);
 +
-+  // First flop, non-scan with an asynchronous clear
++  logic [1:0] chain;
++  logic       held;
++
++  // Release chain, non-scan flops with an asynchronous clear
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      released_now <= 1'b0;
++      chain <= '0;
 +    end else begin
-+      released_now <= 1'b1;
++      chain <= {chain[0], 1'b1};
 +    end
 +  end
 +
++  assign released_now = chain[1];
++
++  // The chain falls at any point of a cycle, and the held copy keeps the
++  // flag up until the edge after that, while the rise comes from the chain
++  // on an edge anyway.
 +  always_ff @(posedge clk) begin
-+    released <= released_now;
++    held <= chain[1];
 +  end
 +
++  assign released = chain[1] | held;
++
 +endmodule
+--- a/rtl/reset_synchronizer.sv
++++ b/rtl/reset_synchronizer.sv
+@@ -1,9 +1,12 @@
+-// Domain reset, asserted at once and released after three clock edges
++// Domain reset, asserted at once and released after three clock edges. The
++// release chain's end is also given out, for a port that must close as soon
++// as the reset input falls and stay closed until the domain reset has run.
+ module reset_synchronizer (
+   input  logic clk,
+   input  logic rst_in_n,
+   input  logic test_mode,
+-  output logic rst_out_n
++  output logic rst_out_n,
++  output logic rst_early_n
+ );
+ 
+   logic [2:0] release_chain;
+@@ -27,4 +30,6 @@
+   // Held inactive during scan shift
+   assign rst_out_n = retime[1] | test_mode;
+ 
++  assign rst_early_n = release_chain[2];
++
+ endmodule
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
 @@ -312,25 +312,25 @@
@@ -467,46 +564,37 @@
      end
 --- a/rtl/trigger_slot.sv
 +++ b/rtl/trigger_slot.sv
-@@ -2,10 +2,12 @@
+@@ -2,10 +2,13 @@
  // so it falls in the cycle after an acceptance. The sequencer samples a copy
  // of the slot on clk_q and answers with a release toggle once the pulse
  // starts; trigger_enable from clk_q empties the slot and closes it while the
 -// converter side is unconfigured or ABORT is set.
-+// converter side is unconfigured or ABORT is set. rst_n itself closes the
-+// slot at once, also with clk_dac stopped, until the domain reset has run.
++// converter side is unconfigured or ABORT is set. The reset synchronizer's
++// early output closes the slot as soon as rst_n falls, also with clk_dac
++// stopped, and opens it only once the domain reset has emptied the slot.
  module trigger_slot (
    input  logic       clk,
    input  logic       rst_n,
-+  input  logic       rst_async_n,
++  input  logic       rst_early_n,
    input  logic       q_edge_next,
    input  logic       trig_valid,
    input  logic [4:0] trig_index,
-@@ -48,6 +50,24 @@
+@@ -48,6 +51,14 @@
  
    assign release_event = release_stage ^ release_last;
  
-+  // Open only once the domain reset has been seen after the last fall of
-+  // rst_n. The domain reset reaches these registers two or more edges after
-+  // rst_n falls, and never while clk_dac is stopped, so rst_n clears this flop
-+  // at once and the slot stays closed until that reset has emptied it. A
-+  // non-scan flop, since it needs an asynchronous clear.
-+  logic       reset_seen;
++  // The domain reset reaches these registers two or more edges after rst_n
++  // falls, and never while clk_dac is stopped, so the early reset, which
++  // falls at once and rises two edges before the domain reset ends, gates
++  // the registered flag.
 +  logic       ready_flag;
 +
-+  always_ff @(posedge clk or negedge rst_async_n) begin
-+    if (!rst_async_n) begin
-+      reset_seen <= 1'b0;
-+    end else if (!rst_n) begin
-+      reset_seen <= 1'b1;
-+    end
-+  end
-+
-+  assign trig_ready = ready_flag & reset_seen;
++  assign trig_ready = ready_flag & rst_early_n;
 +
    // Slot and handshake
    logic       accept;
    logic       pending;
-@@ -65,10 +85,10 @@
+@@ -65,10 +76,10 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        pending <= 1'b0;

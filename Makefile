@@ -653,6 +653,7 @@ signoff:
 	@$(call signoff_step,compact-eco2-measure-cells,$(MAKE) measure-cells $(compact_eco2_checks))
 	@$(call signoff_step,compact-eco2-crossing-report,$(MAKE) crossing-report $(compact_eco2_checks))
 	@$(call signoff_step,compact-eco2-worst-paths,$(MAKE) worst-paths $(compact_eco2_checks))
+	@$(call signoff_step,compact-eco2-reset-path,$(MAKE) compact-eco2-reset-path)
 	@$(call signoff_step,compact-eco2-congestion-map,$(MAKE) congestion-map $(compact_eco2_checks))
 	@$(call signoff_step,compact-eco2-equiv,$(MAKE) compact-eco2-equiv)
 	@$(call signoff_step,compact-eco2-sims,$(MAKE) compact-eco2-sims)

@@ -263,8 +263,8 @@ include eco/compact_eco1.mk
 include eco/compact_eco2.mk
 include tools/mutant_proof.mk
 
-# continuous integration: the function runs of every level (coverage and mutants of releases 1.0, 1.1
-# and 1.3), the flows through global placement with their checks, equivalence proofs and early
+# continuous integration: the function runs of every level (coverage and mutants of releases 1.0, 1.1,
+# 1.3 and 2.2), the flows through global placement with their checks, equivalence proofs and early
 # sign-offs, release 2.2's repair tests and walk error runs, and the own simulations, the calibration
 # stop on the ECO's RTL among them
 SIGNOFF_CONFIG := signoff/$(TOP).toml

@@ -11,13 +11,13 @@ COMPACT_ECO2_PATCHES := eco/functional_repairs.patch $(wildcard eco/functional_r
 COMPACT_ECO2_EXCLUSIONS := $(COMPACT_EXCLUSIONS)
 
 # The patched copy is made again whenever release 2.1's sources or bench or a patch change. The patch adds
-# one file, which design.json lists beside the release synchronizer, and the repairs' tests join the
-# sign-off bench, so that its coverage, mutants and netlist runs take them too.
-COMPACT_ECO2_BENCH_TESTS := reset_split ready_in_reset status_after_write tap_change latency_rise
+# one file, which design.json lists beside the release synchronizer. The sign-off bench takes at most 12
+# runs, so the repairs' tests run inside its resets, registers and entry runs, and its coverage, mutants
+# and netlist runs take them too.
 
 $(COMPACT_ECO2)/source.sha256: FORCE | $(COMPACT_ECO1_DESIGN)
 	$(call content_stamp,$(COMPACT_ECO1_DESIGN) $(COMPACT_ECO1_RTL_FILES) $(wildcard $(COMPACT_ECO1)/tb/*.sv) \
-		$(COMPACT_ECO2_PATCHES),$(COMPACT_ECO2_BENCH_TESTS))
+		$(COMPACT_ECO2_PATCHES))
 
 $(COMPACT_ECO2_DESIGN): $(COMPACT_ECO2)/source.sha256
 	rm -rf $(COMPACT_ECO2)/rtl $(COMPACT_ECO2)/tb $@
@@ -27,12 +27,8 @@ $(COMPACT_ECO2_DESIGN): $(COMPACT_ECO2)/source.sha256
 		patch -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	sed -e 's|build/compact_eco1/rtl/|build/compact_eco2/rtl/|' -e 's|build/compact_eco1/tb/|build/compact_eco2/tb/|' \
 		-e 's|^\( *\)"build/compact_eco2/rtl/release_synchronizer.sv",|\1"build/compact_eco2/rtl/release_retime.sv",\n&|' \
-		$(COMPACT_ECO1_DESIGN) > $@.new
-	grep -q '"build/compact_eco2/rtl/release_retime.sv"' $@.new
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-		design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[2:]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=1)' $@.new $(COMPACT_ECO2_BENCH_TESTS)
-	mv $@.new $@
+		$(COMPACT_ECO1_DESIGN) > $@
+	grep -q '"build/compact_eco2/rtl/release_retime.sv"' $@
 
 COMPACT_ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_ECO2_DESIGN)"))["files"]))' 2>/dev/null)
 COMPACT_ECO2_BENCH = $(COMPACT_ECO2)/tb/apb_requester.sv $(COMPACT_ECO2)/tb/awg_channel_tb.sv
@@ -104,11 +100,11 @@ runs/compact-eco2-layout.png: $(COMPACT_ECO2_FLOW)/final/$(TOP).gds flow/layout_
 	$(call LAYOUT_PICTURE,$<,$@,$(MACRO_MASTERS),$(COMPACT_ECO2)/layout_picture.log)
 	@cat $(COMPACT_ECO2)/layout_picture.log
 
-# Lock, design and bench of the patched RTL and bench
+# Lock, design, bench, coverage and mutants of the patched RTL and bench
 .PHONY: compact-eco2-function compact-eco2-power compact-eco2-early compact-eco2-equiv compact-eco2-equiv-fault
 
 compact-eco2-function: $(COMPACT_ECO2_DESIGN)
-	signoff run $(COMPACT_ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/compact_eco2_function
+	signoff run $(COMPACT_ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/compact_eco2_function
 
 # Power of a layout on the workload: a trial is judged with COMPACT_ECO2_TRIAL=FOLDER, a flow folder of its own.
 COMPACT_ECO2_TRIAL ?= $(COMPACT_ECO2_FLOW)
@@ -192,15 +188,15 @@ compact_eco2_signoff_full = signoff run $(COMPACT_ECO2_CONFIG) $(SIGNOFF_OPTIONS
 	tee $(BUILD)/signoff/compact_eco2_full.log && tail -n 1 $(BUILD)/signoff/compact_eco2_full.log | grep -q '^SIGNOFF PASS'
 
 # CI: the layout's flow through global placement with the gate-unit, floorplan and scan checks and the
-# equivalence proof, and the repairs' tests with their misses; its lock, design and bench and its early
-# sign-off run in the lanes of make ci
+# equivalence proof, the repairs' tests with their misses and release 2.1's walk edges runs; its lock,
+# design and bench and its early sign-off run in the lanes of make ci
 .PHONY: compact-eco2-ci
 
 compact-eco2-ci: compact-eco2-global-place
 	$(MAKE) compact-eco2-gate-units compact-eco2-gate-units-fault
 	$(MAKE) check-floorplan $(compact_eco2_checks) FLOORPLAN_DATABASE=$(COMPACT_ECO2_FLOW)/global_place/global_place.odb
 	$(MAKE) compact-eco2-equiv
-	$(MAKE) compact-eco2-repairs compact-eco2-repairs-miss
+	$(MAKE) compact-eco2-repairs compact-eco2-repairs-miss compact-eco2-walk-edges
 
 # Delay from rst_n to trig_ready on the final layout at SS and FF, for the integration notes
 COMPACT_ECO2_RESET_PATHS := $(foreach corner,ss ff,$(COMPACT_ECO2)/checks/reset_path/$(corner)/result.txt)

@@ -1,6 +1,6 @@
 --- a/tb/awg_channel_tb.sv
 +++ b/tb/awg_channel_tb.sv
-@@ -3134,6 +3134,699 @@
+@@ -3134,6 +3134,707 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -137,7 +137,7 @@
 +    int cuts;
 +    bit in_request;
 +
-+    watchdog_ns = 400000.0;
++    watchdog_ns = $realtime + 400000.0;
 +    start_converter();
 +    write_static_registers(32'h0);
 +    write_amplitude_word(SPLIT_WORD, SPLIT_DATA);
@@ -290,7 +290,7 @@
 +    int accepted;
 +    realtime offsets [4];
 +
-+    watchdog_ns = 300000.0;
++    watchdog_ns = $realtime + 300000.0;
 +    if (variant_chosen("power_up")) begin
 +      ready_power_up();
 +      return;
@@ -410,7 +410,7 @@
 +    string what;
 +    int written;
 +
-+    watchdog_ns = 300000.0;
++    watchdog_ns = $realtime + 300000.0;
 +    start_converter();
 +    write_static_registers(32'h0);
 +    wait_ready(200);
@@ -596,7 +596,7 @@
 +  endtask
 +
 +  task automatic run_tap_change();
-+    watchdog_ns = 400000.0;
++    watchdog_ns = $realtime + 400000.0;
 +    if (CONJUGATE_TAPS != 3)
 +      test_fail("tap_change", $sformatf("the test needs CONJUGATE_TAPS 3, the bench has %0d", CONJUGATE_TAPS));
 +    start_converter();
@@ -643,7 +643,7 @@
 +    entry_t programmed;
 +    entry_t entry;
 +
-+    watchdog_ns = 600000.0;
++    watchdog_ns = $realtime + 600000.0;
 +    start_converter();
 +    write_calibration_registers(0, 15, CONTROL_CAL_ENABLE);
 +    write_segment(LATENCY_INDEX, LATENCY_SAMPLES, LATENCY_BIN);
@@ -651,11 +651,20 @@
 +    wait_ready(200);
 +
 +    // the monitor stays loud to the end, so any window would step the tap
++    programmed = latency_entry();
 +    offer_trigger(LATENCY_INDEX, 1'b0, 4000, accept);
 +    loud_monitor = 1;
 +    fork
 +      capture(accept, 4 * LATENCY_SAMPLES, 32, first);
 +      begin
++        // windows at CAL_LATENCY 15, the last stage of the line, step too
++        while (cycle < next_phase_zero(accept) + TRIGGER_LATENCY + 4 * (LATENCY_SWITCH - 100))
++          @(negedge clk_dac);
++        read_entry(LATENCY_BIN, entry_before);
++        entry = unpack_entry(entry_before);
++        if (entry.tap0_re == programmed.tap0_re && entry.tap0_im == programmed.tap0_im)
++          test_fail("latency_rise", $sformatf("tap 0 of bin %0d did not step in %0d samples at CAL_LATENCY 15",
++                                              LATENCY_BIN, LATENCY_SWITCH - 100));
 +        while (cycle < next_phase_zero(accept) + TRIGGER_LATENCY + 4 * LATENCY_SWITCH)
 +          @(negedge clk_dac);
 +        write_word(REG_CAL_LATENCY, 32'd0);
@@ -667,7 +676,6 @@
 +
 +    // In the pulse only tap 0 moves, by whole steps
 +    read_entry(LATENCY_BIN, entry_before);
-+    programmed = latency_entry();
 +    entry = unpack_entry(entry_before);
 +    $display("latency_rise: tap 0 of bin %0d moved by (%0d, %0d) in the pulse", LATENCY_BIN,
 +             entry.tap0_re - programmed.tap0_re, entry.tap0_im - programmed.tap0_im);
@@ -700,7 +708,31 @@
    // run selection
  
    string test_name;
-@@ -3164,6 +3857,11 @@
+@@ -3156,14 +3857,33 @@
+         run_resets();
+         reset_both_domains();
+         run_stopped();
++        reset_both_domains();
++        run_reset_split();
++        reset_both_domains();
++        run_ready_in_reset();
++      end
++      "registers": begin
++        run_registers();
++        reset_both_domains();
++        run_status_after_write();
++      end
++      "entry": begin
++        run_entry();
++        reset_both_domains();
++        run_tap_change();
++        reset_both_domains();
++        run_latency_rise();
+       end
+-      "registers": run_registers();
+-      "entry": run_entry();
+       "walk": run_walk();
+       "walk_status": run_walk_status();
        "sync": run_sync();
        "abort": run_abort();
        "stopped": run_stopped();

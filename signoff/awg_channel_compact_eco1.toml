@@ -1,6 +1,7 @@
 # Release 2.1: the metal-only ECO on the compact layout that makes STATUS.WALK_ERROR sticky, with the
 # patched RTL and bench under build/compact_eco1 (eco/compact_eco1.mk) and the changed layout built
-# from release 2.0's routed database with its spare cells.
+# from release 2.0's routed database with its spare cells. Release 2.2 replaces it, and make signoff no
+# longer builds its layout; it runs as released at commit fa17661.
 include = "signoff/awg_channel_compact_eco1.limits.toml"
 design = "build/compact_eco1/design.json"
 related_clocks = [["clk_dac", "clk_h", "clk_q"]]

@@ -671,3 +671,134 @@ DRC, LVS or ATPG coverage.
      - ``make compact-eco1-walk-edges`` (20 runs),
        ``make compact-eco1-walk-edges-fault`` (the first form fails on
        case (c)), sign-off ``equiv`` against the patched RTL
+
+Review of the functional repairs (release 2.2)
+----------------------------------------------
+
+A review with the requirements, the plan and the interface, but no part in
+writing them and without the RTL or the tests, worked the release 2.2
+section through cases of resets against each clock, stopped clocks,
+back-to-back transfers and loads during a pulse, and found F1 to F10. F11
+and F12 came from the first sign-off runs of the repaired layout. The review
+ran nothing, and checked no layout figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the clk_q request synchronizer no longer reset, a request that
+       pclk raises while clk_dac is stopped after ``rst_n`` was released
+       meets a drain state that waits for it to fall, while pclk waits for
+       an acknowledge, so both would wait for ever unless pclk drops the
+       request. The plan did not say that it does.
+     - high
+     - No change to the logic. Every release of ``rst_n`` restarts the
+       divider, whose ready flag holds the converter domains in reset and
+       stays low for at least four clk_q rises (14.2 ns), longer than a
+       pclk period, so pclk always sees the converter side in reset, drops
+       the request and ends the access with ``pslverr``. The load after the
+       restart takes the written values. The plan now says so.
+     - reasoning in the plan; the bench's stopped-clock runs
+       (``test=resets``), which cut accesses with clk_dac stopped; no test
+       raises a request between a release with the clock stopped and the
+       restart
+   * - F2
+     - The delay from ``rst_n`` to ``trig_ready`` was given no figure, only
+       the reset ports' bound of one clk_q period, and the outcome for a
+       trigger on the edge at the fall was not stated.
+     - medium
+     - The integration notes give the path's delay from the final layout
+       and the outcome at the fall: the trigger is lost either way, since
+       the reset empties the slot.
+     - ``make compact-eco2-layout`` (the path in the stage report), sign-off
+       ``constrained`` (the path is bounded)
+   * - F3
+     - A separate flop that ``rst_n`` cleared (``reset_seen``) and that set
+       only once the domain reset was seen could be cleared by a pulse too
+       short to reach the domain reset, and ``trig_ready`` then stayed 0
+       until the next ``rst_n``.
+     - medium
+     - The gate is the end of the clk_dac reset synchronizer's own release
+       chain, which the domain reset follows, so no extra flop can
+       disagree with it. The interface asks for ``rst_n`` pulses of at
+       least 1 ns.
+     - ``make compact-eco2-repairs`` (the ``trig_ready`` test), sign-off
+       ``crossings``
+   * - F4
+     - The frozen pin shapes rested on the pin placer placing a changed
+       netlist's pins exactly as before.
+     - medium
+     - The floorplan copies every pin from release 2.0's floorplan. The
+       first layout without the copy moved the 16 ``dac_i`` pins by 12.9
+       um, which the frozen check caught (F11).
+     - sign-off ``frozen`` (ports, pins, pin order, outline)
+   * - F5
+     - make signoff no longer builds release 2.1's metal-only change, while
+       the requirements ask it to rebuild every level.
+     - medium
+     - Not changed. Release 2.2 is a new layout level with its own
+       configuration and frozen table and replaces release 2.1 on the
+       compact line. The change's scripts and configuration stay in the
+       tree and run as released at commit fa17661, as the README says.
+     - README
+   * - F6
+     - A commit of an entry that lands while its prefetch is in flight, with
+       a step already in one of the prefetch's tap slots, could come back
+       with that one tap taken from the old entry.
+     - low
+     - No change. A commit that lands on a prefetch in flight marks it
+       whole and clears every tap slot, and one that lands after the load
+       goes into the working set, so the segment never plays a mix.
+     - the bench's calibration runs (``test=entry``, ``test=calbins``); no
+       test of a commit one, two and three cycles after the read with a
+       step in a slot
+   * - F7
+     - New flops with an asynchronous clear lay outside a wrapper and the
+       scan exclusions, and a flop read the chain's first stage.
+     - low
+     - ``reset_seen`` is gone (F3). The chain on pclk is in the
+       ``release_retime`` wrapper and under release 2.0's scan exclusion
+       for ``u_converter_release``, and ``held`` and ``mem_cut``, plain
+       flops, are on the chains. Both read the chain's last stage (F12).
+     - sign-off ``crossings``, the floorplan and scan check, the scan-shift
+       simulation
+   * - F8
+     - The flop count left the step's tap unaccounted for, and the change
+       was said to span two units.
+     - low
+     - The step's tap is combinational from the history's last entry, and
+       the plan names the units.
+     - documentation
+   * - F9
+     - No density estimate for 174 flops and about 1,300 gates more in the
+       compact die.
+     - low
+     - The plan gives the layout's figures (utilization, congestion).
+     - ``make compact-eco2-layout``, ``make congestion-map``
+   * - F10
+     - Two claims failed at the edge of their window: a walk error flag
+       raised at the edge where ``rst_n`` falls can stand two cycles, and
+       the two readers of the release chain can disagree.
+     - low
+     - Both sentences corrected. The interface leaves both outcomes free.
+     - documentation
+   * - F11
+     - The first layout's frozen check failed on 16 pins (F4).
+     - medium
+     - Pins copied from release 2.0's floorplan.
+     - sign-off ``frozen``
+   * - F12
+     - The crossing check found the first flop of a one-stage chain feeding
+       ``mem_cut`` as well as its plain flop, and ``reset_seen`` feeding the
+       trigger slot's logic.
+     - medium
+     - The chain has two flops that ``rst_n`` clears, and its last stage
+       feeds ``held`` and ``mem_cut``. The trigger slot's gate is the
+       clk_dac reset synchronizer's release chain (F3).
+     - sign-off ``crossings``

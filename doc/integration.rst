@@ -679,3 +679,69 @@ What differs:
   are tied as before. The four used flops are on scan chains 2, 3 and 4,
   which are now 889 to 892 flops long, so a scan pattern takes up to two
   more shift cycles than on release 2.0.
+
+Release 2.2
+-----------
+
+Release 2.2 (``awg_channel_compact_eco2``) is a new layout of the repaired
+RTL by release 2.0's flow, in release 2.0's outline, with every pin copied
+from release 2.0's floorplan. To the top it is the same block as release
+2.1 in outline, pins, supplies, clocks and constraints, and every note
+above for the compact derivative and release 2.1 holds but where this
+section says otherwise. Its views come from ``make compact-eco2-handoff``
+in ``build/compact_eco2/handoff``.
+
+What differs:
+
+* ``trig_ready`` is 0 from the fall of ``rst_n``, also with ``clk_dac``
+  stopped, until the converter side has been configured after the reset
+  (see Reset and start-up). The fall reaches the pin 425.9 ps after
+  ``rst_n`` at SS and 210.4 ps at FF (``make compact-eco2-reset-path``).
+  The Liberty views carry no arc from ``rst_n`` to ``trig_ready``, since the
+  timer leaves the clear arc of a flop out, and the constraints bound the
+  path to one clk_q period from the reset ports.
+* ``STATUS`` reads ``LOAD_PENDING`` and not ``READY`` in the first read
+  after a static write, so a driver that polls ``READY`` after writing a
+  frequency word waits for the load. ``rst_n`` near a pclk edge no longer
+  hangs a memory access or a load, and ``CAL_TAP`` and ``CAL_LATENCY``
+  loads during a pulse follow the interface's Calibration rules.
+* The cells, wires, clock trees and spare cells are new. The 19 spare sets
+  stand on release 2.0's grid, placed by the same script, no register
+  farther than 24.1 um from one (``make compact-eco2-spares``), and none is
+  used.
+* Insertion delay from the ``clk_dac`` pin, mean and latest register in ps,
+  from the layout's final stage report (``make measure-clocks`` gives the
+  same latest figures; the latest clk_q sink is an SRAM clock pin, at
+  337.3 ps at SS, 256.4 ps at TT and 212.9 ps at FF):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 28 28 28
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+     * - clk_dac
+       - 291.6 / 300.4
+       - 223.3 / 231.2
+       - 186.7 / 194.3
+     * - clk_h
+       - 292.1 / 293.1
+       - 221.1 / 222.0
+       - 182.3 / 183.2
+     * - clk_q
+       - 293.0 / 296.9
+       - 220.1 / 223.5
+       - 180.4 / 184.3
+     * - pclk
+       - 209.2 / 212.5
+       - 159.3 / 162.5
+       - 132.5 / 135.8
+
+  The trees are 20 to 30 ps shorter than release 2.0's at SS, so a top
+  balanced to release 2.0's views must take this release's.
+* Power on the workload and the static drop inside the block are in the
+  README (18.8 mW and 1.0%, against 18.7 mW and 0.83%).
+* The scan chains are 911 and 912 flops long, against 889 to 892 in release
+  2.1, so a scan pattern takes up to 20 more shift cycles.

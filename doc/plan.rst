@@ -1292,3 +1292,168 @@ are not, so the next die should keep the count of sets but carry two or
 three flops in each set of the band, about 0.6% of the cells, rather than
 more sets. The die's area goal left no room for 1 to 2% of the cells in
 spares, which is why release 2.0 stopped at one set per grid cell.
+
+Functional repairs (release 2.2)
+--------------------------------
+
+Release 2.2 repairs five cases in which release 2.1 breaks the interface,
+and lays the repaired RTL out anew in release 2.0's compact floorplan. The
+change is ``eco/functional_repairs.patch`` on release 2.1's patched RTL. No
+feature is added, and every latency and output of a run that does not meet
+one of the five cases stays as it was.
+
+The repairs
+~~~~~~~~~~~
+
+rst_n on pclk. The bridge's pclk copy of the converter reset cleared at
+once as ``rst_n`` fell and fed the next state of 17 pclk registers (about
+156 flop bits) as ordinary data, so a fall a few tens of ps before an edge
+could reach some of them before the edge and others after it. With
+``access_state`` and ``access_request`` split that way, the request stayed
+high with nothing to clear it, because it was cleared only in its request
+state, and the clk_q side took it as a new one after its reset, since its
+request synchronizer came out of reset at 0 and the drain state saw no
+request. The handshake then hung until ``presetn``. The repair closes each
+of those doors.
+
+* ``release_retime`` wraps the two-flop release chain on pclk, which
+  ``rst_n`` clears at once, and a plain flop, ``held``, that takes the
+  chain's end on every edge. The bridge's flag is the OR of the two. It
+  falls only when ``held`` falls, on the first pclk edge after ``rst_n``
+  falls, and rises with the chain, on the second edge after ``rst_n``
+  rises, as before. Every register that reads it therefore sees one edge,
+  and an access in the first cycle after the release is still served. A
+  second plain flop, as in the domain resets, would move the release one
+  edge later as well, so that first access would be refused. ``held`` has
+  the rest of a 10 ns period to resolve.
+* The interface says that an access sent to clk_q when ``rst_n`` falls
+  completes with ``pslverr``, and the bench holds that to 0.1 ns. With the
+  retimed flag alone, an access that clk_q completes in the pclk period
+  after the fall would complete normally, so one more flop, ``mem_cut``,
+  takes that decision from the chain's end, and the completer ORs it into
+  ``pslverr`` and zeroes ``prdata`` in the cycle of ``pready``. ``held``
+  and ``mem_cut`` are the only registers that read the chain. Where
+  ``rst_n`` falls within their spread of one edge they can disagree, and
+  either outcome is one the interface allows: the access completes with or
+  without ``pslverr``, and the handshake is closed either way.
+* ``access_request`` and ``load_request`` are cleared in every state but
+  their own request states.
+* The request synchronizer on clk_q is no longer reset, so after a clk_q
+  reset the drain states see the real level of each request and wait for
+  it to fall.
+* On clk_q, ``q_running`` still clears the two memory request flops
+  asynchronously, its proper use. In the walk error logic only the flag
+  reads it now: the two delay stages take the issue itself and only hold up
+  a flag that is already up, so a fall of ``rst_n`` at any point of the
+  cycle either raises the flag or not, and a flag raised before the fall
+  stands its three cycles. Where ``rst_n`` falls within the spread of the
+  issuing edge itself, the flag can rise while the domain reset's
+  retiming takes the fall on the same edge, and it then stands two cycles
+  and pclk may miss it; the interface leaves an error at that edge free.
+* The clk_q side waits in its drain states for the request to fall, and
+  the pclk side drops a request whenever it sees the converter side in
+  reset. That is always seen after a reset: every release of ``rst_n``
+  restarts the divider, whose ready flag then stays low for at least four
+  clk_q rises (14.2 ns), longer than a pclk period, and the flag holds the
+  three converter domains in reset and reaches pclk through the status
+  synchronizer. A request raised while clk_dac is stopped after ``rst_n``
+  was released is therefore dropped when the clock runs again, and the load
+  that follows the divider's restart takes it.
+
+trig_ready in reset. ``trig_ready`` was a register with a synchronous reset
+from the clk_dac domain reset, which takes hold on the third clk_dac edge
+after ``rst_n`` falls and never while clk_dac is stopped. The clk_dac reset
+synchronizer now also gives out the end of its release chain, which
+``rst_n`` clears at once and which rises on the third clk_dac edge after the
+release, two edges before the domain reset ends, and ``trig_ready`` is the
+old register ANDed with it. The output is therefore 0 from the fall of
+``rst_n``, whether clk_dac runs or not, and stays 0 until the domain reset
+has emptied the slot and the converter side has been configured again. With
+clk_dac stopped through the whole pulse, the chain rises on the third edge
+after the restart, and the domain reset, which the retiming flops take on
+the first two, has cleared the register by then. A trigger presented in that
+time is not accepted, because the slot takes a trigger only with
+``trig_ready`` high. The path from ``rst_n`` to ``trig_ready`` falls under the
+constraints' bound on the reset ports (one clk_q period), and the flow's
+report gives its delay.
+
+STATUS after a static write. ``LOAD_PENDING`` counted from ``load_wanted``,
+which is set one pclk edge after ``static_written``. It now counts
+``static_written`` too, so a ``STATUS`` read whose setup phase ends on the
+next edge reads ``LOAD_PENDING`` 1 and ``READY`` 0.
+
+CAL_TAP during a pulse. A history entry kept the re and im of the tap that
+``CAL_TAP`` chose as it was made, and its step went to the tap chosen when
+the step was written, so after a ``CAL_TAP`` load the first steps wrote one
+tap's value into another. Each history entry, and each step, now carries
+its tap (two bits), and a commit refreshes an entry from the tap that the
+entry carries. The prefetch in flight keeps one slot per tap for the steps
+that land beside it, since with ``CAL_WINDOW`` 0 two steps of one bin can
+land in consecutive cycles on different taps. The working set takes each
+step into the tap it names.
+
+CAL_LATENCY rising. The correlator's latency line and the loop's history
+take a group at the stage that ``CAL_LATENCY`` selects and shift it down,
+and the stages above kept shifting copies of whatever the top stage had
+taken when it was last the entry point. A later increase of
+``CAL_LATENCY`` shifted those copies out as valid groups. The valid bits of
+the stages above the entry point are now cleared, in both lines.
+
+The cost
+~~~~~~~~
+
+A synthesis of the patched RTL with release 1.3's script and setting
+(``make compact-eco2-synth``) has 41,462 cells and 7,334 flops, against
+7,160 flops for release 2.1. The prefetch's per-tap slots take 132 of the
+174 new flops (two stages of three taps of 33 bits, against one of 33) and
+the tap fields of the history's 20 entries 40, and the calibration loop
+grows from 5,961 to 7,284 cells. A step's tap is combinational from the
+history's last entry to the write, so it takes no flop. The bridge gains
+``mem_cut`` and ``held``.
+
+Layout
+~~~~~~
+
+The change needs 174 flops and about 1,300 gates, most of them in the
+calibration loop, and
+release 2.0 carries 19 spare flops, so a metal-only change is out of reach.
+An all-layer functional ECO on release 2.1's routed database would move
+most of the calibration loop's cells. The compact flow, on the other hand,
+takes the whole design from synthesis to GDS in a few minutes on eight
+threads, and it builds the floorplan, macros, pins, power grid, spares and
+clock spine from the same scripts and settings. Release 2.2 is therefore a
+new layout of the patched RTL by release 2.0's flow (``make
+compact-eco2-layout``). Its frozen check starts from release 2.0's final
+DEF and keeps the ports, pin shapes, pin order and outline, so the block's
+LEF for the chip does not change. The floorplan copies every pin from
+release 2.0's floorplan, since the pin placer's choice inside a group's
+share of an edge follows the netlist: a first layout without the copy moved
+the 16 ``dac_i`` pins by 12.9 um.
+
+The 174 flops and the loop's gates add about 150 um2 of cells, so the
+kept layout fills 75.3% of the core with cells and taps, against 74.4% for
+release 2.0, and 76.6% of the rows beside the macros. Its tree database's
+global route (``make congestion-map``) uses 67% of the band's horizontal
+tracks on average, with 78 gcells over 90% (release 2.0: 109) and none over
+100%, and the east region, where the calibration loop and corrector sit,
+58%. Setup at SS is +24.1 ps and hold at FF +16.9 ps functional and +15.1
+ps shift in its sign-off (``runs/compact-eco2.rst``). The cells, wires and spare cells are
+new. The metal-only change of release 2.1 and its scripts stay in the tree
+(``eco/compact_eco1.mk``, ``eco/walk_error_eco.tcl``), but make signoff and
+CI no longer build them.
+
+Verification
+~~~~~~~~~~~~
+
+Each case has a test of its own, written from the interface on a copy of
+release 2.1's bench (``eco/functional_repairs_bench.patch``), and each is
+run on release 2.1's RTL, where it must fail on its own line, and on the
+repaired RTL, where it must pass (``make compact-eco2-repairs`` and
+``make compact-eco2-repairs-miss``). Zero-delay simulation cannot split one
+capture, so the test of the first case runs on a copy of the bridge in
+which the reset copy reaches one register 60 ps after the others. The
+sign-off bench takes at most 12 runs, so its ``resets``, ``registers`` and
+``entry`` runs also run the five tests, and its coverage, mutants and
+netlist runs take them. Release 2.1's walk edges runs and the project's own
+simulations run on the repaired RTL and layout. Equivalence proves the
+layout against the repaired RTL, not the RTL against the interface.

@@ -306,6 +306,36 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 48,684 (20 spares used)
      - 74.4
+   * - release 2.2, layout 1 (pclk flag retimed alone)
+     - release 2.1's with ``eco/functional_repairs.patch``, first form
+     - GDS, locked bench (FAIL: ``test=resets``)
+     - 0 (+26.3)
+     - 0
+     - +13.2 at FF
+     - 0
+     - 0
+     - 49,455
+     - 75.5
+   * - release 2.2, layout 2 (``mem_cut``)
+     - second form
+     - GDS, whole sign-off (FAIL: crossings, frozen)
+     - 0 (+18.7)
+     - 0
+     - +15.8 at FF
+     - 0
+     - 0
+     - 48,605
+     - 75.1
+   * - release 2.2, layout 3 (two-flop chain, pins copied), kept
+     - final form
+     - GDS, whole sign-off (PASS but record), hand-off
+     - 0 (+24.1, sign-off)
+     - 0
+     - +16.9 / +15.1 at FF (func / shift, sign-off)
+     - 0
+     - 0
+     - 48,835
+     - 75.3
 
 Records
 -------
@@ -342,3 +372,7 @@ Records
   form's failure in ``test=walk_edges``.
 * ``release-2.1.rst``: the sign-off, clean ``make signoff`` of all six levels
   and ``--release`` run of release 2.1.
+* ``compact-eco2.rst``: the three layouts of release 2.2's repaired RTL,
+  what failed in the first two, and the sign-off of the kept one.
+* ``release-2.2.rst``: the clean ``make signoff`` of all six levels and the
+  ``--release`` run of release 2.2.

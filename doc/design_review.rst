@@ -713,11 +713,13 @@ ran nothing, and checked no layout figure.
        the reset ports' bound of one clk_q period, and the outcome for a
        trigger on the edge at the fall was not stated.
      - medium
-     - The integration notes give the path's delay from the final layout
-       and the outcome at the fall: the trigger is lost either way, since
-       the reset empties the slot.
-     - ``make compact-eco2-layout`` (the path in the stage report), sign-off
-       ``constrained`` (the path is bounded)
+     - The integration notes give the path's delay from the final layout,
+       that the Liberty views carry no arc for it, and the outcome at the
+       fall: the trigger is lost either way, since the reset empties the
+       slot. No bound tighter than the reset ports' was added, since the
+       constraints are shared with the released levels.
+     - ``make compact-eco2-reset-path`` (425.9 ps at SS, 210.4 ps at FF);
+       sign-off does not time the path, whose clear arc its timer leaves out
    * - F3
      - A separate flop that ``rst_n`` cleared (``reset_seen``) and that set
        only once the domain reset was seen could be cleared by a pulse too

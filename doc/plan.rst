@@ -1313,8 +1313,8 @@ could reach some of them before the edge and others after it. With
 high with nothing to clear it, because it was cleared only in its request
 state, and the clk_q side took it as a new one after its reset, since its
 request synchronizer came out of reset at 0 and the drain state saw no
-request. The handshake then hung until ``presetn``. The repair closes each
-of those doors.
+request. The handshake then hung until ``presetn``. The repair removes
+each of those causes.
 
 * ``release_retime`` wraps the two-flop release chain on pclk, which
   ``rst_n`` clears at once, and a plain flop, ``held``, that takes the
@@ -1374,8 +1374,9 @@ after the restart, and the domain reset, which the retiming flops take on
 the first two, has cleared the register by then. A trigger presented in that
 time is not accepted, because the slot takes a trigger only with
 ``trig_ready`` high. The path from ``rst_n`` to ``trig_ready`` falls under the
-constraints' bound on the reset ports (one clk_q period), and the flow's
-report gives its delay.
+constraints' bound on the reset ports (one clk_q period), and ``make
+compact-eco2-reset-path`` measures it on the final layout, since the timer
+leaves the clear arc out unless asked.
 
 STATUS after a static write. ``LOAD_PENDING`` counted from ``load_wanted``,
 which is set one pclk edge after ``static_written``. It now counts
@@ -1403,11 +1404,11 @@ The cost
 ~~~~~~~~
 
 A synthesis of the patched RTL with release 1.3's script and setting
-(``make compact-eco2-synth``) has 41,462 cells and 7,334 flops, against
-7,160 flops for release 2.1. The prefetch's per-tap slots take 132 of the
+(``make compact-eco2-synth``) has 40,767 cells in sign-off's count and
+7,334 flops, against 39,592 cells and 7,160 flops for release 2.1. The prefetch's per-tap slots take 132 of the
 174 new flops (two stages of three taps of 33 bits, against one of 33) and
 the tap fields of the history's 20 entries 40, and the calibration loop
-grows from 5,961 to 7,284 cells. A step's tap is combinational from the
+grows from 5,961 to 7,253 cells. A step's tap is combinational from the
 history's last entry to the write, so it takes no flop. The bridge gains
 ``mem_cut`` and ``held``.
 
@@ -1415,8 +1416,8 @@ Layout
 ~~~~~~
 
 The change needs 174 flops and about 1,300 gates, most of them in the
-calibration loop, and
-release 2.0 carries 19 spare flops, so a metal-only change is out of reach.
+calibration loop, and release 2.0 carries 19 spare flops, so a metal-only
+change is out of reach.
 An all-layer functional ECO on release 2.1's routed database would move
 most of the calibration loop's cells. The compact flow, on the other hand,
 takes the whole design from synthesis to GDS in a few minutes on eight
@@ -1437,10 +1438,10 @@ global route (``make congestion-map``) uses 67% of the band's horizontal
 tracks on average, with 78 gcells over 90% (release 2.0: 109) and none over
 100%, and the east region, where the calibration loop and corrector sit,
 58%. Setup at SS is +24.1 ps and hold at FF +16.9 ps functional and +15.1
-ps shift in its sign-off (``runs/compact-eco2.rst``). The cells, wires and spare cells are
-new. The metal-only change of release 2.1 and its scripts stay in the tree
-(``eco/compact_eco1.mk``, ``eco/walk_error_eco.tcl``), but make signoff and
-CI no longer build them.
+ps shift in its sign-off (``runs/compact-eco2.rst``). The cells, wires and
+spare cells are new. The metal-only change of release 2.1 and its scripts
+stay in the tree (``eco/compact_eco1.mk``, ``eco/walk_error_eco.tcl``), but
+make signoff and CI no longer build them.
 
 Verification
 ~~~~~~~~~~~~
@@ -1457,3 +1458,15 @@ sign-off bench takes at most 12 runs, so its ``resets``, ``registers`` and
 netlist runs take them. Release 2.1's walk edges runs and the project's own
 simulations run on the repaired RTL and layout. Equivalence proves the
 layout against the repaired RTL, not the RTL against the interface.
+
+Two mutants of the sign-off draw fall in the logic of the history's valid
+bits and survive. A history valid bit matters only at a dump, and a dump
+comes only from a window of valid groups in the correlator, whose latency
+line runs stage for stage beside the history. A valid bit that a stage
+above the entry point keeps therefore reaches the step only in a cycle in
+which the correlator dumps nothing, which is why mutant 27, which keeps
+those stages valid, changes no output that we could find. Mutant 4 inverts
+the reset term in the same logic. Neither was caught by the check written
+for them (``latency_rise`` also requires tap 0 to step at ``CAL_LATENCY``
+15, where the entry point is the history's last stage), and neither is
+proved equivalent.

@@ -143,10 +143,20 @@ of 4, equiv 6 of 6, bench 17 of 17, gatesim, coverage 98.9% of lines and
      - 30 of 30 / 19 of 20
      - 28 of 30 / 19 of 20
 
-Two mutants of the new logic survived the sign-off bench, both in the
-history's valid bits: 4, the reset term of ``history_valid``, and 27, the
-constant that empties the stages above the entry point. The sign-off bench
-never raises ``CAL_LATENCY`` after a pulse, so no run reaches them.
+Two mutants of the new logic survived, both in the logic of the history's
+valid bits: 4, the reset term of ``history_valid``, and 27, the constant
+that empties the stages above the entry point. The repairs' tests then
+joined the sign-off bench's ``resets``, ``registers`` and ``entry`` runs
+(the bench takes at most 12 runs; a first try with five runs more was
+refused by the design check, ``bench/runs: 17 runs (at most 12)``), and
+``latency_rise`` gained a check that tap 0 steps at ``CAL_LATENCY`` 15.
+Chained so, ``test=resets`` first stopped at the bench's watchdog, since
+the new tests set its deadline as an absolute time; they now count it from
+their own start.
+``signoff run ... --only lock,design,bench,mutants`` then still gave 28 of
+30 and 19 of 20 with the same survivors. The plan's Verification section
+gives the reason that 27 changes no output we could find; neither is
+proved equivalent.
 
 ``rst_n`` reaches ``trig_ready`` in 425.9 ps at SS and 210.4 ps at FF
 through the clear of the clk_dac release chain (``make

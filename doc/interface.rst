@@ -122,8 +122,8 @@ until the next pclk edge. Every pclk register that reads ``rst_n`` therefore
 sees it fall on the first pclk edge after it falls and rise on the second
 edge after it rises. Where ``rst_n`` falls within the plain flop's resolution
 of a pclk edge, the fall is seen one edge later, and so is every outcome
-below that counts pclk edges from it. One register reads the release chain
-itself: a memory access that clk_q completes on a pclk edge after ``rst_n``
+below that counts pclk edges from it. Besides the plain flop, one register
+reads the release chain itself: a memory access that clk_q completes on a pclk edge after ``rst_n``
 has fallen, before the plain flop shows it, still ends with ``pslverr`` and
 reads 0.
 
@@ -184,10 +184,9 @@ last.
 A transfer in the first cycle after either reset ends is served normally.
 ``presetn`` must stay low across at least one rising edge of pclk, and
 each pulse of ``rst_n`` must last at least 1 ns, so that every flop that it
-clears at once takes it. After
-``presetn`` the APB side leaves reset three to five pclk edges after the pin,
-so a transfer that starts at once sees ``pready`` low until then and then
-completes. It is not lost. A memory access starts on the pclk edge that ends
+clears at once takes it. After ``presetn`` the APB side leaves reset three
+to five pclk edges after the pin, so a transfer that starts at once sees
+``pready`` low until then and then completes. It is not lost. A memory access starts on the pclk edge that ends
 its setup phase. One that starts after ``rst_n`` rises waits for the
 converter side and completes normally, and one that starts where ``rst_n``
 rises within the release chain's resolution of that edge is either served or

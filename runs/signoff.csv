@@ -44,6 +44,21 @@ awg_channel_compact_eco1,setup_slack_ns,0.028529
 awg_channel_compact_eco1,synth_cells,39592
 awg_channel_compact_eco1,timed_endpoints,30715
 awg_channel_compact_eco1,wire_length_um,265566
+awg_channel_compact_eco2,bench_cal_latency_q_cycles,4.25
+awg_channel_compact_eco2,bench_dac_samples_per_cycle,1
+awg_channel_compact_eco2,cell_area_um2,6992.15
+awg_channel_compact_eco2,core_area_um2,17513.5
+awg_channel_compact_eco2,die_area_um2,18094.9
+awg_channel_compact_eco2,excepted_endpoints,1984
+awg_channel_compact_eco2,exceptions,21
+awg_channel_compact_eco2,hold_slack_ns,0.015074
+awg_channel_compact_eco2,max_delays_ns,13.5556
+awg_channel_compact_eco2,period_ns,0.888889
+awg_channel_compact_eco2,power_mw,18.8239
+awg_channel_compact_eco2,setup_slack_ns,0.02412
+awg_channel_compact_eco2,synth_cells,40767
+awg_channel_compact_eco2,timed_endpoints,31411
+awg_channel_compact_eco2,wire_length_um,282786
 awg_channel_eco1,bench_cal_latency_q_cycles,4.25
 awg_channel_eco1,bench_dac_samples_per_cycle,1
 awg_channel_eco1,cell_area_um2,6603.21

@@ -705,7 +705,9 @@ What differs:
   frequency word waits for the load. ``rst_n`` near a pclk edge no longer
   hangs a memory access or a load, and ``CAL_TAP`` and ``CAL_LATENCY``
   loads during a pulse follow the interface's Calibration rules.
-* The cells, wires, clock trees and spare cells are new. The 19 spare sets
+* The LEF is byte for byte release 2.0's (and 2.1's): same outline, pin
+  shapes, pin order and obstructions. The cells, wires, clock trees and
+  spare cells are new. The 19 spare sets
   stand on release 2.0's grid, placed by the same script, no register
   farther than 24.1 um from one (``make compact-eco2-spares``), and none is
   used.

@@ -286,6 +286,7 @@ ci:
 	$(MAKE) $(CI_SOURCES)
 	$(MAKE) -j2 ci-layouts ci-function-runs
 	$(MAKE) check-floorplan equiv fast-equiv lp-ci compact-ci compact-eco1-ci compact-eco2-ci sims calibration-stop
+	$(MAKE) compact-eco2-coverage
 
 ci-layouts:
 	$(MAKE) ci-flow fast-global-place lp-global-place compact-global-place compact-eco2-global-place

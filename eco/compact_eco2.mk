@@ -100,11 +100,16 @@ runs/compact-eco2-layout.png: $(COMPACT_ECO2_FLOW)/final/$(TOP).gds flow/layout_
 	$(call LAYOUT_PICTURE,$<,$@,$(MACRO_MASTERS),$(COMPACT_ECO2)/layout_picture.log)
 	@cat $(COMPACT_ECO2)/layout_picture.log
 
-# Lock, design, bench, coverage and mutants of the patched RTL and bench
-.PHONY: compact-eco2-function compact-eco2-power compact-eco2-early compact-eco2-equiv compact-eco2-equiv-fault
+# Lock, design and bench of the patched RTL and bench, and apart from them, since their builds need too
+# much memory beside CI's other function runs, its coverage and mutants
+.PHONY: compact-eco2-function compact-eco2-coverage compact-eco2-power compact-eco2-early compact-eco2-equiv \
+	compact-eco2-equiv-fault
 
 compact-eco2-function: $(COMPACT_ECO2_DESIGN)
-	signoff run $(COMPACT_ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/compact_eco2_function
+	signoff run $(COMPACT_ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/compact_eco2_function
+
+compact-eco2-coverage: $(COMPACT_ECO2_DESIGN)
+	signoff run $(COMPACT_ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/compact_eco2_coverage
 
 # Power of a layout on the workload: a trial is judged with COMPACT_ECO2_TRIAL=FOLDER, a flow folder of its own.
 COMPACT_ECO2_TRIAL ?= $(COMPACT_ECO2_FLOW)

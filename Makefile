@@ -261,6 +261,7 @@ include lp/lp.mk
 include compact/compact.mk
 include eco/compact_eco1.mk
 include eco/compact_eco2.mk
+include eco/compact_eco3.mk
 include tools/mutant_proof.mk
 
 # continuous integration: the function runs of every level (coverage and mutants of releases 1.0, 1.1,
@@ -274,23 +275,23 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # The patched sources are made first, in one make. Two lanes then run side by side: the layouts through
 # global placement with their early sign-offs, and the function runs. Neither lane remakes a source or
 # a placement that the other reads (-o), since two makes at once would race on the shared stage stamps.
-CI_SOURCES = $(ECO1_DESIGN) $(FAST_DESIGN) $(LP_DESIGN) $(COMPACT_ECO1_DESIGN) $(COMPACT_ECO2_DESIGN)
+CI_SOURCES = $(ECO1_DESIGN) $(FAST_DESIGN) $(LP_DESIGN) $(COMPACT_ECO1_DESIGN) $(COMPACT_ECO2_DESIGN) $(COMPACT_ECO3_DESIGN)
 ci_settled = $(foreach design,$(CI_SOURCES),-o $(design) -o $(dir $(design))source.sha256)
 ci_placed = -o $(FLOW)/global_place/global_place.odb -o fast-global-place -o lp-global-place -o compact-global-place \
-	-o compact-eco2-global-place
-CI_FUNCTION := signoff-function eco1-function fast-function lp-function compact-function compact-eco2-function
+	-o compact-eco3-global-place
+CI_FUNCTION := signoff-function eco1-function fast-function lp-function compact-function compact-eco3-function
 
 .PHONY: ci-layouts ci-function-runs
 
 ci:
 	$(MAKE) $(CI_SOURCES)
 	$(MAKE) -j2 ci-layouts ci-function-runs
-	$(MAKE) check-floorplan equiv fast-equiv lp-ci compact-ci compact-eco1-ci compact-eco2-ci sims calibration-stop
-	$(MAKE) compact-eco2-coverage
+	$(MAKE) check-floorplan equiv fast-equiv lp-ci compact-ci compact-eco1-ci compact-eco3-ci sims calibration-stop
+	$(MAKE) compact-eco3-coverage
 
 ci-layouts:
-	$(MAKE) ci-flow fast-global-place lp-global-place compact-global-place compact-eco2-global-place
-	$(MAKE) -j5 $(ci_settled) $(ci_placed) signoff-early fast-early lp-early compact-early compact-eco2-early
+	$(MAKE) ci-flow fast-global-place lp-global-place compact-global-place compact-eco3-global-place
+	$(MAKE) -j5 $(ci_settled) $(ci_placed) signoff-early fast-early lp-early compact-early compact-eco3-early
 
 ci-function-runs:
 	$(MAKE) -j6 $(ci_settled) $(CI_FUNCTION)
@@ -565,7 +566,7 @@ eco1_signoff_full = signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)
 # layout.
 define signoff_step
 echo "=== $(1)"; start=$$(date +%s); \
-if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout)$(if $(filter lp-%,$(1)),|lp-layout)$(if $(filter compact-%,$(1)),|compact-layout)$(if $(filter compact-eco2-%,$(1)),|compact-eco2-layout))( |:)' $(SIGNOFF_RECORD); then \
+if grep -Eq '^FAIL (layout$(if $(filter eco1-%,$(1)),|eco1-layout)$(if $(filter fast-%,$(1)),|fast-layout)$(if $(filter lp-%,$(1)),|lp-layout)$(if $(filter compact-%,$(1)),|compact-layout)$(if $(filter compact-eco3-%,$(1)),|compact-eco3-layout))( |:)' $(SIGNOFF_RECORD); then \
 	echo "FAIL $(1): not run, the layout did not build" >> $(SIGNOFF_RECORD); \
 elif $(2); then echo "PASS $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); \
 else echo "FAIL $(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RECORD); fi
@@ -642,22 +643,22 @@ signoff:
 	@$(call signoff_step,compact-layout-picture,$(MAKE) compact-layout-picture)
 	@$(call signoff_step,compact-eco1-walk-edges-fault,$(MAKE) compact-eco1-walk-edges-fault)
 	@$(call signoff_step,compact-eco1-walk-error-miss,$(MAKE) walk-error-miss-shown)
-	@$(call signoff_step,compact-eco2-layout,$(MAKE) compact-eco2-layout)
-	@$(call signoff_step,compact-eco2-handoff,$(MAKE) compact-eco2-handoff)
-	@$(call signoff_step,compact-eco2-signoff,$(compact_eco2_signoff_full))
-	@$(call signoff_step,compact-eco2-power-tables,$(MAKE) power-tables POWER_RUN=$(BUILD)/signoff/compact_eco2_full)
-	@$(call signoff_step,compact-eco2-gate-units,$(MAKE) compact-eco2-gate-units)
-	@$(call signoff_step,compact-eco2-spares,$(MAKE) compact-eco2-spares)
-	@$(call signoff_step,compact-eco2-spares-fault,$(MAKE) compact-eco2-spares-fault)
-	@$(call signoff_step,compact-eco2-check-floorplan,$(MAKE) check-floorplan $(compact_eco2_checks))
-	@$(call signoff_step,compact-eco2-measure-clocks,$(MAKE) measure-clocks $(compact_eco2_checks))
-	@$(call signoff_step,compact-eco2-measure-cells,$(MAKE) measure-cells $(compact_eco2_checks))
-	@$(call signoff_step,compact-eco2-crossing-report,$(MAKE) crossing-report $(compact_eco2_checks))
-	@$(call signoff_step,compact-eco2-worst-paths,$(MAKE) worst-paths $(compact_eco2_checks))
-	@$(call signoff_step,compact-eco2-reset-path,$(MAKE) compact-eco2-reset-path)
-	@$(call signoff_step,compact-eco2-congestion-map,$(MAKE) congestion-map $(compact_eco2_checks))
-	@$(call signoff_step,compact-eco2-equiv,$(MAKE) compact-eco2-equiv)
-	@$(call signoff_step,compact-eco2-sims,$(MAKE) compact-eco2-sims)
-	@$(call signoff_step,compact-eco2-datapath-enable,$(MAKE) datapath-enable)
-	@$(call signoff_step,compact-eco2-layout-picture,$(MAKE) compact-eco2-layout-picture)
+	@$(call signoff_step,compact-eco3-layout,$(MAKE) compact-eco3-layout)
+	@$(call signoff_step,compact-eco3-handoff,$(MAKE) compact-eco3-handoff)
+	@$(call signoff_step,compact-eco3-signoff,$(compact_eco3_signoff_full))
+	@$(call signoff_step,compact-eco3-power-tables,$(MAKE) power-tables POWER_RUN=$(BUILD)/signoff/compact_eco3_full)
+	@$(call signoff_step,compact-eco3-gate-units,$(MAKE) compact-eco3-gate-units)
+	@$(call signoff_step,compact-eco3-spares,$(MAKE) compact-eco3-spares)
+	@$(call signoff_step,compact-eco3-spares-fault,$(MAKE) compact-eco3-spares-fault)
+	@$(call signoff_step,compact-eco3-check-floorplan,$(MAKE) check-floorplan $(compact_eco3_checks))
+	@$(call signoff_step,compact-eco3-measure-clocks,$(MAKE) measure-clocks $(compact_eco3_checks))
+	@$(call signoff_step,compact-eco3-measure-cells,$(MAKE) measure-cells $(compact_eco3_checks))
+	@$(call signoff_step,compact-eco3-crossing-report,$(MAKE) crossing-report $(compact_eco3_checks))
+	@$(call signoff_step,compact-eco3-worst-paths,$(MAKE) worst-paths $(compact_eco3_checks))
+	@$(call signoff_step,compact-eco3-reset-path,$(MAKE) compact-eco3-reset-path)
+	@$(call signoff_step,compact-eco3-congestion-map,$(MAKE) congestion-map $(compact_eco3_checks))
+	@$(call signoff_step,compact-eco3-equiv,$(MAKE) compact-eco3-equiv)
+	@$(call signoff_step,compact-eco3-sims,$(MAKE) compact-eco3-sims)
+	@$(call signoff_step,compact-eco3-datapath-enable,$(MAKE) datapath-enable)
+	@$(call signoff_step,compact-eco3-layout-picture,$(MAKE) compact-eco3-layout-picture)
 	@echo "=== summary"; cat $(SIGNOFF_RECORD); ! grep -q '^FAIL' $(SIGNOFF_RECORD)

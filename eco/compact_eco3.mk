@@ -196,7 +196,7 @@ compact-eco3-repairs-run:
 		COMPACT_ECO2_BENCH="$(COMPACT_ECO3_BENCH)" COMPACT_ECO2_REPAIRS=$(COMPACT_ECO3)/sims/repairs
 
 # The window end test and its miss on release 2.2's RTL
--include eco/window_discard_tests.mk
+include eco/window_discard_tests.mk
 
 # The whole sign-off of the layout; only its closing line SIGNOFF PASS passes.
 compact_eco3_signoff_full = signoff run $(COMPACT_ECO3_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/compact_eco3_full 2>&1 | \

@@ -804,3 +804,98 @@ ran nothing, and checked no layout figure.
        feeds ``held`` and ``mem_cut``. The trigger slot's gate is the
        clk_dac reset synchronizer's release chain (F3).
      - sign-off ``crossings``
+
+Review of the window discard (release 2.3)
+------------------------------------------
+
+A review with the requirements and the plan's release 2.3 section, its
+latencies and the interface's Calibration, Fixed latencies and Requests
+that meet sections, but without the RTL, the tests or the runs, worked the
+section through commits at the start, middle and end of a window, windows
+cut by each cause, one- and two-group windows, other bins, resets and the
+mark's crossings, and found W1 to W9. The review ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A commit in the cycle before a window starts (bin change, a pulse
+       queued behind the last, the first valid group after a
+       ``CAL_LATENCY`` rise): the plan did not say which window the commit
+       is matched with, nor whether the start's clear or the mark wins, and
+       two of the readings mark the wrong window.
+     - high
+     - The plan now says that the match uses the window state that the last
+       group taken left, as in release 2.2, and that a group that starts a
+       window clears the flag, so the new window is the next one and is not
+       marked.
+     - ``window_end`` (b), commits in groups of both parities, and (c)
+   * - W2
+     - The documents give no cycle for "open when the write lands" nor the
+       depth from the window logic to the dump's capture, so which dumps
+       ``recent_commit`` and the mark cover cannot be worked out from them.
+     - medium
+     - None in this release: the interface's rule is release 2.2's and the
+       change keeps its match and ``recent_commit``. Listed in the README.
+     - ``window_end`` bounds each grant with margins
+   * - W3
+     - With ``CAL_WINDOW`` 0 and ``CAL_LATENCY`` 4, the windows of groups
+       C + 1 to C + 5 after a commit in clk_q cycle C also measured the old
+       taps, yet the interface steps them from the new entry, against the
+       reason it gives.
+     - medium
+     - None: the rule is the interface's and unchanged. Listed in the
+       README.
+     - none
+   * - W4
+     - A commit to a bin whose segment has just ended matches a window of
+       that bin still in the correlator, L groups behind the output, while
+       the interface's row names the playing bin only, and the plan did not
+       say whether ``recent_commit`` compares bins.
+     - medium
+     - The plan now says that ``recent_commit`` compares the dump's bin
+       with the commit's. The match against the correlator's window is
+       release 2.2's. The interface row is unchanged (listed).
+     - ``window_end`` (b), commits that meet the other bin's window
+   * - W5
+     - The cell count rose by 402 for a change that removes about 300
+       cells.
+     - medium
+     - The plan gives the counts by unit: the loop fell by 122 cells and
+       the correlator rose by 62, and synthesis mapped the untouched
+       corrector into 408 more cells, while the total area fell.
+     - ``make compact-eco3-synth``
+   * - W6
+     - The example's pulse of 224 samples was read as 56 groups, less than
+       one window.
+     - low
+     - Not a fault: a descriptor sample is one clk_q sample, one group. The
+       plan now says so.
+     - ``window_end`` (a)
+   * - W7
+     - The plan named no configuration, frozen table or crossing for the
+       new flags, nor the clock of ``window_stale``.
+     - medium
+     - The plan names the configuration and the frozen check, gives each
+       flag's clock and says that the mark takes the dump's crossings. The
+       crossing report lists the new paths.
+     - sign-off ``crossings``, ``frozen``; ``doc/crossing_report_compact_eco3.rst``
+   * - W8
+     - ``window_end`` tests no one-group window, no ``CAL_LATENCY`` rise
+       during a window and no commit in a window's last cycle.
+     - medium
+     - Listed in the README. The plan's claim that every other run keeps
+       release 2.2's outputs was taken out, since no run shows it.
+     - none
+   * - W9
+     - Wording: the flag's copies were called copies "on the way back",
+       and the 66 flops were called the old flag.
+     - low
+     - Reworded.
+     - documentation

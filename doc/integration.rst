@@ -747,3 +747,59 @@ What differs:
   README (18.8 mW and 1.0%, against 18.7 mW and 0.83%).
 * The scan chains are 911 and 912 flops long, against 889 to 892 in release
   2.1, so a scan pattern takes up to 20 more shift cycles.
+
+Release 2.3
+-----------
+
+Release 2.3 (``awg_channel_compact_eco3``) is a new layout of release 2.2's
+RTL with the window discard mended, by release 2.0's flow, in release 2.0's
+outline, with every pin copied from release 2.0's floorplan. To the top it
+is the same block as release 2.2 in outline, pins, supplies, clocks and
+constraints, and every note above for the compact derivative and releases
+2.1 and 2.2 holds but where this section says otherwise. Its views come
+from ``make compact-eco3-handoff`` in ``build/compact_eco3/handoff``.
+
+What differs:
+
+* An entry commit that meets a window of its bin drops that window's dump
+  only. When the window ends short, no later window of that bin loses its
+  step (see the interface's Calibration and Requests that meet). Nothing
+  else at the ports or registers changes.
+* ``trig_ready`` falls 454.4 ps after ``rst_n`` at SS and 223.8 ps at FF
+  (``make compact-eco3-reset-path``).
+* The LEF is byte for byte release 2.0's. The cells, wires, clock trees and
+  spare cells are new. The 19 spare sets stand on release 2.0's grid, no
+  register farther than 24.6 um from one (``make compact-eco3-spares``),
+  and none is used.
+* Insertion delay from the ``clk_dac`` pin, mean and latest register in ps,
+  from the layout's final stage report (the latest clk_q sink is an SRAM
+  clock pin, at 332.9 ps at SS, 252.2 ps at TT and 209.0 ps at FF):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 28 28 28
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+     * - clk_dac
+       - 283.1 / 291.8
+       - 216.8 / 223.5
+       - 181.7 / 188.2
+     * - clk_h
+       - 288.4 / 289.6
+       - 218.2 / 219.3
+       - 180.0 / 181.1
+     * - clk_q
+       - 289.1 / 293.0
+       - 217.4 / 220.9
+       - 178.5 / 182.0
+     * - pclk
+       - 210.5 / 211.8
+       - 160.2 / 162.6
+       - 133.1 / 136.5
+
+  A top balanced to release 2.2's views must take this release's.
+* The scan chains are 904 and 905 flops long, against 911 and 912 in
+  release 2.2.

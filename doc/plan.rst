@@ -1470,3 +1470,92 @@ the reset term in the same logic. Neither was caught by the check written
 for them (``latency_rise`` also requires tap 0 to step at ``CAL_LATENCY``
 15, where the entry point is the history's last stage), and neither is
 proved equivalent.
+
+Window discard (release 2.3)
+----------------------------
+
+Release 2.3 ties the drop of a step after an entry commit to the window that
+the commit met, and lays the RTL out anew in release 2.0's compact
+floorplan. The change is ``eco/window_discard.patch`` on release 2.2's
+patched RTL. No feature is added.
+
+The window mark
+~~~~~~~~~~~~~~~
+
+An APB commit to the bin of the window in progress must drop that window's
+dump, since the window was measured with the old taps. Only the correlator
+knows when a window ends, and a window can end in two ways: it reaches its
+length and is dumped, or it is discarded, because a group is not valid, the
+bin changes or a pulse starts. The loop therefore keeps no flag of its own
+for each bin. In the clk_q cycle in which a commit lands, it raises
+``window_commit`` when the correlator's window state, as the last group
+taken left it, is open and has the commit's bin. That is the same match as
+release 2.2 made, so the same window is met. On the next edge the
+correlator ORs the match into ``window_stale`` if that edge's group carries
+the window on, and clears the flag instead if the group starts a new window
+or is not valid. A window that starts on that edge is therefore the next
+window of the bin and is not marked, and a window of one group
+(``CAL_WINDOW`` 0) is never open, as in release 2.2.
+
+The flag is a clk_q register beside ``window_dump``. It crosses to clk_dac
+with the dump (``capture_stale``), follows it through the two group stages
+(``group_stale``, ``ending_stale``) and the dump register (``dump_stale``),
+and the loop captures it on clk_q with the dump's bin, so it takes the same
+single-cycle crossings as ``window_dump`` and the bin. The loop steps nothing
+for a marked dump. A window that ends without a dump takes its mark with it,
+so no later window of that bin loses its step.
+
+For example, with ``CAL_WINDOW`` 63 a window is 64 groups, and a pulse of
+224 samples (one group each) of bin 6 gives three whole windows and 32
+groups of a fourth. A commit to bin 6 that lands during the fourth window
+marks it, the end of the pulse discards it with its mark, and the first
+window of the next pulse of bin 6 is dumped unmarked and steps the
+committed entry. Release 2.2 kept its flag for bin 6 set and dropped that
+step.
+
+The rule for dumps that reach clk_q in the two cycles after a commit
+(``recent_commit``, which compares their bin with the commit's) is
+unchanged, as is the rest of the loop.
+
+The cost
+~~~~~~~~
+
+The loop loses the 64 flags, their decoder and their 64-way select, and the
+two delay flops of the window match. The correlator gains the flag and its
+four copies, and the loop one capture flop. In a synthesis of the patched
+RTL with release 1.3's script and setting (``make compact-eco3-synth``) the
+loop has 7,131 cells and 1,627 flops (release 2.2: 7,253 and 1,692) and the
+correlator 6,550 cells and 1,146 flops (6,488 and 1,141). The whole design
+has 41,169 cells, 7,274 flops and 11,873.7 um2, against 40,778 cells, 7,334
+flops and 11,888.2 um2 for release 2.2. The count rises although the area
+falls, because synthesis mapped the corrector, which the patch does not
+touch, into 408 more cells of 22 um2 more area.
+
+Layout
+~~~~~~
+
+The change needs six new flops, four of them on the correlator's gated
+clk_dac clocks in the band, and it rewires the loop's step condition.
+Release 2.2 carries 19 spare flops with their clocks tied low, so a
+metal-only change would have to join four of them to the gated clocks' nets
+within the crossing skew, leave the 66 flops of the old logic in place,
+driven and unread, and need a mapping of spares with its own scan
+stitching, as release 2.1's did. The compact flow takes the design from
+synthesis to GDS in a few minutes, so release 2.3 is a new layout of the
+patched RTL by release 2.0's flow (``make compact-eco3-layout``), with every
+pin copied from release 2.0's floorplan. Its configuration
+(``signoff/awg_channel_compact_eco3.toml``) includes release 2.0's limits,
+and its frozen check starts from release 2.0's final DEF and keeps the
+ports, pin shapes, pin order and outline, so the block's LEF for the chip
+does not change.
+
+Verification
+~~~~~~~~~~~~
+
+The test ``window_end`` (``eco/window_discard_bench.patch`` on a copy of
+release 2.2's bench, written from the interface) fails on release 2.2's RTL
+(``make compact-eco3-window-end-miss``) and passes on the patched RTL
+(``make compact-eco3-window-end``). The sign-off bench takes at most 12
+runs, so its ``entry`` run also runs ``window_end``, and its coverage,
+mutants and netlist runs take it. Release 2.2's repair tests and release
+2.1's walk edges runs run on the patched RTL.

@@ -59,6 +59,21 @@ awg_channel_compact_eco2,setup_slack_ns,0.02412
 awg_channel_compact_eco2,synth_cells,40767
 awg_channel_compact_eco2,timed_endpoints,31411
 awg_channel_compact_eco2,wire_length_um,282786
+awg_channel_compact_eco3,bench_cal_latency_q_cycles,4.25
+awg_channel_compact_eco3,bench_dac_samples_per_cycle,1
+awg_channel_compact_eco3,cell_area_um2,7033.95
+awg_channel_compact_eco3,core_area_um2,17513.5
+awg_channel_compact_eco3,die_area_um2,18094.9
+awg_channel_compact_eco3,excepted_endpoints,1996
+awg_channel_compact_eco3,exceptions,21
+awg_channel_compact_eco3,hold_slack_ns,0.015455
+awg_channel_compact_eco3,max_delays_ns,13.5556
+awg_channel_compact_eco3,period_ns,0.888889
+awg_channel_compact_eco3,power_mw,18.7135
+awg_channel_compact_eco3,setup_slack_ns,0.027217
+awg_channel_compact_eco3,synth_cells,41158
+awg_channel_compact_eco3,timed_endpoints,31171
+awg_channel_compact_eco3,wire_length_um,276905
 awg_channel_eco1,bench_cal_latency_q_cycles,4.25
 awg_channel_eco1,bench_dac_samples_per_cycle,1
 awg_channel_eco1,cell_area_um2,6603.21

@@ -336,6 +336,17 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
      - 0
      - 48,835
      - 75.3
+   * - release 2.3, layout 1, kept
+     - release 2.2's with ``eco/window_discard.patch``
+     - GDS, whole sign-off (PASS but record, then PASS with ``--record``),
+       hand-off
+     - 0 (+27.2, sign-off)
+     - 0
+     - +15.5 / +17.7 at FF (func / shift, sign-off)
+     - 0
+     - 0
+     - 50,059
+     - 75.6
 
 Records
 -------
@@ -376,3 +387,8 @@ Records
   what failed in the first two, and the sign-off of the kept one.
 * ``release-2.2.rst``: the clean ``make signoff`` of all six levels and the
   ``--release`` run of release 2.2.
+* ``compact-eco3.rst``: release 2.3's layout, the defect as the new test
+  shows it, the mutant that the first sign-off left and the figures against
+  release 2.2.
+* ``release-2.3.rst``: the clean ``make signoff`` of all six levels and the
+  ``--release`` run of release 2.3.

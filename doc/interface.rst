@@ -767,9 +767,11 @@ Requests that meet
    * - APB entry write against the playing bin's working set
      - The working set takes the new entry. The window of that bin that is
        open when the write lands runs to its length and its dump is dropped,
-       because it was measured with the old taps. Dumps that reach clk_q
-       within one cycle of the write are dropped too. The next window of
-       that bin is stepped from the new entry.
+       because it was measured with the old taps. Where that window ends
+       short instead (see Calibration), it is discarded and nothing else is
+       dropped. Dumps that reach clk_q within one cycle of the write are
+       dropped too. The next window of that bin is stepped from the new
+       entry.
    * - APB entry write against a loop write-back of the same bin
      - The APB entry wins, and the step is dropped. For different bins the
        step goes first and the APB entry lands in the first clk_q cycle in

@@ -339,7 +339,7 @@ views with a 10% derate, so every slack that touches a macro is an estimate.
    * - release 2.3, layout 1, kept
      - release 2.2's with ``eco/window_discard.patch``
      - GDS, whole sign-off (PASS but record, then PASS with ``--record``),
-       hand-off
+       hand-off, clean rebuild, ``--release``
      - 0 (+27.2, sign-off)
      - 0
      - +15.5 / +17.7 at FF (func / shift, sign-off)
